@@ -70,6 +70,58 @@ correlators. With one the block is about 28,000 cells and with two about 38,000.
 synthesis counts the cells and ``CORR_RX`` is set to the value nearest 32,000. It does not change
 the throughput, the latency or the cube words.
 
+Planned size
+------------
+
+The plan estimated about 32,000 standard cells. The first synthesis set ``CORR_RX`` = 1 (39,225
+logic cells against 53,472 for two receivers) and the flat netlist of the frozen RTL has 44,084
+cells, buffers and tie cells included. The planned size is therefore 44,000 cells, and the size
+limit allows 1.5 times that. No logic was added or removed to reach a count.
+
+.. list-table:: Logic cells by unit at ``CORR_RX`` = 1, first synthesis, without buffers and tie cells
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Synthesis
+   * - ``glz_leak_correlator``
+     - 10,000
+     - 15,215
+   * - ``glz_residual_estimator``
+     - 3,000
+     - 8,601
+   * - ``glz_band_combiner``
+     - 6,500
+     - 6,301
+   * - ``glz_output_packer``
+     - 4,500
+     - 6,235
+   * - ``glz_regfile``
+     - 1,200
+     - 1,030
+   * - ``glz_chirp_store``
+     - 1,500
+     - 687
+   * - ``glz_ingress``
+     - 900
+     - 615
+   * - ``glz_axi_slave``
+     - 500
+     - 510
+   * - reset synchronizers and top
+     -
+     - 31
+   * - total
+     - 28,000
+     - 39,225
+
+Two units account for the excess. The estimator evaluates ten products for both transmitters,
+holds the band weight table and keeps 18 fraction bits in its trim accumulators, and came out at
+nearly three times its estimate. The correlator's 34-bit accumulators are split into two adders
+with a registered carry to close at 7.27 ns, which costs about half again over the estimate. The
+flat netlist also counts about 1,900 buffers and is mapped without the unit boundaries, so its
+count is not the sum of the table.
+
 Edge table
 ----------
 

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+cells = 44000                  # planned size, as corrected by the first synthesis at CORR_RX = 1
 
 [limits]
 ir_drop_pct = 3
@@ -77,3 +77,8 @@ max = 1024
 [[goal]]
 figure = "bench_max_trim_latency_cycles"
 max = 27
+
+# Frozen outline: 2,688.00 x 1,344.00 um bounding box of the L, 50% utilization at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 3612672
