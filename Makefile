@@ -126,10 +126,11 @@ handoff: finish check-manufacturability
 	python3 flow/pin_order.py build/flow/final.def $(HANDOFF_DIR)/pin_order.tsv
 
 # CONTINUOUS INTEGRATION
-# The bench, the layout through global placement with its equivalence proof, the constraints
-# against the placed design, and the floorplan targets.
+# The bench, the trim loop at every gain, the layout through global placement with its
+# equivalence proof, the constraints against the placed design, and the floorplan targets.
 ci:
 	$(MAKE) function
+	$(MAKE) check-loop
 	$(MAKE) place
 	$(MAKE) equiv-placed
 	$(MAKE) early

@@ -108,3 +108,13 @@ check-xprop: SIM_THREADS := $(CHECK_THREADS)
 check-xprop:
 	$(call CHECK_REPORT,$(CHECK_XPROP) --rtl --out $(CHECK_OUT)/xprop_rtl,xprop_rtl)
 	$(call CHECK_REPORT,$(CHECK_XPROP) --netlist $(CHECK_SYNTH_NETLIST) --out $(CHECK_OUT)/xprop_netlist,xprop_netlist)
+
+# TRIM LOOP
+# The residual estimator alone, closed around the reference model's scene, converges at every
+# LOOP_GAIN. The top gain costs about as much as all the others, so it runs beside them.
+.PHONY: check-loop
+checks: check-loop
+check-loop: SIM_THREADS := 1
+check-loop:
+	$(call CHECK_REPORT,timeout $(CHECK_TIMEOUT) python3 tb/loop/run_loop.py --sim '$(SIM)' --jobs $(CHECK_THREADS) \
+	  --out build/loop --timeout $(CHECK_TIMEOUT),loop)

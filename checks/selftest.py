@@ -120,7 +120,23 @@ def xprop():
     ]
 
 
+def loop():
+    simulator = os.environ.get('CHECK_SIM', '')
+    def run(name, *options):
+        return ['python3', os.path.join(ROOT, 'tb', 'loop', 'run_loop.py'), '--sim', simulator,
+                '--out', os.path.join(ROOT, 'build', 'checks', 'selftest', name)] + list(options)
+    return [
+        ('trim loop at gains 0 to 3', run('loop_clean', '--gains', '0:3'), True, 'PASS'),
+        ('trim loop with the ideal 2 LSB off', run('loop_ideal', '--gains', '0:3', '--plusarg', '+ideal_offset=2'),
+         False, 'miss: gain 3, d +1.0 -1.0 deg'),
+        ('trim loop at one gain too high', run('loop_gain', '--gains', '4:5', '--plusarg', '+gain_offset=1'),
+         False, 'miss: gain 4, d +1.0 -1.0 deg: 204 groups against 144'),
+        ('trim loop missing vectors', run('loop_missing', '--vectors', case('no_such.hex')), False, 'not found'),
+    ]
+
+
 GROUPS = {
+    'loop': loop,
     'xprop': xprop,
     'scan_shift': scan_shift,
     'current_density': current_density,
