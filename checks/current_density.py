@@ -646,6 +646,8 @@ def main():
             check_header(path, next(csv.reader(handle), None))
 
     # LIMITS
+    # Cut-layer limits are read in mA per cut, not in the mA/um2 of the LEF standard, because the kit's LEF
+    # carries the per-via figures of the IHP SG13G2 Open Source Process Specification, section 2.15.
     limit_layers, limit_order, _ = read_tech(arguments.limit_lef)
     limits = {layer: record['limit'] for layer, record in limit_layers.items() if record['limit'] is not None}
     for layer, limit in limits.items():

@@ -1060,6 +1060,13 @@ Vias to the straps carry enough cuts for the kit's DC limit of 0.4 mA per cut. A
 written every cycle draws 63.4 pJ x 137.5 MHz = 8.7 mA, so each SRAM rail gets at least 44 cuts
 (twice the minimum).
 
+The DC limits are those of the IHP SG13G2 Open Source Process Specification, section 2.15
+(Maximum Current Densities), for 11 years at 105 C. That table gives the via limits per via
+(0.4 mA for Via1 to Via4, 1.4 mA for TopVia1, 10 mA for TopVia2), and the kit's technology LEF
+carries the same figures, although LEF defines cut-layer values per um^2. The current density
+check therefore reads them per cut. The kit gives no derating to the 125 C of the slow corner,
+so we keep the grid well below the limits instead.
+
 IR-drop budget
 --------------
 
