@@ -47,12 +47,16 @@ set_output_delay {*}$axi_edge -max 3.6 $axi_scan_output
 set_output_delay {*}$axi_edge -min 0.0 $axi_scan_output
 
 # RESETS
-set_input_delay {*}$core_edge -max 3.3 [get_ports rst_n]
-set_input_delay {*}$core_edge -min 0.0 [get_ports rst_n]
-set_input_delay {*}$axi_edge -max 5.8 [get_ports axi_aresetn]
-set_input_delay {*}$axi_edge -min 0.0 [get_ports axi_aresetn]
+# The resets are timed from the clock edge at their pins, not from the registers' mean arrival,
+# so that their bound stays a wire budget whatever the clock trees' insertion delay.
+set_input_delay -clock clk -max 3.3 [get_ports rst_n]
+set_input_delay -clock clk -min 0.0 [get_ports rst_n]
+set_input_delay -clock axi_aclk -max 5.8 [get_ports axi_aresetn]
+set_input_delay -clock axi_aclk -min 0.0 [get_ports axi_aresetn]
 
 # rst_n and axi_aresetn are asserted asynchronously and reach only the clears of the reset synchronizers,
-# which release them in step with the clock. A bound keeps their wires short, and hold does not apply.
-set_max_delay 8.0 -ignore_clock_latency -from $resets
+# which release them in step with the clock. A bound of 1 ns past each input delay keeps their
+# wires short, and hold does not apply.
+set_max_delay 4.3 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 6.8 -ignore_clock_latency -from [get_ports axi_aresetn]
 set_false_path -hold -from $resets

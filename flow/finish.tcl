@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] config.tcl]
-load_stage $results/5_route.odb 1
+load_stage $results/5_1_balance.odb 1
 
 # EXTRACTED TIMING
 define_process_corner -ext_model_index 0 slow

@@ -17,7 +17,7 @@ COMMON := flow/config.tcl flow/flow.mk $(wildcard $(PNR_HOOKS))
 RUN_STAGE = mkdir -p $(LOGS) && FLOW_RESULTS=$(RESULTS) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_HOOKS=$(PNR_HOOKS) \
   $(PNR) -threads $(THREADS) -exit $(1) 2>&1 | tee $(LOGS)/$(2).log
 
-.PHONY: all floorplan pdn place cts route finish picture clean FORCE
+.PHONY: all floorplan pdn place cts route balance finish picture clean FORCE
 all: finish
 
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -25,6 +25,7 @@ pdn: $(RESULTS)/2_pdn.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
+balance: $(RESULTS)/5_1_balance.odb
 finish: $(RESULTS)/final.def $(RESULTS)/glazing_ddm.gds $(RESULTS)/layout_final.png
 picture: $(RESULTS)/layout_placed.png
 
@@ -42,7 +43,8 @@ PDN_INPUTS := $(COMMON) flow/pdn.tcl $(RESULTS)/1_floorplan.odb
 PLACE_INPUTS := $(COMMON) flow/place.tcl $(RESULTS)/2_pdn.odb $(SDC)
 CTS_INPUTS := $(COMMON) flow/cts.tcl $(RESULTS)/3_place.odb $(SDC)
 ROUTE_INPUTS := $(COMMON) flow/route.tcl $(RESULTS)/4_cts.odb $(SDC)
-FINISH_INPUTS := $(COMMON) flow/finish.tcl $(RESULTS)/5_route.odb $(SDC)
+BALANCE_INPUTS := $(COMMON) flow/balance.tcl $(RESULTS)/5_route.odb $(SDC)
+FINISH_INPUTS := $(COMMON) flow/finish.tcl $(RESULTS)/5_1_balance.odb $(SDC)
 GDS_INPUTS := flow/merge_gds.py $(RESULTS)/final.def
 
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
@@ -50,6 +52,7 @@ $(eval $(call stamp,pdn,$(PDN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,balance,$(BALANCE_INPUTS)))
 $(eval $(call stamp,finish,$(FINISH_INPUTS)))
 $(eval $(call stamp,gds,$(GDS_INPUTS)))
 $(eval $(call stamp,picture_placed,flow/picture.tcl $(RESULTS)/3_place.def))
@@ -70,6 +73,9 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.hash
 	$(call RUN_STAGE,flow/route.tcl,5_route)
+
+$(RESULTS)/5_1_balance.odb: $(STAMPS)/balance.hash
+	$(call RUN_STAGE,flow/balance.tcl,5_1_balance)
 
 $(RESULTS)/final.def $(RESULTS)/glazing_ddm_final.v: $(STAMPS)/finish.hash
 	$(call RUN_STAGE,flow/finish.tcl,6_finish)

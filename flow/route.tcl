@@ -69,9 +69,10 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -
 # REPAIR ON EXTRACTED WIRES
 # Extracted wires differ from the global-route estimate, by up to 0.25 ns of SRAM write hold,
 # so slew and hold are repaired once more and the touched nets are routed again. The slew
-# margin covers the slow corner's larger RC in sign-off, which these nominal rules miss.
+# margin covers the slow corner's larger RC in sign-off, which these nominal rules miss, and the
+# hold margin its smaller RC at the fast corner, where sign-off reads hold about 0.03 ns worse.
 set routed_slew_margin 15
-set routed_hold_margin 0.03
+set routed_hold_margin 0.1
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/5_route_detailed.spef

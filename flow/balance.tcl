@@ -1,0 +1,124 @@
+source [file join [file dirname [info script]] config.tcl]
+
+# SLOW VIEWS ONLY
+# With both corners loaded the early arrivals would be the fast corner's.
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+foreach lib $slow_libs { read_liberty $lib }
+read_db $results/5_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_settings
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock == 1"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::sram_master} { continue }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc mean_arrival {pins property} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin $property]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The late and early mean arrivals of clk less those of axi_aclk, at the slow corner.
+proc arrival_gaps {} {
+  set gaps {}
+  foreach property {arrival_max_rise arrival_min_rise} {
+    lappend gaps [expr {[mean_arrival $::core_pins $property] - [mean_arrival $::axi_pins $property]}]
+  }
+  return $gaps
+}
+
+proc worst_gap {gaps} {
+  return [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+}
+
+# ROUTED ARRIVALS
+# The clock trees were matched on estimated wires, and routing adds more delay to the larger clk
+# tree. The gap is measured on wires extracted at the slow corner.
+set core_pins [register_clock_pins clk]
+set axi_pins [register_clock_pins axi_aclk]
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/5_1_balance_before.spef
+read_spef $results/5_1_balance_before.spef
+set routed_gaps [arrival_gaps]
+puts [format "BALANCE routed gap late %.3f early %.3f ns" {*}$routed_gaps]
+
+# ROOT DELAY CELL
+# Each candidate's share of the gap is taken on estimated wires, with and without it, and added
+# to the routed gap. The cell that leaves the smallest gap goes ahead of the axi_aclk root cells.
+estimate_parasitics -placement
+set estimated_gaps [arrival_gaps]
+set root_net [[$block findBTerm axi_aclk] getNet]
+set best_cell {}
+set best_gap [worst_gap $routed_gaps]
+foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
+  set trial [insert_buffer -buffer_cell $cell -net [sta::db_to_sta_net $root_net] \
+    -buffer_name axi_balance_trial -net_name axi_balance_trial]
+  estimate_parasitics -placement
+  set predicted [lmap routed $routed_gaps estimated $estimated_gaps now [arrival_gaps] {
+    expr {$routed + $now - $estimated}
+  }]
+  puts [format "BALANCE %-22s predicted gap late %.3f early %.3f ns" $cell {*}$predicted]
+  if {[worst_gap $predicted] < $best_gap - 0.005} {
+    set best_cell $cell
+    set best_gap [worst_gap $predicted]
+  }
+  set count [llength [$block getInsts]]
+  remove_buffers [get_full_name $trial]
+  if {[llength [$block getInsts]] != $count - 1} { error "removing the trial cell changed other cells" }
+}
+
+if {$best_cell eq ""} {
+  puts "BALANCE no cell narrows the gap"
+} else {
+  # INCREMENTAL ROUTE
+  # Only the new cell moves; every placed cell is locked while the rows are legalized.
+  remove_fillers
+  global_route -start_incremental
+  set root_net [[$block findBTerm axi_aclk] getNet]
+  set balance_cell [insert_buffer -buffer_cell $best_cell -net [sta::db_to_sta_net $root_net] \
+    -buffer_name axi_balance -net_name axi_balance]
+  set balance_inst [sta::sta_to_db_inst $balance_cell]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ne $balance_inst && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  foreach term [$balance_inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/balance_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+  check_antennas -report_file $reports/balance_antenna.rpt
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  puts "BALANCE $best_cell [$balance_inst getName] ahead of the axi_aclk root"
+}
+
+# RESULT
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/5_1_balance.spef
+read_spef $results/5_1_balance.spef
+puts [format "BALANCE final gap late %.3f early %.3f ns" {*}[arrival_gaps]]
+report_stage balance
+write_db $results/5_1_balance.odb
