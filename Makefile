@@ -28,7 +28,7 @@ PLACED_NETLIST ?= build/flow/3_place.v
 # changes, so a stage runs again when its inputs' content changes, not their dates.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -109,21 +109,7 @@ signoff: finish power-sources
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# HAND-OFF VIEWS
-# GDS, abstract LEF, a Liberty view a corner, the scan-inserted netlist, parasitics, constraints,
-# the pin order and the manufacturability report of the routed layout.
-HANDOFF_DIR := build/handoff
-HANDOFF_VIEW = mkdir -p $(HANDOFF_DIR) && FLOW_RESULTS=build/flow FLOW_NETLIST=$(SYNTH_NETLIST) \
-  FLOW_SDC=constraints/$(DESIGN)_func.sdc HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) \
-  $(PNR) -threads 4 -exit flow/handoff.tcl > $(HANDOFF_DIR)/view_$(1).log 2>&1
-
-handoff: finish check-manufacturability
-	$(call HANDOFF_VIEW,slow)
-	$(call HANDOFF_VIEW,typ)
-	$(call HANDOFF_VIEW,fast)
-	cp build/flow/$(DESIGN).gds build/flow/final.spef build/flow/$(DESIGN)_final.v $(HANDOFF_DIR)/
-	cp constraints/*.sdc build/checks/manufacturability.rpt $(HANDOFF_DIR)/
-	python3 flow/pin_order.py build/flow/final.def $(HANDOFF_DIR)/pin_order.tsv
+include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
 # The bench, the trim loop at every gain, the layout through global placement with its

@@ -1,8 +1,86 @@
-"""Lists the block's pins by edge, in order along each edge, from the routed DEF."""
+"""Lists the block's signal pins by group, edge and position, from the routed DEF."""
 import argparse
 import re
 import sys
-from collections import Counter
+
+# Groups in the order the chip team reads them, each a test on the pin's name.
+GROUPS = [
+    ("fft", lambda name: name.startswith("fft_")),
+    ("cube", lambda name: name.startswith("cube_")),
+    ("trims", lambda name: name.startswith("trim_")),
+    ("axi", lambda name: name.startswith("axi_") and name not in ("axi_aclk", "axi_aresetn")),
+    ("clocks and resets", lambda name: name in ("clk", "axi_aclk", "rst_n", "axi_aresetn")),
+    ("scan", lambda name: name.startswith(("scan_in[", "scan_out[")) or name in ("scan_en", "test_mode")),
+]
+EDGES = ["bottom", "left", "notch vertical", "notch horizontal", "top", "right"]
+
+
+def numbers(text):
+    return [int(value) for value in re.findall(r"-?\d+", text)]
+
+
+def read_def(path):
+    text = open(path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA (.*?);", text, re.M | re.S)
+    pins = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS", text, re.M | re.S)
+    blockages = re.search(r"^BLOCKAGES \d+ ;\n(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if not units or not die or not pins:
+        sys.exit(f"{path}: no UNITS, DIEAREA or PINS section")
+    corners = numbers(die[1])
+    if len(corners) != 4 or corners[:2] != [0, 0]:
+        sys.exit(f"{path}: DIEAREA is not a rectangle from the origin")
+    width, height = corners[2:]
+
+    # The notch is the hard placement blockage that reaches the die's upper-right corner.
+    notches = []
+    for line in (blockages[1] if blockages else "").splitlines():
+        if "PLACEMENT" in line and "SOFT" not in line and "PARTIAL" not in line:
+            box = numbers(line)
+            if box[2:] == [width, height]:
+                notches.append(box[:2])
+    if len(notches) != 1:
+        sys.exit(f"{path}: {len(notches)} placement blockages reach the upper-right corner, one expected")
+
+    entries = [entry for entry in pins[2].split(" ;\n") if entry.strip()]
+    if len(entries) != int(pins[1]):
+        sys.exit(f"{path}: PINS says {pins[1]}, {len(entries)} entries read")
+    rows = []
+    for entry in entries:
+        name = re.match(r"\s*- (\S+) ", entry)
+        if not name:
+            sys.exit(f"{path}: unreadable pin entry: {entry.strip()[:80]}")
+        if re.search(r"\+ USE (POWER|GROUND)", entry):
+            continue
+        shapes = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        if len(shapes) != 1 or not place:
+            sys.exit(f"pin {name[1]}: {len(shapes)} shapes and {'a' if place else 'no'} location, one of each expected")
+        if place[3] != "N":
+            sys.exit(f"pin {name[1]}: orientation {place[3]}, only N is read")
+        layer, x0, y0, x1, y1 = shapes[0][0], *map(int, shapes[0][1:])
+        x, y = int(place[1]), int(place[2])
+        rows.append({"name": name[1], "layer": layer, "box": (x + x0, y + y0, x + x1, y + y1)})
+    return int(units[1]), width, height, tuple(notches[0]), rows
+
+
+def edge_of(box, width, height, notch):
+    """The edge a pin shape touches, and its centre along that edge."""
+    x0, y0, x1, y1 = box
+    notch_x, notch_y = notch
+    if y0 == 0:
+        return "bottom", (x0 + x1) / 2, x1 - x0
+    if x0 == 0:
+        return "left", (y0 + y1) / 2, y1 - y0
+    if x1 == notch_x and y0 >= notch_y:
+        return "notch vertical", (y0 + y1) / 2, y1 - y0
+    if y1 == notch_y and x0 >= notch_x:
+        return "notch horizontal", (x0 + x1) / 2, x1 - x0
+    if y1 == height:
+        return "top", (x0 + x1) / 2, x1 - x0
+    if x1 == width:
+        return "right", (y0 + y1) / 2, y1 - y0
+    return None, 0, 0
 
 
 def main():
@@ -11,48 +89,31 @@ def main():
     parser.add_argument("output")
     args = parser.parse_args()
 
-    text = open(args.def_file).read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
-    die = [int(value) for value in re.search(r"DIEAREA(.*?);", text, re.S)[1].replace("(", " ").replace(")", " ").split()]
-    width, height = max(die[0::2]), max(die[1::2])
-    pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
-    if not pins:
-        sys.exit("no PINS section in " + args.def_file)
-
-    rows = []
-    for entry in pins[1].split(";\n"):
-        name = re.search(r"-\s+(\S+)", entry)
-        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
-        layer = re.search(r"\+ LAYER (\S+)", entry)
-        if not name or "+ USE POWER" in entry or "+ USE GROUND" in entry:
-            continue
-        if not place:
-            sys.exit(f"pin {name[1]} is not placed")
-        rows.append([None, 0, name[1], layer[1] if layer else "", int(place[1]), int(place[2])])
-
-    # EDGES
-    # Pins away from the left and bottom edges lie on the notch's two inner edges: the vertical
-    # one is the x that most of them share.
-    inner = [row for row in rows if row[5] > 0.01 * height and row[4] > 0.01 * width]
-    inner_x = Counter(row[4] for row in inner).most_common(1)[0][0] if inner else None
+    units, width, height, notch, rows = read_def(args.def_file)
     for row in rows:
-        x, y = row[4], row[5]
-        if y <= 0.01 * height:
-            row[0], row[1] = "bottom", x
-        elif x <= 0.01 * width:
-            row[0], row[1] = "left", y
-        elif x == inner_x:
-            row[0], row[1] = "notch vertical", y
-        else:
-            row[0], row[1] = "notch horizontal", x
+        row["group"] = next((index for index, (_, test) in enumerate(GROUPS) if test(row["name"])), None)
+        if row["group"] is None:
+            sys.exit(f"pin {row['name']} belongs to no group of the pin order")
+        row["edge"], row["along"], row["width"] = edge_of(row["box"], width, height, notch)
+        if row["edge"] is None:
+            sys.exit(f"pin {row['name']} at {[value / units for value in row['box']]} touches no edge of the outline")
 
+    rows.sort(key=lambda row: (row["group"], EDGES.index(row["edge"]), row["along"]))
     with open(args.output, "w") as output:
-        output.write("edge\torder\tpin\tlayer\tx_um\ty_um\n")
-        for edge in sorted({row[0] for row in rows}):
-            ordered = sorted((row for row in rows if row[0] == edge), key=lambda row: row[1])
-            for order, row in enumerate(ordered):
-                output.write(f"{edge}\t{order}\t{row[2]}\t{row[3]}\t{row[4] / units:.3f}\t{row[5] / units:.3f}\n")
-    print(f"{len(rows)} pins written to {args.output}")
+        output.write("group\tpin\tedge\tlayer\tx_um\ty_um\twidth_um\n")
+        for row in rows:
+            x0, y0, x1, y1 = row["box"]
+            output.write(f"{GROUPS[row['group']][0]}\t{row['name']}\t{row['edge']}\t{row['layer']}\t"
+                         f"{(x0 + x1) / 2 / units:.3f}\t{(y0 + y1) / 2 / units:.3f}\t{row['width'] / units:.3f}\n")
+
+    counts = {}
+    for row in rows:
+        key = (GROUPS[row["group"]][0], row["edge"])
+        counts[key] = counts.get(key, 0) + 1
+    print(f"{len(rows)} pins written to {args.output}, notch corner at "
+          f"({notch[0] / units:.2f}, {notch[1] / units:.2f}) um")
+    for (group, edge), count in counts.items():
+        print(f"  {group}: {count} on the {edge} edge")
 
 
 if __name__ == "__main__":

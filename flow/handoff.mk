@@ -1,0 +1,136 @@
+# HAND-OFF VIEWS
+# Views of the routed layout for the chip, written into HANDOFF_DIR and then read back against the
+# netlist's ports. The layout is only read: make handoff runs no flow stage, so bring HANDOFF_FROM
+# up to date first (make finish). Views follow the content of the layout's files, not their dates.
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_FROM ?= build/flow
+HANDOFF_ODB ?= $(HANDOFF_FROM)/6_final.odb
+HANDOFF_DEF ?= $(HANDOFF_FROM)/final.def
+HANDOFF_GDS ?= $(HANDOFF_FROM)/$(DESIGN).gds
+HANDOFF_NETLIST ?= $(HANDOFF_FROM)/$(DESIGN)_final.v
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_THREADS := 6
+HANDOFF_TIMEOUT ?= 1800
+HANDOFF_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+HANDOFF_PYTHON ?= $(PYTHON_EXE)
+HANDOFF_READER ?= openroad -no_splash -no_init
+
+HANDOFF_VIEW := $(HANDOFF_DIR)/$(DESIGN)
+HANDOFF_SDC := $(addprefix $(HANDOFF_DIR)/$(DESIGN)_,func.sdc shift.sdc common.sdc)
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).spef)
+HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).lib)
+HANDOFF_VIEWS := $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).v $(HANDOFF_VIEW).lef $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) \
+  $(HANDOFF_SDC) $(HANDOFF_VIEW)_pins.tsv $(HANDOFF_VIEW)_scan_chains.tsv $(HANDOFF_DIR)/manufacturability.rpt
+HANDOFF_STAMP := $(HANDOFF_DIR)/stamps/layout.hash
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/config.tcl
+
+.PHONY: handoff handoff-readback
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.rpt
+
+$(HANDOFF_STAMP): FORCE
+	$(call content_stamp,$(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST),)
+
+# LAYOUT SESSIONS
+# Parasitics, a timing view per corner and the abstract, each in a session of its own.
+HANDOFF_SESSION = mkdir -p $(HANDOFF_DIR) && FLOW_RESULTS=$(HANDOFF_FROM) FLOW_NETLIST=$(HANDOFF_NETLIST) \
+  FLOW_SDC=$(HANDOFF_DIR)/$(DESIGN)_func.sdc HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEP=$(1) HANDOFF_CORNER=$(2) \
+  timeout $(HANDOFF_TIMEOUT) $(PNR) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(3) 2>&1 \
+  || { tail -n 20 $(3); exit 1; }
+
+$(HANDOFF_SPEF) &: $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS)
+	$(call HANDOFF_SESSION,parasitics,,$(HANDOFF_DIR)/parasitics.log)
+
+$(HANDOFF_VIEW)_%.lib: $(HANDOFF_VIEW)_%.spef $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS) $(HANDOFF_SDC) /opt/signoff/sdc.tcl
+	$(call HANDOFF_SESSION,liberty,$*,$(HANDOFF_DIR)/liberty_$*.log)
+
+$(HANDOFF_VIEW).lef: $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS)
+	$(call HANDOFF_SESSION,abstract,,$(HANDOFF_DIR)/abstract.log)
+
+# COPIES
+# The GDS must hold nothing on TopMetal2, whose layer numbers come from the kit's layer map.
+define HANDOFF_TOPMETAL2
+import sys
+import klayout.db as db
+
+path, layer_map = sys.argv[1:3]
+numbers = set()
+for line in open(layer_map):
+    fields = line.split()
+    name = fields[1] if fields and fields[0] == "NAME" else (fields[0] if fields else "")
+    if name.split("/")[0] == "TopMetal2":
+        numbers.add(int(fields[-2]))
+if not numbers:
+    sys.exit(f"{layer_map} gives no layer number for TopMetal2")
+
+layout = db.Layout()
+layout.read(path)
+tops = layout.top_cells()
+if len(tops) != 1:
+    sys.exit(f"{path}: {len(tops)} top cells, one expected")
+shapes = {}
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.layer in numbers:
+        found = tops[0].begin_shapes_rec(index)
+        count = 0
+        while not found.at_end():
+            count += 1
+            found.next()
+        shapes[f"{info.layer}/{info.datatype}"] = count
+total = sum(shapes.values())
+print(f"{path}: top cell {tops[0].name}, {total} shapes on TopMetal2 (layers {sorted(numbers)}: {shapes or 'none drawn'})")
+sys.exit(1 if total else 0)
+endef
+export HANDOFF_TOPMETAL2
+
+$(HANDOFF_VIEW).gds: $(HANDOFF_STAMP)
+	timeout $(HANDOFF_TIMEOUT) $(HANDOFF_PYTHON) -c "$$HANDOFF_TOPMETAL2" $(HANDOFF_GDS) $(HANDOFF_PLATFORM)/sg13g2.map
+	mkdir -p $(@D)
+	cp $(HANDOFF_GDS) $@.part
+	mv $@.part $@
+
+$(HANDOFF_VIEW).v: $(HANDOFF_STAMP)
+	mkdir -p $(@D)
+	cp $(HANDOFF_NETLIST) $@.part
+	mv $@.part $@
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# TABLES AND REPORTS
+$(HANDOFF_VIEW)_pins.tsv: $(HANDOFF_STAMP) flow/pin_order.py
+	mkdir -p $(@D)
+	timeout $(HANDOFF_TIMEOUT) python3 flow/pin_order.py $(HANDOFF_DEF) $@.part
+	mv $@.part $@
+
+$(HANDOFF_VIEW)_scan_chains.tsv: $(HANDOFF_STAMP) flow/scan_chains.py checks/liberty.py
+	mkdir -p $(@D)
+	timeout $(HANDOFF_TIMEOUT) python3 flow/scan_chains.py --netlist $(HANDOFF_NETLIST) --output $@.part \
+	  --liberty $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --liberty $(HANDOFF_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+	mv $@.part $@
+
+$(HANDOFF_DIR)/manufacturability.rpt: $(HANDOFF_STAMP) checks/manufacturability.py
+	$(MAKE) --no-print-directory check-manufacturability CHECK_ROUTED_DEF=$(HANDOFF_DEF)
+	mkdir -p $(@D)
+	cp $(CHECK_OUT)/manufacturability.rpt $@.part
+	mv $@.part $@
+
+# READ-BACK
+# The abstract and each timing view against the netlist's ports, the pin order and the functional
+# constraints. Inputs can be pointed elsewhere, as in make handoff-readback HANDOFF_READBACK_LEF=...
+HANDOFF_READBACK_LEF ?= $(HANDOFF_VIEW).lef
+HANDOFF_READBACK_LIBERTY ?= $(HANDOFF_LIBERTY)
+HANDOFF_READBACK = FLOW_RESULTS=$(HANDOFF_FROM) FLOW_NETLIST=$(HANDOFF_VIEW).v FLOW_SDC=$(HANDOFF_DIR)/$(DESIGN)_func.sdc \
+  HANDOFF_NETLIST=$(HANDOFF_VIEW).v HANDOFF_LEF=$(HANDOFF_READBACK_LEF) HANDOFF_LIBERTY='$(HANDOFF_READBACK_LIBERTY)' \
+  HANDOFF_PINS=$(HANDOFF_VIEW)_pins.tsv timeout $(HANDOFF_TIMEOUT) $(HANDOFF_READER) -threads $(HANDOFF_THREADS) \
+  -exit flow/handoff_readback.tcl
+
+$(HANDOFF_DIR)/readback.rpt: $(HANDOFF_VIEWS) flow/handoff_readback.tcl
+	$(HANDOFF_READBACK) 2>&1 | tee $@.part
+	mv $@.part $@
+
+handoff-readback:
+	$(HANDOFF_READBACK)
