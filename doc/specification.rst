@@ -75,7 +75,7 @@ Planned size
 
 The plan estimated about 32,000 standard cells. The first synthesis set ``CORR_RX`` = 1 (39,225
 logic cells against 53,472 for two receivers) and the flat netlist of the frozen RTL has 44,084
-cells, buffers and tie cells included. The planned size is therefore 44,000 cells, and the size
+cells at RTL freeze and 44,127 with the present constraints, buffers and tie cells included. The planned size is therefore 44,000 cells, and the size
 limit allows 1.5 times that. No logic was added or removed to reach a count.
 
 .. list-table:: Logic cells by unit at ``CORR_RX`` = 1, first synthesis, without buffers and tie cells
@@ -628,6 +628,12 @@ number of groups below, for either transmitter in error.
 
 At G = 15 that is about 1.5 s of radar time (7.45 us a group).
 
+The RTL estimator shows the same behaviour on its own. The trim loop bench (``make check-loop``)
+closes ``glz_residual_estimator`` around the model's boresight scene without noise, at 24 cycles
+a group, and runs every G from 0 to 15 until both trims stay within one step of their points.
+It needs from 4 groups at G = 0 to 227,372 at G = 15, 5% over ln(11.38) / K up to G = 11 and 12%
+over at G = 15. Its budget is 1.25 ln(11.38) / K + 20 groups, so G = 15 keeps 10% of it.
+
 Update slot and trim loads
 --------------------------
 
@@ -1042,6 +1048,9 @@ flops (see the SRAM margins).
 
 ``axi_aclk`` gets its own small tree in the bottom strip, delayed at its root to the insertion
 delay of the ``clk`` tree. The mean arrivals of the two clocks stay within 0.1 ns of each other.
+The tree stage matches them on estimated wires, and routing adds about 0.2 ns more to the larger
+``clk`` tree, so a stage after routing measures the gap on extracted wires at the slow corner
+and adds one more delay cell ahead of the ``axi_aclk`` root where that narrows it.
 Without that match a 0.5 ns ``axi_aclk`` tree against a 2 ns ``clk`` tree would give about
 -1.25 ns of hold on the crossing bits, and some hundred hold buffers.
 
