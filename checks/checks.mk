@@ -94,9 +94,10 @@ check-current-density:
 CHECK_FINAL_NETLIST ?= $(CHECK_FLOW)/glazing_ddm_final.v
 .PHONY: check-scan-shift
 checks: check-scan-shift
+check-scan-shift: SIM_THREADS := $(CHECK_THREADS)
 check-scan-shift:
-	$(call CHECK_REPORT,python3 checks/scan_shift/scan_shift.py --netlist $(CHECK_FINAL_NETLIST) \
-	  --out $(CHECK_OUT)/scan_shift --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT),scan_shift)
+	$(call CHECK_REPORT,python3 checks/scan_shift/scan_shift.py --sim '$(SIM)' --netlist $(CHECK_FINAL_NETLIST) \
+	  --out $(CHECK_OUT)/scan_shift --timeout $(CHECK_TIMEOUT),scan_shift)
 
 # FOUR-STATE CHECK
 # No control output is X after reset, on the RTL and on the synthesized netlist.

@@ -97,13 +97,14 @@ def current_density():
 
 
 def scan_shift():
-    def run(name):
-        return ['python3', os.path.join(HERE, 'scan_shift', 'scan_shift.py'), '--netlist', case(name),
+    def run(name, simulator=os.environ.get('CHECK_SIM', '')):
+        return ['python3', os.path.join(HERE, 'scan_shift', 'scan_shift.py'), '--sim', simulator, '--netlist', case(name),
                 '--out', os.path.join(ROOT, 'build', 'checks', 'selftest', name.replace('.', '_'))]
     return [
         ('scan shift clean', run('scan_clean.v'), True, 'PASS'),
         ('scan shift chain held in reset', run('scan_faults.v'), False, 'chain 2 length 3: 100 bits compared, 45 wrong'),
         ('scan shift missing netlist', run('no_such.v'), False, 'not found'),
+        ('scan shift missing simulator', run('scan_clean.v', 'no_such_simulator'), False, 'not found: no_such_simulator'),
     ]
 
 

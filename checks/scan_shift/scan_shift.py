@@ -1,6 +1,8 @@
 import argparse
 import json
 import os
+import re
+import shlex
 import subprocess
 import sys
 
@@ -13,10 +15,13 @@ KIT = os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'ihp-sg13g2', 'libs.r
 SRAM = 'RM_IHPSG13_1P_256x64_c2_bm_bist'
 CELL_LIB = os.path.join(KIT, 'sg13g2_stdcell', 'lib', 'sg13g2_stdcell_typ_1p20V_25C.lib')
 SRAM_LIB = os.path.join(KIT, 'sg13g2_sram', 'lib', SRAM + '_typ_1p20V_25C.lib')
+CELL_MODELS = [os.path.join(KIT, 'sg13g2_stdcell', 'verilog', 'sg13g2_udp.v'),
+               os.path.join(KIT, 'sg13g2_stdcell', 'verilog', 'sg13g2_stdcell.v')]
 SRAM_MODELS = [os.path.join(KIT, 'sg13g2_sram', 'verilog', SRAM + '.v'),
                os.path.join(KIT, 'sg13g2_sram', 'verilog', 'RM_IHPSG13_1P_core_behavioral_bm_bist.v')]
 TOP = 'glazing_ddm'
 CHAINS = 8
+RESULT_LINE = re.compile(r'chain (\d+) length (\d+): (\d+) bits compared, (\d+) wrong$')
 
 
 class CheckError(Exception):
@@ -31,10 +36,9 @@ def run(command, log, timeout):
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
         except subprocess.TimeoutExpired:
             raise CheckError('%s timed out after %d s (log %s)' % (command[0], timeout, log))
-    if result.returncode != 0:
-        with open(log) as handle:
-            tail = handle.read().splitlines()[-15:]
-        raise CheckError('%s exited %d (log %s):\n  %s' % (command[0], result.returncode, log, '\n  '.join(tail)))
+        except FileNotFoundError:
+            raise CheckError('not found: %s' % command[0])
+    return result.returncode
 
 
 # CHAIN LENGTHS FROM THE NETLIST
@@ -43,7 +47,12 @@ def read_netlist(netlist, out, timeout):
     target = os.path.join(out, 'netlist.json')
     script = 'read_liberty -lib %s; read_liberty -lib %s; read_verilog %s; hierarchy -top %s; write_json %s' % (
         CELL_LIB, SRAM_LIB, netlist, TOP, target)
-    run(['yosys', '-q', '-p', script], os.path.join(out, 'yosys_json.log'), timeout)
+    log = os.path.join(out, 'yosys_json.log')
+    code = run(['yosys', '-q', '-p', script], log, timeout)
+    if code != 0:
+        with open(log) as handle:
+            tail = handle.read().splitlines()[-15:]
+        raise CheckError('yosys exited %d (log %s):\n  %s' % (code, log, '\n  '.join(tail)))
     with open(target) as handle:
         design = json.load(handle)
     if TOP not in design['modules']:
@@ -119,24 +128,34 @@ def trace_chains(module, cells):
     return chains
 
 
-# CELL MODELS
+# SIMULATION
 
-def cell_models(out, timeout):
-    target = os.path.join(out, 'cells.v')
-    script = 'read_liberty -ignore_miss_func -ignore_miss_data_latch %s; write_verilog -noattr %s' % (CELL_LIB, target)
-    run(['yosys', '-q', '-p', script], os.path.join(out, 'yosys_cells.log'), timeout)
-    return target
+def simulate(simulator, netlist, chains, out, timeout):
+    file_list = os.path.join(out, 'sources.f')
+    sources = [os.path.join(HERE, 'scan_shift_tb.sv'), os.path.abspath(netlist)]
+    with open(file_list, 'w') as handle:
+        handle.write(''.join(path + '\n' for path in sources))
+        handle.write(''.join('-v %s\n' % path for path in CELL_MODELS + SRAM_MODELS))
+    plusargs = ['+length%d=%d' % (index, length) for index, (length, _) in enumerate(chains)]
+    plusargs += ['+invert%d=%d' % (index, parity) for index, (_, parity) in enumerate(chains)]
+    command = shlex.split(simulator) + ['-f', file_list, '--top', 'scan_shift_tb', '-nospecify'] + plusargs
+    log = os.path.join(out, 'simulation.log')
+    code = run(command, log, timeout)
+    with open(log) as handle:
+        lines = handle.read().splitlines()[1:]
+    return code, lines, log
 
 
 def main():
     parser = argparse.ArgumentParser(description='Scan shift simulation through every chain of a netlist')
+    parser.add_argument('--sim', required=True, help='simulator command, as the make variable SIM gives it')
     parser.add_argument('--netlist', default='build/flow/glazing_ddm.v')
     parser.add_argument('--out', default='build/checks/scan_shift')
-    parser.add_argument('--threads', type=int, default=2)
-    parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--timeout', type=int, default=1800)
     arguments = parser.parse_args()
-    for path in [arguments.netlist, CELL_LIB, SRAM_LIB] + SRAM_MODELS:
+    if not arguments.sim.strip():
+        raise CheckError('no simulator given')
+    for path in [arguments.netlist, CELL_LIB, SRAM_LIB] + CELL_MODELS + SRAM_MODELS:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             raise CheckError('not found: %s' % path)
     out = os.path.abspath(arguments.out)
@@ -149,32 +168,24 @@ def main():
     for index, (length, parity) in enumerate(chains):
         print('chain %d: %d flops%s' % (index, length, ', inverting' if parity else ''))
 
-    models = cell_models(out, arguments.timeout)
-    build = os.path.join(out, 'obj')
-    command = ['verilator', '--binary', '--timing', '-j', str(arguments.threads), '--x-initial', 'unique',
-               '--x-assign', 'unique', '-Wno-fatal', '-Wno-lint', '-Wno-style', '-Wno-MULTIDRIVEN',
-               '--top-module', 'scan_shift_tb', '-Mdir', build, '-o', 'scan_shift_tb',
-               os.path.join(HERE, 'scan_shift_tb.sv'), os.path.join(HERE, 'clock_gate_models.v'), models,
-               arguments.netlist] + SRAM_MODELS
-    run(command, os.path.join(out, 'verilator.log'), arguments.timeout)
-
-    plusargs = ['+length%d=%d' % (index, length) for index, (length, _) in enumerate(chains)]
-    plusargs += ['+invert%d=%d' % (index, parity) for index, (_, parity) in enumerate(chains)]
-    simulation = [os.path.join(build, 'scan_shift_tb'), '+verilator+rand+reset+2',
-                  '+verilator+seed+%d' % arguments.seed] + plusargs
-    log = os.path.join(out, 'simulation.log')
-    try:
-        run(simulation, log, arguments.timeout)
-    except CheckError:
-        pass
-    with open(log) as handle:
-        lines = handle.read().splitlines()
+    code, lines, log = simulate(arguments.sim, arguments.netlist, chains, out, arguments.timeout)
+    results = {}
     for line in lines:
-        if line.startswith('chain '):
+        match = RESULT_LINE.match(line.strip())
+        if match:
             print(line)
-    verdict = 'PASS' if 'PASS' in lines and 'FAIL' not in lines else 'FAIL'
-    print(verdict)
-    return 0 if verdict == 'PASS' else 1
+            results[int(match.group(1))] = (int(match.group(2)), int(match.group(4)))
+
+    # Besides the bench's verdict, every chain must report its traced length and no wrong bit.
+    expected = {index: (length, 0) for index, (length, _) in enumerate(chains)}
+    stripped = [line.strip() for line in lines]
+    passed = code == 0 and 'PASS' in stripped and 'FAIL' not in stripped and results == expected
+    if not passed:
+        print('simulator exit %d, log %s' % (code, log))
+        for line in lines[-8:]:
+            print('  ' + line)
+    print('PASS' if passed else 'FAIL')
+    return 0 if passed else 1
 
 
 if __name__ == '__main__':
