@@ -120,8 +120,9 @@ model self-check is ``python3 model/glz_model.py --selftest``.
        hold on some 50 crossing bits.
      - minor
      - The ``axi_aclk`` root is delayed to the ``clk`` insertion delay, mean arrivals within
-       0.1 ns.
-     - flow: clock tree (latency of both clocks), signoff timing (hold at slow and fast)
+       0.1 ns, and matched again on routed wires by a stage after routing.
+     - flow: clock tree and balance stage; clock check at slow and fast (R06); signoff timing
+       (hold at slow and fast)
    * - DR-13
      - 142 tied pins per SRAM give about 1,140 tie cells if every pin gets its own.
      - minor

@@ -3,34 +3,92 @@ Integration notes
 =================
 
 ``glazing_ddm`` is placed once on the chip, between the range FFT and the radar-cube memory. These
-notes list what the chip must provide and what it receives.
+notes give what the chip must provide and what it receives. Figures come from the whole sign-off
+run R07 and its project checks (``runs/``), on the layout that ``make handoff`` reads.
 
-Clocks and test
-===============
+Clocks
+======
 
-* ``axi_aclk`` must be ``clk`` divided by two, with its rising edges aligned with rising edges of
-  ``clk`` at the block's pins. The block's constraints treat the two as related clocks, and the
-  crossings rely on it.
-* In test both clock pins must get the same shift clock (20 ns). Chain 7 holds the ``axi_aclk``
-  flops and would get half the pulses if ``axi_aclk`` stayed divided.
-* ``test_mode`` = 1 passes both reset pins straight to the flops. ``scan_en`` = 1 opens every
+``axi_aclk`` must be ``clk`` divided by two, with its rising edges aligned with rising edges of
+``clk`` at the block's pins. The block's constraints time the two as related clocks, and the
+crossings between them rely on it.
+
+Inside the block both trees are matched, so the chip aligns the edges at the pins and adds no
+offset of its own. The insertion delays from the pins to the registers are:
+
+.. list-table:: Insertion delay, ns (mean register arrival, late; min to max in brackets)
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+   * - ``clk``, 5,439 flops
+     - 1.668 (1.580 to 1.774)
+     - 0.776 (0.736 to 0.844)
+   * - ``clk``, 8 SRAM clock pins
+     - 0.663 (0.549 to 0.761)
+     - 0.346 (0.304 to 0.376)
+   * - ``axi_aclk``, 165 flops
+     - 1.695 (1.690 to 1.702)
+     - 0.722 (0.720 to 0.726)
+
+These are the clock check's figures on the flow's extracted wires with the 5% derates. The mean
+arrivals of the two clocks are 0.027 ns apart at the slow corner and 0.054 ns at the fast corner
+(the specification allows 0.1 ns). The SRAMs are clocked on an early branch on purpose.
+
+Port budgets count from the mean arrival of the registers on port paths, as sign-off measures it:
+1.759 ns (slow) and 0.816 ns (fast) for ``clk``, 1.659 ns and 0.680 ns for ``axi_aclk``. The
+Liberty views below carry these delays in their arcs, so the chip needs no latency of its own for
+the block.
+
+Resets, test and scan
+=====================
+
+* ``rst_n`` and ``axi_aresetn`` are active low and may be asserted asynchronously and
+  independently. Each is released inside the block through its own synchronizer. The constraints
+  hold each reset wire to 1 ns past its input delay (3.3 ns and 5.8 ns from the clock edge at the
+  pin).
+* ``test_mode`` = 1 passes both reset pins straight to the flops, and ``scan_en`` = 1 opens every
   clock gate and disables every SRAM. Both must be 0 in functional operation.
-* ``rst_n`` and ``axi_aresetn`` may be asserted asynchronously and independently. Each is released
-  through the block's own synchronizer.
+* In test both clock pins must get the same shift clock (20 ns, 50 MHz). Chain 7 holds the
+  ``axi_aclk`` flops and would get half the pulses if ``axi_aclk`` stayed divided.
+* There are eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6 hold 777 ``clk``
+  flops each and chain 7 the 165 ``axi_aclk`` flops. No chain crosses a clock domain, and none
+  ends on a synchronizer's first stage. The scan chain table gives each chain's first and last
+  flop.
 
 Placement and power
 ===================
 
-* The block's origin must lie on a multiple of 1.68 um in y, so that its reserved Metal5 tracks
-  (y = 1.68m from its lower edge) coincide with the chip's.
-* The outline is an L. Its upper-right notch (W/3 x H/2) belongs to the range FFT, and the block
-  draws nothing there.
-* The block draws nothing on TopMetal2. Its power pins are TopMetal1 straps, which the chip's
-  TopMetal2 straps (75.6 um pitch) cross and feed.
-* The block's static IR drop is held to 3% per rail at those crossings. The chip's own drop down
-  to the crossings adds to it.
+* The outline is an L, 2,688.00 x 1,344.00 um. Its upper-right notch (896.00 x 672.00 um) belongs
+  to the range FFT, and the block draws nothing there.
+* The block's origin must lie on a multiple of 1.68 um in y. Every fourth Metal5 track, at
+  y = 1.68 m um from the block's lower edge (m an integer), is reserved across the block for the
+  chip's front-end control and calibration nets, and the block draws nothing within 0.31 um of
+  those lines. The abstract LEF leaves them open.
+* The block draws nothing on TopMetal2. Its power pins are vertical TopMetal1 straps, 3.0 um wide,
+  ``VDD`` and ``VSS`` alternating 37.8 um apart (``VDD`` at x = 23.68 + 75.6 k um). The chip's horizontal TopMetal2 straps, at
+  75.6 um pitch from the block's origin with ``VSS`` half a pitch above ``VDD``, cross and feed
+  them.
 * The FFT pins sit on the notch's two inner edges near its inner corner, the cube pins on the left
-  edge, and the AXI, trim, clock, reset and scan pins on the bottom edge.
+  edge, and the AXI, trim, clock, reset and scan pins on the bottom edge. The pin order gives each
+  pin's edge, layer, position and width.
+
+The requirements allow 3% of static IR drop per rail, shared between the block and the chip
+above it. The block's own drop, fed at the TopMetal2 crossings, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block drop
+     - Left to the chip's grid
+   * - ``VDD``
+     - 1.73 mV (0.144%)
+     - 2.856% (34.3 mV)
+   * - ``VSS``
+     - 1.32 mV (0.110%)
+     - 2.890% (34.7 mV)
 
 Sequencer
 =========
@@ -39,41 +97,62 @@ Sequencer
   as (-j)^(kn) would move it to band 4 - k.
 * A positive trim step reduces the transmitter's phase advance per chirp by 2 pi / 4096, modulo
   4096 steps.
-* The sequencer latches ``trim_tx0`` and ``trim_tx1`` in the cycle where ``trim_valid`` is high
-  and applies them from the group after the one in which it latched them. The loop's gain and
+* ``trim_valid`` comes 25 ``clk`` periods after the group's last bin is taken (at most 27) and is
+  high for one cycle. The trims change only then and hold between updates.
+* The sequencer must latch ``trim_tx0`` and ``trim_tx1`` in the cycle where ``trim_valid`` is high
+  and apply them from the group after the one in which it latched them. The loop's gain and
   stability are derived for exactly this delay.
-* ``trim_valid`` comes 25 ``clk`` periods after the group's last bin is taken, at most 27.
 
 Streams
 =======
 
 * The FFT must mark bin 0 of chirp 0 with ``fft_first`` and bin 255 of every chirp with
   ``fft_last``. A marker mismatch costs up to two groups of trim updates.
-* With ``cube_ready`` held high the block takes one bin per cycle and never stalls the FFT. If
-  the cube memory stalls, the block stalls the FFT in chirp 3 only.
+* With ``cube_ready`` held high the block takes one bin a cycle and never stalls the FFT. A group
+  leaves as 512 words, TX0 bins 0 to 255 and then TX1 bins 0 to 255, with ``cube_last`` on the last.
+  If the cube memory stalls, the block stalls the FFT in chirp 3 only.
+* After any reset or enable the block discards words, with ``fft_ready`` high, until a word with
+  ``fft_first``.
 
 Hand-off views
 ==============
 
+``make handoff`` writes every view into ``build/handoff`` from the routed database of
+``make signoff`` and reads the LEF and the Liberty views back against the netlist's ports.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 36 64
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the routed block, without TopMetal2
-   * - LEF
-     - L-shaped outline, pins, obstructions on Metal1 to TopMetal1
-   * - Liberty
-     - slow, typical and fast timing views of the block
-   * - netlist
-     - the scan-inserted, routed netlist with the chains stitched
-   * - SPEF
-     - extracted parasitics per corner
-   * - SDC
-     - ``func`` and ``shift`` constraints
-   * - pin order
-     - pin names, edges and positions
-   * - manufacturability report
-     - the routed database's report, zero violations
+   * - ``glazing_ddm.gds``
+     - the routed block, with no shape on TopMetal2
+   * - ``glazing_ddm.v``
+     - the scan-inserted, routed netlist with the eight chains stitched
+   * - ``glazing_ddm_func.sdc``, ``glazing_ddm_shift.sdc``, ``glazing_ddm_common.sdc``
+     - the ``func`` and ``shift`` constraints and the part they share
+   * - ``glazing_ddm_slow.spef``, ``glazing_ddm_typ.spef``, ``glazing_ddm_fast.spef``
+     - extracted parasitics for the maximum, nominal and minimum RC, which sign-off reads at the
+       slow, typical and fast corners
+   * - ``glazing_ddm_slow.lib``, ``glazing_ddm_typ.lib``, ``glazing_ddm_fast.lib``
+     - timing views of the block in ``func``, each written with one corner loaded and without
+       port drivers
+   * - ``glazing_ddm.lef``
+     - abstract: L outline, pins, obstructions on Metal1 to TopMetal1 with the reserved Metal5
+       lines open
+   * - ``glazing_ddm_pins.tsv``
+     - the pin order: group, name, edge, layer, position and width, in the order FFT, cube, trims,
+       AXI, clocks and resets, scan
+   * - ``glazing_ddm_scan_chains.tsv``
+     - chain, clock, ``scan_in`` and ``scan_out`` pins, length, first and last flop
+   * - ``manufacturability.rpt``
+     - the manufacturability report of the routed database, zero by every rule
+
+The constraints take their port budgets from the sign-off command's SDC helper
+(``/opt/signoff/sdc.tcl``), which places them at the mean register arrival. A chip flow without
+that helper must replace ``at_mean_arrival`` by the figures above.
+
+The SPEF files come from one extraction with the kit's nominal rules, with the capacitance scaled
+by 1.12 and 0.88 for the maximum and minimum RC, as sign-off does. They are not sign-off's own
+files and read about 2% more capacitance in all.

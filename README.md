@@ -12,77 +12,103 @@ with eight 256x64 SRAMs on an L-shaped outline.
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run, R05, ran `make signoff` from a clean
-checkout at commit `5c2bdc6` and passed 28 checks: function (bench, coverage, 26 of 30 and 18 of
-20 mutants, gate-level simulation), logic (size, structure, crossings, equivalence, RTL match),
-timing in both modes at all three corners (setup +0.134 ns, hold +0.066 ns), layout (placement,
-macros, grid, routing with no marker, antennas, power, IR drop 0.11% at the TopMetal2
-crossings), DRC with the kit's extra rules, LVS and goals. It ended SIGNOFF FAIL on one check,
-record: `runs/signoff.csv` had been written from that layout without four timing-constraint
-figures, which a later `--record` run adds. The lock check was not applicable in the clone, which
-had no locked copy beside it, and passes in this checkout. No whole run has yet given SIGNOFF PASS.
-
-Of the project checks in R03 (`runs/r03_clean_full_signoff.rst`), manufacturability (zero),
-utilization (50.05% over the L at the floorplan), the floorplan and scan targets, the scan shift
-through all eight chains and the four-state check passed; the clock check found the clk and
-axi_aclk mean arrivals 0.110 ns apart after routing (0.127 ns in R05), against the plan's 0.1 ns, which stays open
-in `signoff/pending` with the locked size limit. Current density passes on the R03 files at
-`07551cf`.
-
-RTL freeze is declared at `20ec1ef`: the RTL has not changed since, and the outline is frozen at
-2,688.00 x 1,344.00 um (bounding box 3,612,672 um^2). The hand-off views are built by `make
-handoff` from the routed database; until a whole run passes, the block is handed off as not
-signed off.
-
-Flat timing across a hierarchy does not apply: the block is one flat level.
-
-The locked limits plan 64,000 cells, where the specification estimates about 32,000, so the size
-check allows far more than the specification plans. Synthesis gives 44,084 cells (R03), within
-1.5 x 32,000 as well.
+The block is **signed off**. Run R07 (`runs/r07_signoff_pass.rst`) ran `make signoff` from a clean
+checkout at commit `bca2787` with `build/` empty, and the sign-off command ended in
+**SIGNOFF PASS** with every check passed and `signoff/pending` empty. Every project check passed
+on the same build. Every figure below comes from R07 unless its row names another run.
 
 ## Targets and results
 
-Figures come from the whole sign-off run R03 at `70dd728`, unless the row names another run; R05 at `5c2bdc6` gave setup +0.134 ns, hold +0.066 ns, IR 0.11%, no router or DRC marker.
-
-| Target | Limit | Measured | Status |
+| Target | Limit | Measured (R07, `bca2787`) | Status |
 |---|---|---|---|
-| Core clock at the slow corner with OCV | 7.2727 ns, 0.22 ns uncertainty, 5% derate | setup slack +0.129 ns (func), +1.53 ns (shift) | met |
-| Hold, fast and slow corners | 0.05 ns uncertainty | +0.073 ns (fast), +0.274 ns (slow) | met |
-| AXI4-Lite clock | clk / 2, synchronous | timed with clk; mean register arrivals 1.825 / 1.715 ns (late, slow corner) | timing met; 0.110 ns apart against the plan's 0.1 ns, open |
-| Scan shift | 50 MHz | both clocks at 20 ns in mode shift; eight chains (7 x 777 clk flops, 165 axi_aclk flops) | met |
-| Port budgets | FFT 3.3, cube 3.6, trims 4.0, AXI 5.8, shift 6.0 ns | through `at_mean_arrival`; port skew 0.17 ns; sdc, constrained and clocks checks pass | met |
+| Core clock, slow corner with OCV | 7.2727 ns, 0.22 ns uncertainty, 5% derates | setup slack +0.582 ns (func), +1.410 ns (shift) | met |
+| Hold, every corner | 0.05 ns uncertainty | +0.104 ns (fast), +0.359 ns (slow) | met |
+| AXI4-Lite clock | clk / 2, synchronous, mean arrivals within 0.1 ns | clk - axi_aclk -0.027 ns (slow), +0.054 ns (fast) | met |
+| Scan shift | 50 MHz, full scan | both clocks at 20 ns in mode shift; eight chains (7 x 777 clk flops, 165 axi_aclk flops), each shifted by simulation | met |
+| Port budgets | FFT 3.3, cube 3.6, trims 4.0, AXI 5.8, shift 6.0 ns | port registers within 0.098 ns of the mean arrival | met |
 | Throughput | 1024 cycles a group | 1024 (`FIGURE group_cycles`) | met |
 | Trim latency | at most 27 cycles | 25 in every run | met |
-| Utilization at the start | 50% | 50.05% over the L core at the floorplan, 52.01% after routing | met |
-| Static IR drop | 3% per rail | VDD 0.11%, VSS 0.53%, fed at the TopMetal2 crossings (run at `46b2bd9` on the R03 layout) | met |
-| Grid current density | the kit's DC limits | worst 31.7% of the limit (VSS Metal1 rail), vias taken as mA per cut (`07551cf` on the R03 files) | met |
-| Manufacturability report | zero | 0 reserved-track shapes, 0 TopMetal2 shapes, 0 low trunk wire, 0 unpadded cells | met |
-| DRC, LVS | no marker | R05: DRC clean with the extra rules, LVS clean (R03 had 4 Metal1 markers, fixed at `5c2bdc6`) | met |
-| Mutants | 85% and 70% | 86.7% and 90% in R05 (80% in R03) | met |
-| Coverage, gate-level simulation | 90% lines and branches; every run on both netlists | passed | met |
-| Power (workload) | reported | 95.9 mW, of which SRAMs 42.4 mW and clock 12.0 mW | |
-| Cells | about 32,000 | 44,084 after synthesis | over the estimate |
+| Trim loop | converges for every LOOP_GAIN | gains 0 to 15 within one step of the ideal trim, RTL estimator (`make check-loop`) | met |
+| Utilization at the start | 50% | 50.02% over the L core at the floorplan, 51.86% after routing | met |
+| Frozen outline | 3,612,672 um^2 | 2,688.00 x 1,344.00 um bounding box, 3,612,672 um^2 | met |
+| Size | 66,000 cells (1.5 x the planned 44,000) | 44,127 after synthesis, 51,409 placed | met |
+| Static IR drop | 3% per rail | VDD 0.144%, VSS 0.110%, fed at the TopMetal2 crossings | met |
+| Grid current density | the kit's DC limits | worst 19.1% of the limit (VSS Metal1 rail), vias at most 3.5% of 0.4 mA a cut | met |
+| Manufacturability report | zero | 0 reserved-track shapes, 0 TopMetal2 shapes, 0 trunk wire below Metal4, 0 unpadded cells (of 19,552) | met |
+| Routing, antennas, DRC, LVS | no marker, no waiver | router 0, antennas 0, DRC 0 (862 rules, the extra rules included), LVS clean | met |
+| Mutants | 85% and 70% | 86.7% (26 of 30) and 90% (18 of 20) | met |
+| Coverage, gate-level simulation | 90% lines and branches; every run on both netlists | 99.3% lines, 98.7% branches; all runs pass on the synthesized and the routed netlist | met |
+| Four-state check | no control output unknown after reset | 0 unknown of 365 samples, RTL and netlist | met |
+| Power (workload) | reported | 95.6 mW, of which SRAMs 42.4 mW and clock 12.0 mW | |
+
+The planned size came from an estimate of about 32,000 cells. Synthesis at `CORR_RX` = 1 gives
+44,127, and the specification states the corrected plan of 44,000 with the reasons.
+
+## Open items and known weaknesses
+
+Nothing is open in `signoff/pending`. These points were found by the checks, by probes or by
+reasoning, and stay as they are:
+
+- Six mutants survive, above both thresholds, and no test at the ports can see them:
+  - the reset values of three crossing flops (`ack_read_data` bit 26, `req_write`, and the first
+    stage of the acknowledge synchronizer), which the four-phase handshake never lets reach a
+    port while its valid is high;
+  - the synchronous copy of the core reset held released, which changes only `axi_rdata` while
+    `RVALID` is low, or lets a write answered with SLVERR take effect, which the interface allows;
+  - an SRAM enabled with an all-zero write mask, which changes no stored word, only power;
+  - the POWER_TX0 high word latched on every read, which is always 0 at `CORR_RX` = 1.
+- The trim loop bench needs 227,372 groups at LOOP_GAIN = 15 against a budget of 253,652, so the
+  top gain keeps 10% of margin.
+- The kit states its DC current limits for 11 years at 105 C and gives no derating to the 125 C
+  slow corner. The grid stays below 20% of every limit (19.1% on the VSS Metal1 rail, vias 3.5%).
+- The hand-off SPEF files come from the router's extraction with sign-off's corner scaling, and
+  read about 2% more capacitance than sign-off's own.
+- The constraints take their port budgets from the sign-off command's SDC helper
+  (`/opt/signoff/sdc.tcl`). A chip flow without it must replace `at_mean_arrival` by the figures
+  in the integration notes.
+- The flow reads the OpenROAD-flow-scripts platform copy of the IHP views, because sign-off reads
+  that copy.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints, layout flow and sign-off
+configuration are those of `bca2787`, which R07 signed off. The commits after it add the scan
+shift check on the project's simulator, the integration notes, the run records and this README,
+and change no input of the layout.
+
+The hand-off views are built from the routed database of that run: `make signoff` (or
+`make finish`), then `make handoff`, which writes them into `build/handoff/` and reads the LEF and
+the Liberty views back against the netlist's ports. They are built, not committed, and
+`doc/integration.rst` lists them:
+
+- `glazing_ddm.gds`, the routed block with nothing on TopMetal2;
+- `glazing_ddm.v`, the scan-inserted, routed netlist;
+- `glazing_ddm_func.sdc`, `glazing_ddm_shift.sdc` and `glazing_ddm_common.sdc`;
+- `glazing_ddm_slow.spef`, `glazing_ddm_typ.spef` and `glazing_ddm_fast.spef`;
+- `glazing_ddm_slow.lib`, `glazing_ddm_typ.lib` and `glazing_ddm_fast.lib`, in mode `func`;
+- `glazing_ddm.lef`, the abstract with the L outline and the reserved Metal5 lines open;
+- `glazing_ddm_pins.tsv` (pin order), `glazing_ddm_scan_chains.tsv` and `manufacturability.rpt`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `glazing_ddm.sv` is the top |
-| `tb/` | self-checking top-level testbench (ten runs) |
+| `tb/` | self-checking top-level testbench (eleven runs) and the trim loop bench in `tb/loop/` |
 | `model/` | bit-exact Python reference model, scene generator, generators of the seed table and test vectors |
 | `tests/cases/` | test inputs that the project writes (vectors, small DEF files for the checks' failing cases) |
 | `constraints/` | SDC by mode: `glazing_ddm_func.sdc`, `glazing_ddm_shift.sdc`, and what they share |
-| `flow/` | layout stages from floorplan to GDS, with `flow.mk` |
-| `checks/` | the project's own checks (manufacturability, utilization, floorplan, clocks, current density, scan shift, X propagation) |
+| `flow/` | layout stages from floorplan to GDS, the clock balance after routing, and the hand-off views |
+| `checks/` | the project's own checks (manufacturability, utilization, floorplan, clocks, current density, scan shift, four-state) |
 | `signoff/` | sign-off configuration, locked limits, `pending` |
 | `tools/` | everything that names the team's synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | table of layout runs and a record of each run that decided something |
+| `runs/` | table of runs and a record of each run that decided something |
 
 ## Building
 
 The project needs the installed IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts' platform
-copy of it (`$FLOW_HOME`), KLayout, OpenROAD, Verilator, the team tools listed in
+copy of it (`$FLOW_HOME`), KLayout, OpenROAD, Yosys, the team tools listed in
 `tools/README.rst`, and the sign-off command `signoff`, which is the project's sign-off: only its
 SIGNOFF PASS signs the block off.
 
@@ -90,9 +116,9 @@ SIGNOFF PASS signs the block off.
 |---|---|
 | `make synth` | synthesis to `build/synth/glazing_ddm.v` |
 | `make cells` | cell count by unit |
-| `make finish` | floorplan, power grid, placement with scan, clock tree, routing, GDS |
+| `make finish` | floorplan, power grid, placement with scan, clock tree, routing, clock balance, GDS |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run and the project checks |
-| `make handoff` | the hand-off views in `build/handoff/` |
+| `make handoff` | the hand-off views in `build/handoff/`, after `make signoff` or `make finish` |
 | `make checks`, `make check-selftest` | the project checks, and each check against its failing input |
 | `make ci` | what CI runs (below) |
 
@@ -102,8 +128,7 @@ that every run starts empty. Stages redo when the content of their inputs change
 ## Continuous integration
 
 `.ci/run` installs what it needs and runs `make ci`: the testbench, mutants and coverage through
-`signoff run --only lock,design,bench,mutants,coverage`, the layout through global placement, the
-equivalence proof of that placed netlist against the RTL, `signoff run --early` on the placed DEF,
-and the floorplan check. At `142cac4` it passed in 13 minutes from a fresh clone with an empty
-`HOME`: 26 of 30 and 18 of 20 mutants caught, coverage above 90%, the placed netlist proved
-equivalent to the RTL, the early sign-off and the floorplan check clean.
+`signoff run --only lock,design,bench,mutants,coverage`, the trim loop bench, the layout through
+global placement, the equivalence proof of that placed netlist against the RTL, `signoff run
+--early` on the placed DEF, and the floorplan check. At `bca2787` it passed in 11.4 minutes from a
+fresh clone with an empty `HOME`.
