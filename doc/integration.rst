@@ -60,8 +60,11 @@ Resets, test and scan
 Placement and power
 ===================
 
-* The outline is an L, 2,688.00 x 1,344.00 um. Its upper-right notch (896.00 x 672.00 um) belongs
-  to the range FFT, and the block draws nothing there.
+* The outline is an L, 2,688.00 x 1,344.00 um. Its upper-right notch belongs to the range FFT.
+  The notch's inner corner lies on the site and row grids at (1,791.84, 672.84) um, so the notch
+  is 896.16 x 671.16 um, 0.84 um less high than half the block's height. No metal of the block
+  crosses the notch's edges. The NWell and pSD layers of the cells at the ends of the rows reach
+  up to 0.24 um past its vertical edge, and the FFT must keep its wells' spacing to them.
 * The block's origin must lie on a multiple of 1.68 um in y. Every fourth Metal5 track, at
   y = 1.68 m um from the block's lower edge (m an integer), is reserved across the block for the
   chip's front-end control and calibration nets, and the block draws nothing within 0.31 um of

@@ -66,6 +66,10 @@ reasoning, and stay as they are:
 - The constraints take their port budgets from the sign-off command's SDC helper
   (`/opt/signoff/sdc.tcl`). A chip flow without it must replace `at_mean_arrival` by the figures
   in the integration notes.
+- The notch's inner corner is snapped to the site and row grids at (1,791.84, 672.84) um, so the
+  range FFT's corner is 896.16 x 671.16 um, 0.84 um less high than half the block's height, and
+  the cells' NWell at the ends of the rows reaches 0.24 um into it. The specification's frozen
+  outline and the integration notes give these figures.
 - The flow reads the OpenROAD-flow-scripts platform copy of the IHP views, because sign-off reads
   that copy.
 
