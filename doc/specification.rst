@@ -972,7 +972,9 @@ the die, not the other way round.
      - 315 um
 
 The frozen outline's bounding box is 2,688.00 x 1,344.00 um (3,612,672 um^2); the L die covers
-3,011,205 um^2 and its core 2,936,675 um^2, which gives 50.05% at the floorplan.
+3,011,205 um^2 and its core 2,936,675 um^2, which gave 50.05% at the floorplan at RTL freeze
+and gives 50.02% with the netlist of the present constraints (R07). The notch's inner corner lies
+on the site and row grids at (1,791.84, 672.84) um, so the notch is 896.16 x 671.16 um.
 
 Macro arrangement
 -----------------

@@ -15,7 +15,9 @@ with eight 256x64 SRAMs on an L-shaped outline.
 The block is **signed off**. Run R07 (`runs/r07_signoff_pass.rst`) ran `make signoff` from a clean
 checkout at commit `bca2787` with `build/` empty, and the sign-off command ended in
 **SIGNOFF PASS** with every check passed and `signoff/pending` empty. Every project check passed
-on the same build. Every figure below comes from R07 unless its row names another run.
+on the same build. The release run (`signoff run --release`, R08) passed on that layout, and the
+hand-off views were built from it and read back. Every figure below comes from R07 unless its row
+names another run.
 
 ## Targets and results
 
@@ -35,7 +37,7 @@ on the same build. Every figure below comes from R07 unless its row names anothe
 | Static IR drop | 3% per rail | VDD 0.144%, VSS 0.110%, fed at the TopMetal2 crossings | met |
 | Grid current density | the kit's DC limits | worst 19.1% of the limit (VSS Metal1 rail), vias at most 3.5% of 0.4 mA a cut | met |
 | Manufacturability report | zero | 0 reserved-track shapes, 0 TopMetal2 shapes, 0 trunk wire below Metal4, 0 unpadded cells (of 19,552) | met |
-| Routing, antennas, DRC, LVS | no marker, no waiver | router 0, antennas 0, DRC 0 (862 rules, the extra rules included), LVS clean | met |
+| Routing, antennas, DRC, LVS | no marker, no waiver | router 0, antenna check clean, DRC 0 (862 rules, the extra rules included), LVS clean | met |
 | Mutants | 85% and 70% | 86.7% (26 of 30) and 90% (18 of 20) | met |
 | Coverage, gate-level simulation | 90% lines and branches; every run on both netlists | 99.3% lines, 98.7% branches; all runs pass on the synthesized and the routed netlist | met |
 | Four-state check | no control output unknown after reset | 0 unknown of 365 samples, RTL and netlist | met |
@@ -51,8 +53,8 @@ reasoning, and stay as they are:
 
 - Six mutants survive, above both thresholds, and no test at the ports can see them:
   - the reset values of three crossing flops (`ack_read_data` bit 26, `req_write`, and the first
-    stage of the acknowledge synchronizer), which the four-phase handshake never lets reach a
-    port while its valid is high;
+    stage of the acknowledge synchronizer), which reach no port while its valid is high, or change
+    only in a cycle in which nothing reads them;
   - the synchronous copy of the core reset held released, which changes only `axi_rdata` while
     `RVALID` is low, or lets a write answered with SLVERR take effect, which the interface allows;
   - an SRAM enabled with an all-zero write mask, which changes no stored word, only power;
@@ -70,6 +72,8 @@ reasoning, and stay as they are:
   range FFT's corner is 896.16 x 671.16 um, 0.84 um less high than half the block's height, and
   the cells' NWell at the ends of the rows reaches 0.24 um into it. The specification's frozen
   outline and the integration notes give these figures.
+- Metal density was not checked. The block carries no fill, and the kit's density rules apply to
+  the chip after its fill.
 - The flow reads the OpenROAD-flow-scripts platform copy of the IHP views, because sign-off reads
   that copy.
 
@@ -78,7 +82,9 @@ reasoning, and stay as they are:
 Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints, layout flow and sign-off
 configuration are those of `bca2787`, which R07 signed off. The commits after it add the scan
 shift check on the project's simulator, the integration notes, the run records and this README,
-and change no input of the layout.
+and change no input of the layout. `signoff run signoff/glazing_ddm.toml --release` passed at
+`9f32784` on the R07 layout with nothing open (R08, `runs/r08_release_handoff.rst`). At a release
+of this size sign-off leaves out the kit's extra DRC rules, which R07 ran clean on the same GDS.
 
 The hand-off views are built from the routed database of that run: `make signoff` (or
 `make finish`), then `make handoff`, which writes them into `build/handoff/` and reads the LEF and
