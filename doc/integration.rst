@@ -77,7 +77,7 @@ Placement and power
   edge, and the AXI, trim, clock, reset and scan pins on the bottom edge. The pin order gives each
   pin's edge, layer, position and width.
 
-The requirements allow 3% of static IR drop per rail, shared between the block and the chip
+The specification allows 3% of static IR drop per rail, shared between the block and the chip
 above it. The block's own drop, fed at the TopMetal2 crossings, is:
 
 .. list-table::
