@@ -41,7 +41,8 @@ The first layout with the new stage read hold +0.055 ns at the fast corner in si
 ``trim_acc[0][1]`` to ``trim_acc[0][3]`` in the estimator, against +0.084 ns in the flow's own
 report. Sign-off takes the minimum RC at the fast corner (0.88 of the nominal capacitance), which
 the flow's nominal extraction misses, so the hold repair after detailed routing now keeps 0.1 ns
-instead of 0.03 ns. It added 12 hold buffers.
+instead of 0.03 ns. It found 12 endpoints under that margin and inserted 389 hold buffers, against
+8 at the old margin.
 
 Before and after
 ----------------

@@ -140,5 +140,5 @@ that every run starts empty. Stages redo when the content of their inputs change
 `.ci/run` installs what it needs and runs `make ci`: the testbench, mutants and coverage through
 `signoff run --only lock,design,bench,mutants,coverage`, the trim loop bench, the layout through
 global placement, the equivalence proof of that placed netlist against the RTL, `signoff run
---early` on the placed DEF, and the floorplan check. At `bca2787` it passed in 11.4 minutes from a
-fresh clone with an empty `HOME`.
+--early` on the placed DEF, and the floorplan check. At `6a75bd4` it passed in 8.1 minutes from a
+fresh clone with an empty `HOME`, and at `bca2787` in 11.4 minutes.
