@@ -60,6 +60,15 @@ check-floorplan:
 	$(call CHECK_REPORT,$(CHECK_PYTHON) checks/floorplan.py $(CHECK_LEFS) --def $(CHECK_PLACED_DEF) \
 	  --floorplan-def $(CHECK_FLOORPLAN_DEF) --config flow/config.tcl --scripts 'flow/*.tcl',floorplan)
 
+# OUTLINE
+# Every shape of the routed GDS inside the L and clear of the notch's keep-out.
+CHECK_ROUTED_GDS ?= $(CHECK_FLOW)/glazing_ddm.gds
+.PHONY: check-outline
+checks: check-outline
+check-outline:
+	$(call CHECK_REPORT,timeout $(CHECK_TIMEOUT) $(PYTHON_EXE) checks/outline.py --gds $(CHECK_ROUTED_GDS) \
+	  --map $(CHECK_PLATFORM)/sg13g2.map,outline)
+
 # CLOCKS
 # Skew and insertion delay of clk and axi_aclk, SRAM clock pins apart, and tie cell loads, one
 # corner a session, on the parasitics the flow wrote with the routed layout;

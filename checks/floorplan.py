@@ -14,6 +14,9 @@ from layoutdb import CheckError
 SRAM_COUNT = 8
 HALO = 10.0
 OUTLINE_TOLERANCE = 4.0   # one row or a few sites of snapping
+KEEP_OUT = 0.90           # along the notch's inner edges, half of NW.b1
+OVERHANG_X = 0.30         # NWell and pSD past a cell's sides
+OVERHANG_Y = 0.39         # NWell past a cell's top
 CHAINS = 8
 CHAIN_CLOCKS = {index: 'clk' for index in range(7)}
 CHAIN_CLOCKS[7] = 'axi_aclk'
@@ -50,17 +53,29 @@ def overlaps(first, second):
 
 # OUTLINE AND NOTCH
 
+def planned_notch(block):
+    """The specification's notch: the die's upper-right W/3 x H/2."""
+    die = block.getDieArea()
+    return (die.xMin() + (2 * die.dx()) // 3, die.yMin() + die.dy() // 2, die.xMax(), die.yMax())
+
+
 def check_outline(block, cut, found):
     die = block.getDieArea()
     to_um = lambda value: layoutdb.microns(block, value)
     width, height = to_um(die.dx()), to_um(die.dy())
     notch_width, notch_height = to_um(cut[2] - cut[0]), to_um(cut[3] - cut[1])
     problems = []
+    if found != 'die outline':
+        problems.append('the die is a rectangle and the L only a placement blockage')
     if abs(width - 2 * height) > OUTLINE_TOLERANCE:
         problems.append('die %.2f x %.2f um is not 2:1' % (width, height))
-    if abs(notch_width - width / 3) > OUTLINE_TOLERANCE or abs(notch_height - height / 2) > OUTLINE_TOLERANCE:
-        problems.append('notch %.2f x %.2f um, planned W/3 x H/2 = %.2f x %.2f um'
-                        % (notch_width, notch_height, width / 3, height / 2))
+    # One-sided: the notch may exceed W/3 x H/2 by the keep-out, never fall short of it.
+    for name, size, planned in (('width', notch_width, width / 3), ('height', notch_height, height / 2)):
+        if size < planned - 0.0005:
+            problems.append('notch %s %.2f um is less than the planned %.2f um' % (name, size, planned))
+        elif size > planned + KEEP_OUT + 0.0005:
+            problems.append('notch %s %.2f um exceeds the planned %.2f um by more than the %.2f um keep-out'
+                            % (name, size, planned, KEEP_OUT))
     if cut[2] != die.xMax() or cut[3] != die.yMax():
         problems.append('notch does not reach the upper-right corner of the die')
     return problems, 'die %.2f x %.2f um, notch %.2f x %.2f um (%s)' % (width, height, notch_width, notch_height, found)
@@ -84,24 +99,52 @@ def check_notch(block, cut, found):
                     covered = True
             if not covered:
                 problems.append('no %s routing obstruction covers the notch' % layer)
+
+    # Held to the planned notch, and to the keep-out inside its edges
+    planned = planned_notch(block)
+    keep_out = layoutdb.dbu(block, KEEP_OUT)
+    zone = (planned[0] - keep_out, planned[1] - keep_out, planned[2], planned[3])
+    reach_x, reach_y = layoutdb.dbu(block, OVERHANG_X), layoutdb.dbu(block, OVERHANG_Y)
+
+    def with_wells(box):
+        return (box[0] - reach_x, box[1] - reach_y, box[2] + reach_x, box[3] + reach_y)
+
     for row in block.getRows():
-        if overlaps(box_of(row.getBBox()), cut):
+        box = box_of(row.getBBox())
+        if overlaps(box, planned):
             problems.append('row %s reaches into the notch' % row.getName())
+        elif overlaps(with_wells(box), planned):
+            problems.append('row %s: its cells\' wells reach past the notch edge' % row.getName())
+        elif overlaps(with_wells(box), zone):
+            problems.append('row %s: its cells\' wells reach into the %.2f um keep-out' % (row.getName(), KEEP_OUT))
     for inst in block.getInsts():
-        if inst.isPlaced() and overlaps(box_of(inst.getBBox()), cut):
+        if not inst.isPlaced() or inst.getMaster().isBlock():
+            continue
+        box = box_of(inst.getBBox())
+        if overlaps(box, planned):
             problems.append('instance %s lies in the notch' % inst.getName())
+        elif overlaps(with_wells(box), zone):
+            problems.append('instance %s: its wells reach %s' % (
+                inst.getName(), 'past the notch edge' if overlaps(with_wells(box), planned) else 'into the keep-out'))
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():
-            if any(overlaps(box_of(box), cut) for box in bpin.getBoxes()):
+            boxes = [box_of(box) for box in bpin.getBoxes()]
+            if any(overlaps(box, planned) for box in boxes):
                 problems.append('pin %s lies in the notch' % bterm.getName())
+                break
+            if not bterm.getName().startswith('fft_') and any(overlaps(box, zone) for box in boxes):
+                problems.append('pin %s lies in the keep-out' % bterm.getName())
                 break
     for net in block.getNets():
         for swire in net.getSWires():
             for sbox in swire.getWires():
-                if overlaps(box_of(sbox), cut):
-                    problems.append('%s supply shape lies in the notch' % net.getName())
+                if overlaps(box_of(sbox), zone):
+                    problems.append('%s supply shape at (%.2f %.2f) reaches %s' % (
+                        net.getName(), layoutdb.microns(block, sbox.xMin()), layoutdb.microns(block, sbox.yMin()),
+                        'into the notch' if overlaps(box_of(sbox), planned) else 'into the keep-out'))
                     break
-    return problems, 'blocked and empty' if not problems else ''
+    summary = 'empty, with %.2f um kept free inside its edges' % KEEP_OUT if not problems else ''
+    return problems, summary
 
 
 # MACROS
@@ -193,8 +236,8 @@ def check_pins(block, cut):
             elif side == 'bottom':
                 good = box[1] <= die.yMin()
             else:
-                vertical = box[0] <= cut[0] <= box[2] and box[1] >= cut[1] and box[3] <= cut[3]
-                horizontal = box[1] <= cut[1] <= box[3] and box[0] >= cut[0] and box[2] <= cut[2]
+                vertical = box[2] == cut[0] and box[1] >= cut[1] and box[3] <= cut[3]
+                horizontal = box[3] == cut[1] and box[0] >= cut[0] and box[2] <= cut[2]
                 good = vertical or horizontal
             if not good:
                 problems.append('%s at (%.2f %.2f) is not on the %s edge'

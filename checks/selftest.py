@@ -47,6 +47,7 @@ def floorplan():
         return openroad_python('floorplan.py', '--def', case(layout), '--floorplan-def', case(floorplan),
                                '--config', case(config), '--scripts', case(config))
     faults = run('floorplan_faults.def', 'util_over.def', 'flow_config_faults.tcl')
+    release10 = run('floorplan_release10.def', 'util_half.def', 'flow_config_clean.tcl')
     return [
         ('floorplan clean', run('floorplan_clean.def', 'util_half.def', 'flow_config_clean.tcl'), True, 'PASS'),
         ('floorplan utilization', faults, False, '55.00 % outside'),
@@ -58,8 +59,28 @@ def floorplan():
         ('floorplan chain clock', faults, False, 'chain 7 holds 1 flops not clocked by axi_aclk'),
         ('floorplan routing layers', faults, False, 'signal routing ends on TopMetal2'),
         ('floorplan track grid', faults, False, 'Metal5 pitch 0.480 um'),
+        ('floorplan release 1.0 die', release10, False, 'the die is a rectangle'),
+        ('floorplan release 1.0 notch', release10, False, 'notch height 671.16 um is less than the planned 672.00 um'),
+        ('floorplan release 1.0 row', release10, False, "row row_notch: its cells' wells reach past the notch edge"),
+        ('floorplan release 1.0 cell', release10, False, 'instance notch_edge: its wells reach past the notch edge'),
         ('floorplan missing settings', run('floorplan_clean.def', 'util_half.def', 'no_such.tcl'), False,
          'flow settings not found'),
+    ]
+
+
+def outline():
+    layer_map = os.path.join(os.environ.get('FLOW_HOME', ''), 'platforms', 'ihp-sg13g2', 'sg13g2.map')
+    run = lambda name, mapping=layer_map: [os.environ.get('PYTHON_EXE', 'python3'), os.path.join(HERE, 'outline.py'),
+                                           '--gds', case(name), '--map', mapping]
+    release10 = run('outline_release10.gds')
+    return [
+        ('outline clean', run('outline_clean.gds'), True, 'PASS'),
+        ('outline release 1.0 die', release10, False, 'is not the L less the notch'),
+        ('outline release 1.0 well', release10, False, '31/0: 1 shapes past the notch edges'),
+        ('outline release 1.0 wire', release10, False, '10/0: 1 shapes past the notch edges'),
+        ('outline release 1.0 rail', release10, False, '8/0: 1 shapes in the keep-out'),
+        ('outline missing GDS', run('no_such.gds'), False, 'GDS not found'),
+        ('outline missing layer map', run('outline_clean.gds', case('no_such.map')), False, 'layer map not found'),
     ]
 
 
@@ -145,6 +166,7 @@ GROUPS = {
     'manufacturability': manufacturability,
     'utilization': utilization,
     'floorplan': floorplan,
+    'outline': outline,
 }
 
 

@@ -935,16 +935,15 @@ which belongs to the range FFT. The L's area is
 Utilization is standard-cell area plus SRAM area over the L-shaped core, on the scan-inserted
 netlist, and starts at 50%. The SRAMs take 8 x 93,180.5 um^2 = 745,444 um^2 (each 784.48 x
 118.78 um). The core keeps margins of 10.08 um (21 sites) left and right and 11.34 um (3 rows)
-top and bottom, and the notch's inner corner is snapped to a site and a row edge. A first guess
-follows from the L alone,
+top and bottom. A first guess at the die follows from the L alone,
 
    H = sqrt((3/5) (A_cells + 745,444 um^2) / 0.5),   W = 2H,
 
-and the flow then takes the multiple of 1.68 um for H whose L core gives the utilization nearest
-50%. H on the 1.68 um grid puts the block's top edge on the reserved Metal5 grid, and W = 2H is
-then a multiple of the 0.48 um site. The die followed from this formula at the first synthesis
-after the synthesis target was set (R01) and was frozen at RTL freeze. The arrangement adapts to
-the die, not the other way round.
+and H was then taken as the multiple of 1.68 um whose L core gives the utilization nearest 50%.
+H on the 1.68 um grid puts the block's top edge on the reserved Metal5 grid, and W = 2H is then a
+multiple of the 0.48 um site. The die followed from this formula at the first synthesis after the
+synthesis target was set (R01) and was frozen at RTL freeze. The arrangement adapts to the die,
+not the other way round.
 
 .. list-table::
    :header-rows: 1
@@ -971,10 +970,68 @@ the die, not the other way round.
      - 1,344.00 um
      - 315 um
 
-The frozen outline's bounding box is 2,688.00 x 1,344.00 um (3,612,672 um^2); the L die covers
-3,011,205 um^2 and its core 2,936,675 um^2, which gave 50.05% at the floorplan at RTL freeze
-and gives 50.02% with the netlist of the present constraints (R07). The notch's inner corner lies
-on the site and row grids at (1,791.84, 672.84) um, so the notch is 896.16 x 671.16 um.
+The frozen outline's bounding box is 2,688.00 x 1,344.00 um (3,612,672 um^2). The notch runs
+from (1,792.00, 672.00) um to the upper-right corner, exactly W/3 x H/2, and both figures lie on
+the reserved 1.68 um grid. The die in the DEF, the abstract and the GDS is this L, 3,010,560 um^2.
+Its core (the core rectangle less the notch) is 2,936,036 um^2 and gives 50.03% at the floorplan
+with the present netlist.
+
+Notch keep-out
+--------------
+
+The FFT abuts the notch's two inner edges. We keep every shape of the block, on every layer,
+at least 0.90 um inside those edges, pins excepted. A neighbour that keeps the same distance on
+its side then leaves 1.80 um between the two blocks' shapes, which meets the widest spacing that
+applies across the edge. The rules that count are those between layers that both blocks draw
+near an edge (IHP SG13G2 Open Source Layout Rules):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 15 15
+
+   * - Rule
+     - Between
+     - Spacing
+     - Half
+   * - NW.b1 (section 5.1)
+     - NWell and NWell of another net
+     - 1.80 um
+     - 0.90 um
+   * - TM1.b (section 5.22)
+     - TopMetal1 and TopMetal1
+     - 1.64 um
+     - 0.82 um
+   * - NW.b (section 5.1)
+     - NWell and NWell of the same net
+     - 0.62 um
+     - 0.31 um
+   * - Mn.f (section 5.17)
+     - wide Metal2 to Metal5 lines
+     - 0.60 um
+     - 0.30 um
+   * - Act.b, Mn.b, M1.b (sections 5.5, 5.17, 5.16)
+     - Activ, Metal2 to Metal5, Metal1
+     - 0.21 um or less
+     - 0.11 um or less
+
+The FFT's wells may be on another net than ours, so NW.b1 sets the keep-out at 0.90 um. Inside
+it:
+
+* The kit's cells draw NWell and pSD past their boundary, by 0.30 um at the sides and 0.39 um at
+  the top. The rows that reach the keep-out therefore end at x <= 1,792.00 - 0.90 - 0.30 =
+  1,790.80 um, snapped inward to the site grid at 1,790.40 um. Rows that run under the notch end
+  with their top at y <= 672.00 - 0.90 - 0.39 = 670.71 um, snapped inward to the row grid at
+  669.06 um. The core is therefore an L with its inner corner at (1,790.40, 669.06) um.
+* Placement and every routing layer are blocked from (1,791.10, 671.10) um to the upper-right
+  corner. On Metal3 along the upright edge and on Metal2 along the lower edge the blockage opens
+  around each FFT pin, 0.21 um to either side, so that only the pin's own wire enters.
+* The FFT pins are 2.0 um long and end exactly on the edges, at x = 1,792.00 um (Metal3) and
+  y = 672.00 um (Metal2).
+
+The floorplan check holds the placed design to this. Its outline tolerance is one-sided: the
+notch may exceed W/3 x H/2 by the keep-out, never fall short of it, and a row, cell or well past
+the notch's edges fails. The outline check reads every layer of the routed GDS and fails on any
+shape past the L or in the keep-out, other than a pin and its own wire.
 
 Macro arrangement
 -----------------

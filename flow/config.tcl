@@ -46,6 +46,14 @@ set site_width 0.48
 set row_height 3.78
 set reserved_pitch 1.68         ;# every fourth Metal5 track
 set reserved_half_width 0.10    ;# keeps neighbours 0.32 um and 1.0 um straps 0.34 um off the line
+
+# NOTCH KEEP-OUT
+# Half the widest spacing that applies across the edge (NWell to NWell of another net, 1.80 um),
+# so a neighbour keeping the same distance abuts cleanly. The kit's cells draw NWell and pSD
+# past their boundary, by 0.30 um at the sides and 0.39 um at the top.
+set notch_keepout 0.90
+set cell_overhang_x 0.30
+set cell_overhang_y 0.39
 set signal_layers Metal1-TopMetal1
 set trunk_layers Metal4-Metal5
 

@@ -28,45 +28,32 @@ foreach inst [$block getInsts] {
   if {$scan_twin ne "NULL"} { set master $scan_twin }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set target_utilization 0.50
-set l_core_target [expr {($cell_area + $macro_area) / $target_utilization}]
 
 # OUTLINE
-# The die is W x H with W = 2H, less its upper-right W/3 x H/2 corner (the FFT's). Its height
-# is a multiple of 1.68 um, so the block origin and top edge lie on the reserved Metal5 grid,
-# and W = 2H is then a multiple of the 0.48 um site. Core margins keep the core origin on the
-# site and row grids, and the notch corner on a site and a row edge.
+# The outline was frozen at RTL freeze: a 2,688.00 x 1,344.00 um die less the FFT's corner of
+# W/3 x H/2 from (1,792.00, 672.00) um. Both figures lie on the reserved 1.68 um grid.
+set die_width 2688.0
+set die_height 1344.0
+set notch_x [expr {2.0 * $die_width / 3.0}]
+set notch_y [expr {$die_height / 2.0}]
+
+# Core margins keep the core origin on the site and row grids. Along the notch's inner edges
+# nothing of ours comes closer than notch_keepout, and the cells' wells reach past their
+# boundary, so rows end that much further in, snapped inward to the site and row grids.
 set margin_x 10.08
 set margin_y 11.34
-proc outline {die_height} {
-  global margin_x margin_y site_width row_height
-  set die_width [expr {2.0 * $die_height}]
-  set x0 $margin_x
-  set y0 $margin_y
-  set x1 [expr {$x0 + floor(($die_width - 2 * $margin_x) / $site_width + 1e-6) * $site_width}]
-  set y1 [expr {$y0 + floor(($die_height - 2 * $margin_y) / $row_height + 1e-6) * $row_height}]
-  set notch_x [expr {$x0 + round((2.0 * $die_width / 3.0 - $x0) / $site_width) * $site_width}]
-  set notch_y [expr {$y0 + round(($die_height / 2.0 - $y0) / $row_height) * $row_height}]
-  set l_core [expr {($x1 - $x0) * ($y1 - $y0) - ($x1 - $notch_x) * ($y1 - $notch_y)}]
-  return [list $die_width $x0 $y0 $x1 $y1 $notch_x $notch_y $l_core]
-}
-# First guess from the L core alone (5/12 W^2 = 5/3 H^2), then the nearest height that snaps to 50 %.
-set die_height [expr {round(sqrt($l_core_target * 3.0 / 5.0) / $reserved_pitch) * $reserved_pitch}]
-set best_error 1.0
-for {set step -40} {$step <= 40} {incr step} {
-  set height [expr {$die_height + $step * $reserved_pitch}]
-  set error [expr {abs(($cell_area + $macro_area) / [lindex [outline $height] end] - $target_utilization)}]
-  if {$error < $best_error} {
-    set best_error $error
-    set best_height $height
-  }
-}
-set die_height $best_height
-lassign [outline $die_height] die_width core_x0 core_y0 core_x1 core_y1 notch_x notch_y l_core
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + floor(($die_width - 2 * $margin_x) / $site_width + 1e-6) * $site_width}]
+set core_y1 [expr {$core_y0 + floor(($die_height - 2 * $margin_y) / $row_height + 1e-6) * $row_height}]
+set row_end_x [expr {$core_x0 + floor(($notch_x - $notch_keepout - $cell_overhang_x - $core_x0) / $site_width + 1e-6) * $site_width}]
+set row_top_y [expr {$core_y0 + floor(($notch_y - $notch_keepout - $cell_overhang_y - $core_y0) / $row_height + 1e-6) * $row_height}]
+set l_core [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - ($core_x1 - $notch_x) * ($core_y1 - $notch_y)}]
 
 initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+  -die_area [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 $row_top_y $row_end_x $row_top_y \
+    $row_end_x $core_y1 $core_x0 $core_y1]
 
 set utilization [expr {($cell_area + $macro_area) / $l_core}]
 set out [open $reports/floorplan.txt w]
@@ -74,6 +61,7 @@ puts $out [format "die_um %.2f x %.2f" $die_width $die_height]
 puts $out [format "die_area_um2 %.0f" [expr {$die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y)}]]
 puts $out [format "core_um %.2f %.2f %.2f %.2f" $core_x0 $core_y0 $core_x1 $core_y1]
 puts $out [format "notch_corner_um %.2f %.2f" $notch_x $notch_y]
+puts $out [format "row_end_um %.2f %.2f" $row_end_x $row_top_y]
 puts $out [format "cell_area_um2 %.0f" $cell_area]
 puts $out [format "macro_area_um2 %.0f" $macro_area]
 puts $out [format "l_core_area_um2 %.0f" $l_core]
@@ -90,30 +78,56 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 make_tracks TopMetal2
 
-# NOTCH
-# On the pin layers the routing obstructions start one spacing inside the notch, so the FFT
-# pins may touch its edge and no wire crosses it.
-odb::dbBlockage_create $block [um $notch_x] [um $notch_y] [um $die_width] [um $die_height]
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
-  set layer [[$db getTech] findLayer $layer]
-  set space [expr {[$layer getName] in {Metal2 Metal3} ? [$layer getSpacing] : 0}]
-  odb::dbObstruction_create $block $layer \
-    [expr {[um $notch_x] + $space}] [expr {[um $notch_y] + $space}] [um $die_width] [um $die_height]
+proc snap {value step} { return [expr {round($value / $step) * $step}] }
+proc bus {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} { lappend bits "$name\[$i\]" }
+  return $bits
 }
 
-# Rows end at the notch's inner edge. The row just below the notch stops there too, because
-# its upper rail could not be drawn along the notch and its cells would hang on their
-# neighbours' supply pins.
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] >= [um $notch_y] && [$box xMax] > [um $notch_x]} {
-    set name [$row getName]
-    set site [$row getSite]
-    set orient [$row getOrient]
-    set origin [$row getOrigin]
-    odb::dbRow_destroy $row
-    set sites [expr {([um $notch_x] - [lindex $origin 0]) / [$site getWidth]}]
-    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+# NOTCH
+# The notch and a keep-out along its inner edges are closed to placement and routing. On the
+# pin layers the keep-out opens at each FFT pin, one spacing either side, so the pins can touch
+# the edge and only their own wires reach them.
+set keepout_x [expr {$notch_x - $notch_keepout}]
+set keepout_y [expr {$notch_y - $notch_keepout}]
+odb::dbBlockage_create $block [um $keepout_x] [um $keepout_y] [um $die_width] [um $die_height]
+set fft_up [concat [bus fft_data 64] fft_valid fft_first]
+set fft_right [concat [lrange [bus fft_data 128] 64 end] fft_last fft_ready]
+set fft_pin_length 2.0
+set fft_up_y [lmap index [lsearch -all $fft_up *] {expr {[snap [expr {$notch_y + 8}] $reserved_pitch] + 0.84 + 2.52 * $index}}]
+set fft_right_x [lmap index [lsearch -all $fft_right *] {expr {[snap [expr {$notch_x + 8.16}] $site_width] + 2.88 * $index}}]
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  set layer [[$db getTech] findLayer $name]
+  set space [expr {[$layer getSpacing] / double($dbu)}]
+  switch $name {
+    Metal2 { set windows [lmap x $fft_right_x {list [expr {$x - 0.1 - $space}] [expr {$x + 0.1 + $space}]}] }
+    Metal3 { set windows [lmap y $fft_up_y {list [expr {$y - 0.1 - $space}] [expr {$y + 0.1 + $space}]}] }
+    default { set windows {} }
+  }
+  if {$windows eq {}} {
+    odb::dbObstruction_create $block $layer [um $keepout_x] [um $keepout_y] [um $die_width] [um $die_height]
+    continue
+  }
+  # Notch, then the keep-out strips around the pin windows
+  odb::dbObstruction_create $block $layer [um [expr {$notch_x + $space}]] [um [expr {$notch_y + $space}]] \
+    [um $die_width] [um $die_height]
+  set from [expr {$name eq "Metal2" ? $keepout_x : $keepout_y}]
+  foreach window [concat $windows [list [list [expr {$name eq "Metal2" ? $die_width : $die_height}] {}]]] {
+    lassign $window low high
+    if {$low > $from} {
+      if {$name eq "Metal2"} {
+        odb::dbObstruction_create $block $layer [um $from] [um $keepout_y] [um $low] [um $notch_y]
+      } else {
+        odb::dbObstruction_create $block $layer [um $keepout_x] [um $from] [um $notch_x] [um $low]
+      }
+    }
+    set from $high
+  }
+  if {$name eq "Metal2"} {
+    odb::dbObstruction_create $block $layer [um $keepout_x] [um $notch_y] [um $notch_x] [um $die_height]
+  } else {
+    odb::dbObstruction_create $block $layer [um $notch_x] [um $keepout_y] [um $die_width] [um $notch_y]
   }
 }
 
@@ -130,7 +144,6 @@ if {[llength $chirp_store] != 6 || [llength $buffers] != 2} {
 }
 set sram_width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
-proc snap {value step} { return [expr {round($value / $step) * $step}] }
 
 # Chirp store: column c holds SRAM 2c in the upper row (N, pins down) and 2c+1 in the lower
 # row (FS, pins up), both facing the spine. A 140 um channel between the first two columns
@@ -190,18 +203,18 @@ proc place_pin_row {ports layer x y dx dy size} {
     set y [expr {$y + $dy}]
   }
 }
-proc bus {name width} {
-  set bits {}
-  for {set i 0} {$i < $width} {incr i} { lappend bits "$name\[$i\]" }
-  return $bits
-}
 
 # FFT stream on the notch's two inner edges, starting near the corner.
-set fft_up [concat [bus fft_data 64] fft_valid fft_first]
-set fft_right [concat [lrange [bus fft_data 128] 64 end] fft_last fft_ready]
-# Six tracks apart, so the wires of the corner gcells can leave them.
-place_pin_row $fft_up Metal3 [expr {$notch_x - 0.5}] [expr {[snap [expr {$notch_y + 8}] $reserved_pitch] + 0.84}] 0 2.52 {1.0 0.2}
-place_pin_row $fft_right Metal2 [expr {$notch_x + 8.16}] [expr {$notch_y - 0.5}] 2.88 0 {0.2 1.0}
+# Six tracks apart, so the wires of the corner gcells can leave them. They reach through the
+# keep-out, where only their own windows are open.
+foreach port $fft_up y $fft_up_y {
+  place_pin -pin_name $port -layer Metal3 -location [list [expr {$notch_x - $fft_pin_length / 2}] $y] \
+    -pin_size [list $fft_pin_length 0.2]
+}
+foreach port $fft_right x $fft_right_x {
+  place_pin -pin_name $port -layer Metal2 -location [list $x [expr {$notch_y - $fft_pin_length / 2}]] \
+    -pin_size [list 0.2 $fft_pin_length]
+}
 
 # Cube stream on the left edge beside the packer.
 set cube [concat cube_ready cube_valid cube_last [bus cube_data 128]]
@@ -223,7 +236,7 @@ place_pin_row $axi Metal2 [expr {$core_x0 + 100.32}] 0.5 1.92 0 {0.2 1.0}
 place_pin_row $control Metal2 $control_x 0.5 1.92 0 {0.2 1.0}
 # Clock pins sit on Metal4, where their trunks run.
 place_pin_row {axi_aclk clk} Metal4 [expr {$control_x - 9.6}] 0.5 4.8 0 {0.4 1.0}
-place_pin_row $trims Metal2 [expr {$notch_x - 96.0}] 0.5 1.92 0 {0.2 1.0}
+place_pin_row $trims Metal2 [snap [expr {$notch_x - 96.0}] $site_width] 0.5 1.92 0 {0.2 1.0}
 
 # SCAN FLOPS
 # Each flop becomes its scan twin under the same name and with the same connections; SCD and

@@ -127,15 +127,13 @@ switch -- $step {
     set height [$die yMax]
     if {[$die xMin] != 0 || [$die yMin] != 0} { error "the die does not start at the origin" }
 
-    # Notch
+    # Notch: the one corner of the L die that lies inside its bounding box
     set notches {}
-    foreach blockage [$block getBlockages] {
-      set box [$blockage getBBox]
-      if {![$blockage isSoft] && [$box xMax] == $width && [$box yMax] == $height} {
-        lappend notches [list [$box xMin] [$box yMin]]
-      }
+    foreach point [[$block getDieAreaPolygon] getPoints] {
+      lassign $point x y
+      if {$x > 0 && $x < $width && $y > 0 && $y < $height} { lappend notches [list $x $y] }
     }
-    if {[llength $notches] != 1} { error "[llength $notches] placement blockages reach the die's upper-right corner" }
+    if {[llength $notches] != 1} { error "the die is not an L with its upper-right corner cut: [llength $notches] inner corners" }
     lassign [lindex $notches 0] notch_x notch_y
 
     write_abstract_lef -bloat_occupied_layers $out/$design.lef.part

@@ -53,16 +53,26 @@ for {set line 0} {$line * $reserved_pitch <= $die_height + 1e-6} {incr line} {
 puts "PDN $reserved_lines reserved Metal5 lines"
 
 # NOTCH STRIP
-# The row just below the notch stops at the notch's inner edge. Metal1 is closed in the strip
-# it leaves, where a wire would pass the end of the rail along the notch closer than the
-# Metal1 spacing. The strip starts one spacing above the rail of the next row down, and comes
-# after the grid, which trims a rail near any obstruction.
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-    set rail_top [expr {[$box yMin] - [um $row_height] + [um 0.22]}]
-    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer Metal1] \
-      [$box xMin] [expr {$rail_top + [um 0.18]}] [$box xMax] [$box yMin]
+# Rows that reach the notch's keep-out stop short of it, and leave a strip beside the last
+# full-width row. Metal1 is closed in that strip, one spacing above that row's upper rail,
+# where a wire would otherwise pass the end of the shorter rows' rails closer than the Metal1
+# spacing. The strip comes after the grid, which trims a rail near any obstruction.
+set core [$block getCoreArea]
+set full_top 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] == [$core xMax]} { set full_top [expr {max($full_top, [$box yMax])}] }
+}
+set short_end 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $full_top} { set short_end [expr {max($short_end, [$box xMax])}] }
+}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "Metal1" && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    odb::dbObstruction_create $block [$box getTechLayer] \
+      $short_end [expr {$full_top + [um 0.22] + [um 0.18]}] [$box xMax] [$box yMin]
   }
 }
 

@@ -24,23 +24,18 @@ def read_def(path):
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     die = re.search(r"^DIEAREA (.*?);", text, re.M | re.S)
     pins = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS", text, re.M | re.S)
-    blockages = re.search(r"^BLOCKAGES \d+ ;\n(.*?)^END BLOCKAGES", text, re.M | re.S)
     if not units or not die or not pins:
         sys.exit(f"{path}: no UNITS, DIEAREA or PINS section")
-    corners = numbers(die[1])
-    if len(corners) != 4 or corners[:2] != [0, 0]:
-        sys.exit(f"{path}: DIEAREA is not a rectangle from the origin")
-    width, height = corners[2:]
-
-    # The notch is the hard placement blockage that reaches the die's upper-right corner.
-    notches = []
-    for line in (blockages[1] if blockages else "").splitlines():
-        if "PLACEMENT" in line and "SOFT" not in line and "PARTIAL" not in line:
-            box = numbers(line)
-            if box[2:] == [width, height]:
-                notches.append(box[:2])
-    if len(notches) != 1:
-        sys.exit(f"{path}: {len(notches)} placement blockages reach the upper-right corner, one expected")
+    # The die is the L: six corners, one of them inside the bounding box at the notch.
+    values = numbers(die[1])
+    corners = list(zip(values[0::2], values[1::2]))
+    if len(corners) != 6 or min(corners) != (0, 0):
+        sys.exit(f"{path}: DIEAREA is not an L from the origin: {corners}")
+    width = max(x for x, _ in corners)
+    height = max(y for _, y in corners)
+    notches = [[x, y] for x, y in corners if 0 < x < width and 0 < y < height]
+    if len(notches) != 1 or (width, height) in corners:
+        sys.exit(f"{path}: DIEAREA is not an L with its upper-right corner cut: {corners}")
 
     entries = [entry for entry in pins[2].split(" ;\n") if entry.strip()]
     if len(entries) != int(pins[1]):

@@ -1,16 +1,22 @@
 UM = 1000
-DIE_W, DIE_H = 2600640, 1300320
-NOTCH_X, NOTCH_Y = 1733760, 650160
+DIE_W, DIE_H = 2688000, 1344000
+NOTCH_X, NOTCH_Y = 1792000, 672000
+# Release 1.0 drew a rectangular die and snapped the notch corner to the site and row grids.
+OLD_NOTCH_X, OLD_NOTCH_Y = 1791840, 672840
 SRAM = 'RM_IHPSG13_1P_256x64_c2_bm_bist'
 
 
-def layout(faults):
+def layout(faults, release10=False):
     lines = ['# Written by make_floorplan_cases.py', 'VERSION 5.8 ;', 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;',
              'DESIGN floorplan_case ;', 'UNITS DISTANCE MICRONS 1000 ;',
-             'DIEAREA ( 0 0 ) ( %d %d ) ;' % (DIE_W, DIE_H)]
+             'DIEAREA ( 0 0 ) ( %d %d ) ;' % (DIE_W, DIE_H) if release10 else
+             'DIEAREA ( 0 0 ) ( 0 %d ) ( %d %d ) ( %d %d ) ( %d %d ) ( %d 0 ) ;'
+             % (DIE_H, NOTCH_X, DIE_H, NOTCH_X, NOTCH_Y, DIE_W, NOTCH_Y, DIE_W)]
     for index in range(5):
         lines.append('ROW row%d CoreSite 10080 %d %s DO 5376 BY 1 STEP 480 0 ;'
                      % (index, 11340 + index * 3780, 'N' if index % 2 == 0 else 'FS'))
+    if release10:
+        lines.append('ROW row_notch CoreSite 10080 669060 N DO %d BY 1 STEP 480 0 ;' % ((OLD_NOTCH_X - 10080) // 480))
     step = 480 if faults else 420
     lines.append('TRACKS Y 0 DO %d STEP %d LAYER Metal5 ;' % (DIE_H // step, step))
 
@@ -25,6 +31,8 @@ def layout(faults):
         components.append('- scan_ff%d sg13g2_sdfrbp_1 + PLACED ( %d 11340 ) N ;' % (index, 100000 + 40000 * index))
     components.append('- clock_buffer sg13g2_buf_4 + PLACED ( 600000 11340 ) N ;')
     components.append('- scan_buffer sg13g2_buf_1 + PLACED ( 640000 11340 ) N ;')
+    if release10:
+        components.append('- notch_edge sg13g2_inv_1 + PLACED ( %d 669060 ) N ;' % (OLD_NOTCH_X - 1440))
     if faults:
         components.append('- stray sg13g2_inv_1 + PLACED ( 2000000 1000000 ) N ;')
         components.append('- crowding sg13g2_inv_1 + PLACED ( 300000 124000 ) N ;')
@@ -37,8 +45,9 @@ def layout(faults):
         shape = '( -100 -500 ) ( 100 500 )' if vertical else '( -500 -100 ) ( 500 100 )'
         pins.append('- %s + NET %s + DIRECTION %s + USE SIGNAL + LAYER %s %s + PLACED ( %d %d ) N ;'
                     % (name, name, direction, layer, shape, x, y))
-    pin('fft_data[0]', 'INPUT', 'Metal3', NOTCH_X - 500, 700000, False)
-    pin('fft_valid', 'INPUT', 'Metal2', 1800000, NOTCH_Y - 500, True)
+    notch_x, notch_y = (OLD_NOTCH_X, OLD_NOTCH_Y) if release10 else (NOTCH_X, NOTCH_Y)
+    pin('fft_data[0]', 'INPUT', 'Metal3', notch_x - 500, 700000, False)
+    pin('fft_valid', 'INPUT', 'Metal2', 1800000, notch_y - 500, True)
     if faults:
         pin('cube_data[0]', 'OUTPUT', 'Metal2', 50000, 500, True)
     else:
@@ -53,9 +62,10 @@ def layout(faults):
     lines.append('END PINS')
 
     lines.append('BLOCKAGES 7 ;')
-    lines.append('- PLACEMENT RECT ( %d %d ) ( %d %d ) ;' % (NOTCH_X, NOTCH_Y, DIE_W, DIE_H))
+    keepout, space = (0, 240) if release10 else (900, -900)
+    lines.append('- PLACEMENT RECT ( %d %d ) ( %d %d ) ;' % (notch_x - keepout, notch_y - keepout, DIE_W, DIE_H))
     for layer in ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'TopMetal1']:
-        lines.append('- LAYER %s RECT ( %d %d ) ( %d %d ) ;' % (layer, NOTCH_X + 240, NOTCH_Y + 240, DIE_W, DIE_H))
+        lines.append('- LAYER %s RECT ( %d %d ) ( %d %d ) ;' % (layer, notch_x + space, notch_y + space, DIE_W, DIE_H))
     lines.append('END BLOCKAGES')
 
     nets = []
@@ -93,3 +103,5 @@ with open('floorplan_clean.def', 'w') as handle:
     handle.write(layout(False))
 with open('floorplan_faults.def', 'w') as handle:
     handle.write(layout(True))
+with open('floorplan_release10.def', 'w') as handle:
+    handle.write(layout(False, release10=True))
