@@ -1,0 +1,50 @@
+#!/bin/bash
+# tools/sim_bench.sh threads=N dir=DIR top=TOP log=FILE timeout=S FILES.. +PLUSARGS..
+# Runs a testbench in DIR, where its includes and data files resolve, with the kit's cell and SRAM
+# models as libraries. The exit code is the simulator's; the bench's verdict is in the log.
+set -euo pipefail
+
+threads=4
+timeout=600
+files=()
+plusargs=()
+for word in "$@"; do
+    case "$word" in
+        threads=*) threads="${word#*=}" ;;
+        dir=*) dir="${word#*=}" ;;
+        top=*) top="${word#*=}" ;;
+        log=*) log="${word#*=}" ;;
+        timeout=*) timeout="${word#*=}" ;;
+        +*) plusargs+=("$word") ;;
+        *) files+=("$word") ;;
+    esac
+done
+
+kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
+libraries=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+           "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+           "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+           "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+
+# FILE LIST
+log="$(realpath -m "$log")"
+mkdir -p "$(dirname "$log")"
+list="${log%.log}.f"
+: > "$list"
+for file in "${files[@]}"; do
+    realpath -e "$file" >> "$list"
+done
+for file in "${libraries[@]}"; do
+    echo "-v $(realpath -e "$file")" >> "$list"
+done
+
+# RUN
+cd "$dir"
+command=(poppy sim --threads "$threads" -f "$list" --top "$top" -nospecify "${plusargs[@]}")
+echo "${command[*]}" > "$log"
+status=0
+timeout "$timeout" "${command[@]}" >> "$log" 2>&1 || status=$?
+if [ "$status" -eq 124 ]; then
+    echo "simulation timed out after $timeout s, see $log" >&2
+fi
+exit "$status"
