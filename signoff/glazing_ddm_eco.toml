@@ -1,0 +1,41 @@
+include = ["signoff/glazing_ddm.limits.toml", "signoff/glazing_ddm_power.toml"]
+# Release 1.2: the RTL and bench of release 1.1 with eco/release_1_2.patch applied, made by make eco-src
+design = "build/eco/src/design.json"
+related_clocks = [["clk", "axi_aclk"]]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/glazing_ddm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/glazing_ddm_shift.sdc"]
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a glz_reset_sync on the clock of the registers it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses every reset synchronizer so the tester drives the clears from the pins, and changes them only while the clocks stand still"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "byte offset inside a 32-bit register; every access is a whole word, as AXI4-Lite allows"
