@@ -143,7 +143,8 @@ Trims
      - out
      - 12
      - Phase trim of transmitter 0, unsigned, modulo 4096. One step reduces the transmitter's
-       phase advance per chirp by 2 pi / 4096. Registered, changes only with ``trim_valid``.
+       phase advance per chirp by 2 pi / 4096. Registered, changes only at the edge that raises
+       ``trim_valid``.
    * - ``trim_tx1``
      - out
      - 12
@@ -151,7 +152,8 @@ Trims
    * - ``trim_valid``
      - out
      - 1
-     - One-cycle pulse, registered, high in the cycle in which new trim values are first shown.
+     - Registered pulse that starts in the cycle in which new trim values are first shown. It is
+       two cycles wide in release 1.2 and one cycle wide in releases 1.0 and 1.1.
 
 AXI4-Lite
 ---------
@@ -325,8 +327,9 @@ rejected configuration and groups closed with zeros by a disable.
 Let edge 0 be the rising edge of ``clk`` at which the group's last bin (chirp 3, bin 255) is taken,
 or at which the last zero word of a disable enters the lane. New trims are written at edge 25,
 so ``trim_valid``, ``trim_tx0`` and ``trim_tx1`` change 25 clock periods (plus the clock-to-output
-delay) after edge 0, and ``trim_valid`` falls again at edge 26. A monitor that samples on rising
-edges first sees the pulse at edge 26. The latency figure of the testbench is 25, the difference
+delay) after edge 0. In release 1.2 ``trim_valid`` stays high for exactly two cycles and falls at
+edge 27. In releases 1.0 and 1.1 it falls at edge 26. A monitor that samples on rising edges of
+``clk`` first sees the pulse at edge 26. The latency figure of the testbench is 25, the difference
 between the edge that takes the last bin and the edge that raises ``trim_valid``. The bound is
 27. The latency does not depend on ``cube_ready``.
 
@@ -335,7 +338,37 @@ hold. A held transmitter keeps its trim, and the pulse still comes. The sequence
 trims with ``trim_valid`` and applies them from the next group it transmits.
 
 While ``STATUS.RUNNING`` is 0, a software trim load is applied at once. Both trims change, with
-a ``trim_valid`` pulse, within 3 ``clk`` cycles of the write reaching the register file.
+a ``trim_valid`` pulse of the same width, within 3 ``clk`` cycles of the write reaching the
+register file.
+
+Sampling on ``axi_aclk``
+------------------------
+
+The chirp sequencer samples ``trim_valid``, ``trim_tx0`` and ``trim_tx1`` on rising edges of
+``axi_aclk``, which fall on every other rising edge of ``clk``. In release 1.2 exactly one of
+edges 26 and 27 is an ``axi_aclk`` edge, so the sequencer finds ``trim_valid`` high at exactly one
+edge for each update, at edge 27 at the latest, whatever the phase of the stream against
+``axi_aclk``. It latches the trims at that edge and needs no edge detection. The paths to the
+sequencer are timed by the ``trim_*`` budget on ``clk`` in the table above.
+
+The block guarantees the following in release 1.2, and the sequencer may rely on it:
+
+* ``trim_tx0`` and ``trim_tx1`` change only at the edge that raises ``trim_valid``. They hold
+  through both cycles of the pulse and until the next pulse.
+* Two pulses never touch. Update slots are at least 1024 cycles apart. Immediate loads come only
+  while the lane is stopped and need a register write each, which the AXI link carries at most
+  once in 16 ``clk`` cycles, so a sample with ``trim_valid`` low always lies between two updates.
+* A TRIM write that reaches the register file during a pulse does not change the trims shown
+  with it. While the lane runs it is loaded at a later slot, and while it is stopped it gives a
+  pulse of its own.
+* A core reset ends a pulse at once and sets both trims to 0 without a pulse.
+
+In releases 1.0 and 1.1 the one-cycle pulse is seen on ``axi_aclk`` only when it rises at a
+``clk`` edge that is not an ``axi_aclk`` edge. A sequencer on ``axi_aclk`` then misses the update
+of every group whose last bin is taken between two ``axi_aclk`` edges, which for a group taken
+without a gap is one whose first bin is taken at an ``axi_aclk`` edge. It also misses every trim
+load written while the lane is stopped, because the path from the AXI slave through the register
+file always raises that pulse on an ``axi_aclk`` edge.
 
 Registers
 =========
@@ -356,7 +389,7 @@ the matching high word.
    * - 0x000
      - ID
      - RO
-     - 0x474C5A01
+     - 0x474C5A02 (release 1.2), 0x474C5A01 (releases 1.0 and 1.1)
    * - 0x004
      - CTRL
      - RW
@@ -423,8 +456,9 @@ Fields
      - [31:0]
      - ID
      - RO
-     - 0x474C5A01
-     - Block identifier.
+     - 0x474C5A02
+     - Block identifier. It reads 0x474C5A02 in release 1.2 and 0x474C5A01 in releases 1.0
+       and 1.1.
    * - CTRL
      - [0]
      - ENABLE

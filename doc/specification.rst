@@ -160,11 +160,14 @@ a group the pipeline runs as follows.
      - loop update of the trim accumulators (the update slot)
    * - 25
      - ``trim_tx0``, ``trim_tx1`` and ``trim_valid`` registered
+   * - 26
+     - ``trim_valid`` registered high again (release 1.2)
 
-``trim_valid`` is therefore high in cycle 25. Between units the timing is fixed as follows: the
-combiner's ``band_valid`` with ``band_last`` in cycle 4 gives the correlator's ``acc_valid`` in
-cycle 8, and the estimator's ``acc_valid`` in cycle c gives ``trim_valid`` in cycle c+17. None of
-the combiner, correlator and estimator can stall.
+``trim_valid`` is therefore high in cycles 25 and 26 in release 1.2, and in cycle 25 alone in
+releases 1.0 and 1.1. Between units the timing is fixed as follows: the combiner's ``band_valid``
+with ``band_last`` in cycle 4 gives the correlator's ``acc_valid`` in cycle 8, and the estimator's
+``acc_valid`` in cycle c raises ``trim_valid`` in cycle c+17. None of the combiner, correlator and
+estimator can stall.
 
 Group timing and flow control
 =============================
@@ -638,8 +641,21 @@ Update slot and trim loads
 --------------------------
 
 Every group that reaches the end of its chirp 3 has one update slot at edge 24 and one
-``trim_valid`` pulse at edge 25, held or not. This includes groups with a marker mismatch,
+``trim_valid`` pulse from edge 25, held or not. This includes groups with a marker mismatch,
 groups closed with zeros by a disable and groups with a rejected configuration.
+
+The pulse is two ``clk`` cycles wide in release 1.2, for an update slot and an immediate load
+alike, so that exactly one rising edge of ``axi_aclk`` (``clk`` / 2) falls inside it and the
+chirp sequencer, which samples on ``axi_aclk``, latches every update once, by edge 27. In
+releases 1.0 and 1.1 it is one cycle wide, and a sequencer on ``axi_aclk`` misses every pulse
+that rises on an ``axi_aclk`` edge. The trims are written only at the edge that raises the pulse,
+and two pulses never merge, as the interface document states.
+
+The change is small enough for a metal-only ECO. The flop ``trim_first`` takes the one-cycle term
+of release 1.1, ``phase[15] | load_now``, and ``trim_valid`` takes that term ORed with
+``trim_first``. The changed cone is the D input of the ``trim_valid`` flop alone, and the new flop
+loads the net that drives it today. One spare scan flop, on ``clk`` with the core reset, and one
+MUX2 with its select and its 1 input both on ``trim_first`` (or a NOR2 and an INV) make it.
 
 A software TRIM write sets a pending load. At the next update slot both accumulators are loaded
 with acc_t = TRIM_TXt x 2^18, replacing the loop's result in that slot. A write that reaches the
@@ -747,6 +763,10 @@ access ends with SLVERR and ``req`` is dropped. The register file then did nothi
 the whole access.
 
 The snapshot registers sit behind their own clock gate and load at the update slot.
+
+The ID register reads 0x474C5A02 in release 1.2 and 0x474C5A01 in releases 1.0 and 1.1, so that
+software can tell the revisions apart. Only bits [1:0] of the ID entry of the read multiplexer
+differ, which changes the D inputs of ``ack_read_data[1:0]`` when the address is 0.
 
 Clocks, resets and modes
 ========================
