@@ -112,10 +112,13 @@ early: $(PLACED_DEF)
 include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
-# The bench, the trim loop at every gain, the layout through global placement with its
+# The bench, release 1.2's patched bench and its failure on the frozen RTL, the trim loop at
+# every gain, the layout through global placement with its
 # equivalence proof, the constraints against the placed design, and the floorplan targets.
 ci:
 	$(MAKE) function
+	$(MAKE) eco-bench-frozen-rtl
+	$(MAKE) eco-function
 	$(MAKE) check-loop
 	$(MAKE) place
 	$(MAKE) equiv-placed
@@ -126,3 +129,4 @@ FORCE:
 
 -include flow/flow.mk
 -include checks/checks.mk
+-include eco/eco.mk
