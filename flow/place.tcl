@@ -13,7 +13,7 @@ global_placement -timing_driven -routability_driven -density 0.55
 # Chains 0 to 6 take the clk flops and chain 7 the axi_aclk flops. Flops are ordered along a
 # serpentine over bands of the die and cut into chains of equal length. A chain never ends
 # on the first stage of a synchronizer (a flop whose D comes from the other clock, a port
-# or a tie cell): such a tail trades places with the flop before it.
+# or a tie cell): such a tail trades places with the last flop before it that is none.
 proc flop_clock {inst} {
   set clocks [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] clocks]
   return [lsort -unique [lmap clock $clocks {get_name $clock}]]
@@ -72,9 +72,13 @@ set index 0
 foreach chain $chains {
   lassign $chain clock flops
   set tail [expr {[llength $flops] - 1}]
-  while {$tail > 0 && [first_stage [lindex $flops $tail] $clock]} {
-    set flops [lreplace $flops [expr {$tail - 1}] $tail [lindex $flops $tail] [lindex $flops [expr {$tail - 1}]]]
-    incr tail -1
+  set swap $tail
+  while {$swap > 0 && [first_stage [lindex $flops $swap] $clock]} { incr swap -1 }
+  if {$swap != $tail} {
+    set last [lindex $flops $tail]
+    lset flops $tail [lindex $flops $swap]
+    lset flops $swap $last
+    puts "PLACE chain $index ends on [[lindex $flops $tail] getName], not [$last getName]"
   }
 
   set scan_in [$block findBTerm "scan_in\[$index\]"]
