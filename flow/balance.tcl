@@ -121,4 +121,5 @@ write_spef $results/5_1_balance.spef
 read_spef $results/5_1_balance.spef
 puts [format "BALANCE final gap late %.3f early %.3f ns" {*}[arrival_gaps]]
 report_stage balance
+check_spares balance
 write_db $results/5_1_balance.odb

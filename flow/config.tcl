@@ -117,3 +117,59 @@ proc report_stage {stage} {
   close $out
   puts "[string toupper $stage] wns [format %.3f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
 }
+
+# Spares keep the master, ties and clock that the place stage gave them, and spare gates drive
+# nothing, until a change puts them to use.
+proc check_spares {stage} {
+  global reports
+  set block [ord::get_db_block]
+  set problems {}
+  set checked 0
+  set file [open $reports/spares.txt]
+  foreach line [split [read $file] "\n"] {
+    if {![string match spare_* $line]} { continue }
+    lassign $line name master x y clock
+    incr checked
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend problems "$name removed"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend problems "$name is [[$inst getMaster] getName], placed as $master"
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set pin [[$term getMTerm] getName]
+      set net [$term getNet]
+      if {[$term isOutputSignal]} {
+        if {$clock eq "-" && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend problems "$name/$pin drives [$net getName]"
+        }
+        continue
+      }
+      if {![$term isInputSignal] || $pin in {SCD SCE}} { continue }
+      if {$pin eq "CLK"} {
+        set clocks [lsort -unique [lmap c [get_property [sta::db_to_sta_pin $term] clocks] {get_name $c}]]
+        if {$clocks ne $clock} { lappend problems "$name/CLK on '$clocks', placed on $clock" }
+        continue
+      }
+      set tie [expr {$pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+      set driver NULL
+      if {$net ne "NULL"} {
+        foreach load [$net getITerms] {
+          if {[$load isOutputSignal]} { set driver [$load getInst] }
+        }
+      }
+      if {$driver eq "NULL" || ![string match spare_* [$driver getName]] || [[$driver getMaster] getName] ne $tie} {
+        lappend problems "$name/$pin is no longer on its own $tie"
+      }
+    }
+  }
+  close $file
+  if {$checked == 0} { error "$reports/spares.txt lists no spare cell" }
+  if {[llength $problems] > 0} {
+    error "[llength $problems] spare cells changed by $stage: [join [lrange $problems 0 9] {; }]"
+  }
+  puts "[string toupper $stage] $checked spare cells as placed"
+}

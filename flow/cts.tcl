@@ -186,4 +186,5 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.rpt
 report_stage cts
+check_spares cts
 write_db $results/4_cts.odb

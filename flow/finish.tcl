@@ -9,6 +9,7 @@ read_spef $results/final.spef
 report_stage final
 report_clock_skew > $reports/final_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+check_spares final
 
 # OUTPUTS
 write_db $results/6_final.odb

@@ -6,14 +6,182 @@ set padded_masters [set_cell_padding]
 puts "PLACE padding on $padded_masters masters"
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 
+# Cell count as synthesized, the base of the spares' share
+set logic_cells [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [continue] : $inst}}]]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.55
+
+# SPARE CELLS
+# Clusters for metal-only changes stand on a grid of 9 x 6 tiles over the core, one at the
+# free stretch of row nearest each tile's centre. A tile with no stretch as wide as a cluster
+# (all SRAM, halo, channel or notch) gets none.
+set spare_columns 9
+set spare_rows 6
+set spare_reach 300.0               ;# um, Manhattan, from a unit register to its nearest cluster
+set spare_units {u_residual_estimator u_regfile u_axi_slave}
+set spare_flop sg13g2_sdfrbp_1
+set spare_gates {
+  nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1 nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1
+  inv0 sg13g2_inv_2 inv1 sg13g2_inv_2 mux0 sg13g2_mux2_1 buf0 sg13g2_buf_2
+}
+set site [um $site_width]
+
+set cluster_cells [concat flop0 $spare_flop flop1 $spare_flop $spare_gates \
+  tielo0 sg13g2_tielo tielo1 sg13g2_tielo tiehi0 sg13g2_tiehi]
+set cluster_width 0
+foreach {kind master} $cluster_cells {
+  incr cluster_width [expr {[[$db findMaster $master] getWidth] + 2 * $site}]
+}
+
+# Free stretches of row, less the SRAM channel
+set soft {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend soft [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set stretches {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach area $soft {
+    lassign $area x0 y0 x1 y1
+    if {$y0 >= [$box yMax] || $y1 <= [$box yMin]} { continue }
+    set cut {}
+    foreach piece $pieces {
+      lassign $piece a b
+      if {$b <= $x0 || $a >= $x1} { lappend cut $piece; continue }
+      if {$a < $x0} { lappend cut [list $a $x0] }
+      if {$b > $x1} { lappend cut [list $x1 $b] }
+    }
+    set pieces $cut
+  }
+  foreach piece $pieces { lappend stretches [list {*}$piece [$box yMin] [$row getOrient]] }
+}
+
+# Cluster origins
+set core [$block getCoreArea]
+set row_dbu [um $row_height]
+set clusters {}
+for {set tile_row 0} {$tile_row < $spare_rows} {incr tile_row} {
+  set y0 [expr {[$core yMin] + $tile_row * [$core dy] / $spare_rows}]
+  set y1 [expr {[$core yMin] + ($tile_row + 1) * [$core dy] / $spare_rows}]
+  for {set tile_column 0} {$tile_column < $spare_columns} {incr tile_column} {
+    set x0 [expr {[$core xMin] + $tile_column * [$core dx] / $spare_columns}]
+    set x1 [expr {[$core xMin] + ($tile_column + 1) * [$core dx] / $spare_columns}]
+    set centre_x [expr {($x0 + $x1) / 2}]
+    set centre_y [expr {($y0 + $y1) / 2}]
+    set best {}
+    foreach stretch $stretches {
+      lassign $stretch a b y orient
+      if {$y < $y0 || $y >= $y1} { continue }
+      set a [expr {max($a, $x0)}]
+      set b [expr {min($b, $x1)}]
+      if {$b - $a < $cluster_width} { continue }
+      set x [expr {min(max($centre_x - $cluster_width / 2, $a), $b - $cluster_width)}]
+      set x [expr {$a + ($x - $a) / $site * $site}]
+      set distance [expr {abs($x + $cluster_width / 2 - $centre_x) + abs($y + $row_dbu / 2 - $centre_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $x $y $orient] }
+    }
+    if {$best ne ""} { lappend clusters [lrange $best 1 end] }
+  }
+}
+if {[llength $clusters] == 0} { error "no tile has room for a spare cluster" }
+
+# The second flop of a cluster is on axi_aclk where the cluster is the nearest one to an
+# axi_aclk register, so that tree stays in the AXI corner.
+set axi_clusters {}
+foreach cell [all_registers -clock axi_aclk -edge_triggered] {
+  set box [[sta::sta_to_db_inst $cell] getBBox]
+  set register_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set register_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest {}
+  set index 0
+  foreach cluster $clusters {
+    lassign $cluster x y
+    set distance [expr {abs($x + $cluster_width / 2 - $register_x) + abs($y + $row_dbu / 2 - $register_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $index] }
+    incr index
+  }
+  dict set axi_clusters [lindex $nearest 1] 1
+}
+
+# Cells, one row per cluster. Every input is tied low but RESET_B, which is tied high so the
+# chains shift through the flops; SCD and SCE come with the chains below.
+set clock_nets [dict create clk [[$block findBTerm clk] getNet] axi_aclk [[$block findBTerm axi_aclk] getNet]]
+set spares {}
+set held {}
+set index 0
+foreach cluster $clusters {
+  lassign $cluster x y orient
+  set prefix [format spare_%02d $index]
+  set clocks [list clk [expr {[dict exists $axi_clusters $index] ? "axi_aclk" : "clk"}]]
+  set low {}
+  set high {}
+  set ties {}
+  foreach {kind master_name} $cluster_cells {
+    set master [$db findMaster $master_name]
+    set inst [odb::dbInst_create $block $master ${prefix}_$kind]
+    $inst setOrient $orient
+    $inst setLocation [expr {$x + $site}] $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [$master getWidth] + 2 * $site}]
+    if {[string match tie* $kind]} {
+      lappend ties $inst
+      continue
+    }
+    set clock {}
+    if {[string match flop* $kind]} {
+      set clock [lindex $clocks [string index $kind end]]
+    } else {
+      lappend held ${prefix}_$kind
+    }
+    lappend spares [list ${prefix}_$kind $master_name $clock]
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal]} { continue }
+      switch -- [[$term getMTerm] getName] {
+        CLK { $term connect [dict get $clock_nets $clock] }
+        RESET_B { lappend high $term }
+        SCD - SCE {}
+        default { lappend low $term }
+      }
+    }
+  }
+  foreach tie $ties {
+    set output [lindex [lmap term [$tie getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    set net [odb::dbNet_create $block [string map {tielo low tiehi high} [$tie getName]]]
+    $output connect $net
+    if {[[$tie getMaster] getName] eq "sg13g2_tiehi"} {
+      set loads [lrange $high 0 [expr {$tie_max_loads - 1}]]
+      set high [lrange $high $tie_max_loads end]
+    } else {
+      set loads [lrange $low 0 [expr {$tie_max_loads - 1}]]
+      set low [lrange $low $tie_max_loads end]
+    }
+    foreach term $loads { $term connect $net }
+    lappend held [$tie getName] [$net getName]
+  }
+  if {[llength $low] + [llength $high] > 0} {
+    error "$prefix: [expr {[llength $low] + [llength $high]}] inputs left without a tie cell"
+  }
+  incr index
+}
+
+# Gates and tie cells are held from here on. The flops stay free for the clock tree builder,
+# which stops on a held sink.
+set_dont_touch $held
+puts [format "PLACE %d spare cells in %d clusters (%.2f %% of %d logic cells), %d held" \
+  [llength $spares] [llength $clusters] [expr {100.0 * [llength $spares] / $logic_cells}] $logic_cells [llength $held]]
 
 # SCAN CHAINS
 # Chains 0 to 6 take the clk flops and chain 7 the axi_aclk flops. Flops are ordered along a
 # serpentine over bands of the die and cut into chains of equal length. A chain never ends
 # on the first stage of a synchronizer (a flop whose D comes from the other clock, a port
 # or a tie cell): such a tail trades places with the last flop before it that is none.
+# Spare flops are chained like the others, and their tied D keeps them off the tails too, so
+# a change may make any of them a first stage.
 proc flop_clock {inst} {
   set clocks [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] clocks]
   return [lsort -unique [lmap clock $clocks {get_name $clock}]]
@@ -124,6 +292,77 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
+
+# SPARE REACH AND REPORT
+# Cluster centres, from the spare cells alone
+set centres {}
+foreach spare $spares {
+  set box [[$block findInst [lindex $spare 0]] getBBox]
+  dict lappend centres [lindex [split [lindex $spare 0] _] 1] \
+    [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+dict for {cluster points} $centres {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  dict set centres $cluster [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# Farthest register of the units from its nearest cluster
+set reach 0
+set registers 0
+foreach inst [$block getInsts] {
+  if {[lindex [split [$inst getName] .] 0] ni $spare_units} { continue }
+  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} { continue }
+  incr registers
+  set box [$inst getBBox]
+  set register_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set register_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest {}
+  dict for {cluster centre} $centres {
+    set distance [expr {abs([lindex $centre 0] - $register_x) + abs([lindex $centre 1] - $register_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $cluster] }
+  }
+  if {[lindex $nearest 0] > $reach} {
+    set reach [lindex $nearest 0]
+    set reach_at [list [$inst getName] [lindex $nearest 1]]
+  }
+}
+if {$registers == 0} { error "no register of $spare_units found" }
+set reach [expr {$reach / double([$block getDefUnits])}]
+
+# Counts and table
+set counts {}
+foreach spare $spares {
+  regexp {_([a-z]+)[0-9]+$} [lindex $spare 0] -> kind
+  if {$kind eq "flop"} { set kind "flop [lindex $spare 2]" }
+  dict incr counts $kind
+}
+set out [open $reports/spares.txt w]
+foreach kind [lsort [dict keys $counts]] { puts $out "count $kind [dict get $counts $kind]" }
+puts $out [format "count total %d in %d clusters, %.2f %% of %d logic cells" \
+  [llength $spares] [llength $clusters] [expr {100.0 * [llength $spares] / $logic_cells}] $logic_cells]
+puts $out [format "reach %.1f um from %s to cluster %s, bound %.0f um, %d registers" \
+  $reach {*}$reach_at $spare_reach $registers]
+puts $out ""
+puts $out "name master x_um y_um clock"
+foreach spare $spares {
+  lassign $spare name master clock
+  lassign [[$block findInst $name] getLocation] x y
+  puts $out [format "%s %s %.2f %.2f %s" $name $master [expr {$x / double([$block getDefUnits])}] \
+    [expr {$y / double([$block getDefUnits])}] [expr {$clock eq "" ? "-" : $clock}]]
+}
+close $out
+dict for {kind count} $counts { puts "PLACE spares $kind $count" }
+puts [format "PLACE spare reach %.1f um (%s, cluster %s), bound %.0f um" $reach {*}$reach_at $spare_reach]
+if {$reach > $spare_reach} {
+  error [format "register %s is %.1f um from the nearest spare cluster, over the bound of %.0f um" \
+    [lindex $reach_at 0] $reach $spare_reach]
+}
+check_spares place
 
 estimate_parasitics -placement
 report_stage place

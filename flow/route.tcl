@@ -91,5 +91,6 @@ check_antennas -report_file $reports/antenna.rpt
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+check_spares route
 
 write_db $results/5_route.odb
