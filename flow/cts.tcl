@@ -135,7 +135,8 @@ puts [format "CTS latency after balance: clk %.3f axi_aclk %.3f ns (%d root cell
 # TRUNK BUFFERS BESIDE THE METAL4 STRAPS
 # A tree cell whose pins lie under a Metal4 strap reaches Metal4 only after a jog on Metal3,
 # so every cell on a trunk net moves sideways out from under the strap, and stays there
-# while the rows are legalized.
+# while the rows are legalized. The clock gates drive trunk nets too, so they are moved
+# with the tree cells.
 set straps {}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   foreach wire [$net getSWires] {
@@ -148,7 +149,9 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 }
 set tree_cells {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(clkbuf|axi_root_delay)} [$inst getName]]} { lappend tree_cells $inst }
+  if {[regexp {^(clkbuf|axi_root_delay)} [$inst getName]] || [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    lappend tree_cells $inst
+  }
 }
 set site [um $site_width]
 set moved {}
