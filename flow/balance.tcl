@@ -13,6 +13,7 @@ set_propagated_clock [all_clocks]
 source $rc_settings
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+set_cell_padding
 
 proc register_clock_pins {clock} {
   set pins {}
@@ -54,45 +55,66 @@ read_spef $results/5_1_balance_before.spef
 set routed_gaps [arrival_gaps]
 puts [format "BALANCE routed gap late %.3f early %.3f ns" {*}$routed_gaps]
 
-# ROOT DELAY CELL
+# ROOT DELAY CELLS
 # Each candidate's share of the gap is taken on estimated wires, with and without it, and added
 # to the routed gap. The cell that leaves the smallest gap goes ahead of the axi_aclk root cells.
+# Where one cell still leaves more than 0.1 ns, a second and a third are chosen the same way,
+# with the cells chosen so far in place.
 estimate_parasitics -placement
 set estimated_gaps [arrival_gaps]
-set root_net [[$block findBTerm axi_aclk] getNet]
-set best_cell {}
 set best_gap [worst_gap $routed_gaps]
-foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
-  set trial [insert_buffer -buffer_cell $cell -net [sta::db_to_sta_net $root_net] \
-    -buffer_name axi_balance_trial -net_name axi_balance_trial]
-  estimate_parasitics -placement
-  set predicted [lmap routed $routed_gaps estimated $estimated_gaps now [arrival_gaps] {
-    expr {$routed + $now - $estimated}
-  }]
-  puts [format "BALANCE %-22s predicted gap late %.3f early %.3f ns" $cell {*}$predicted]
-  if {[worst_gap $predicted] < $best_gap - 0.005} {
-    set best_cell $cell
-    set best_gap [worst_gap $predicted]
+set balance_cells {}
+while {$best_gap > 0.1 && [llength $balance_cells] < 3} {
+  set root_net [[$block findBTerm axi_aclk] getNet]
+  set held {}
+  foreach cell $balance_cells {
+    lappend held [insert_buffer -buffer_cell $cell -net [sta::db_to_sta_net $root_net] \
+      -buffer_name axi_balance_held -net_name axi_balance_held]
   }
-  set count [llength [$block getInsts]]
-  remove_buffers [get_full_name $trial]
-  if {[llength [$block getInsts]] != $count - 1} { error "removing the trial cell changed other cells" }
+  set best_cell {}
+  foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
+    set trial [insert_buffer -buffer_cell $cell -net [sta::db_to_sta_net $root_net] \
+      -buffer_name axi_balance_trial -net_name axi_balance_trial]
+    estimate_parasitics -placement
+    set predicted [lmap routed $routed_gaps estimated $estimated_gaps now [arrival_gaps] {
+      expr {$routed + $now - $estimated}
+    }]
+    puts [format "BALANCE %-22s predicted gap late %.3f early %.3f ns" [concat $balance_cells $cell] {*}$predicted]
+    if {[worst_gap $predicted] < $best_gap - 0.005} {
+      set best_cell $cell
+      set best_gap [worst_gap $predicted]
+    }
+    set count [llength [$block getInsts]]
+    remove_buffers [get_full_name $trial]
+    if {[llength [$block getInsts]] != $count - 1} { error "removing the trial cell changed other cells" }
+  }
+  foreach cell $held {
+    set count [llength [$block getInsts]]
+    remove_buffers [get_full_name $cell]
+    if {[llength [$block getInsts]] != $count - 1} { error "removing a held balance cell changed other cells" }
+  }
+  estimate_parasitics -placement
+  if {$best_cell eq ""} { break }
+  lappend balance_cells $best_cell
 }
 
-if {$best_cell eq ""} {
+if {[llength $balance_cells] == 0} {
   puts "BALANCE no cell narrows the gap"
 } else {
   # INCREMENTAL ROUTE
-  # Only the new cell moves; every placed cell is locked while the rows are legalized.
+  # Only the new cells move; every placed cell is locked while the rows are legalized.
   remove_fillers
   global_route -start_incremental
   set root_net [[$block findBTerm axi_aclk] getNet]
-  set balance_cell [insert_buffer -buffer_cell $best_cell -net [sta::db_to_sta_net $root_net] \
-    -buffer_name axi_balance -net_name axi_balance]
-  set balance_inst [sta::sta_to_db_inst $balance_cell]
+  set balance_insts {}
+  foreach cell $balance_cells {
+    set balance_cell [insert_buffer -buffer_cell $cell -net [sta::db_to_sta_net $root_net] \
+      -buffer_name axi_balance -net_name axi_balance]
+    lappend balance_insts [sta::sta_to_db_inst $balance_cell]
+  }
   set locked {}
   foreach inst [$block getInsts] {
-    if {$inst ne $balance_inst && [$inst getPlacementStatus] eq "PLACED"} {
+    if {$inst ni $balance_insts && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -100,11 +122,13 @@ if {$best_cell eq ""} {
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
-  foreach term [$balance_inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net isSpecial]} { continue }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  foreach inst $balance_insts {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial]} { continue }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
   }
   global_route -end_incremental
   detailed_route -output_drc $reports/balance_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
@@ -112,7 +136,9 @@ if {$best_cell eq ""} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  puts "BALANCE $best_cell [$balance_inst getName] ahead of the axi_aclk root"
+  foreach cell $balance_cells inst $balance_insts {
+    puts "BALANCE $cell [$inst getName] ahead of the axi_aclk root"
+  }
 }
 
 # RESULT
