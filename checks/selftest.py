@@ -136,7 +136,28 @@ def loop():
     ]
 
 
+def spares():
+    out = os.path.join(ROOT, 'build', 'checks', 'selftest')
+    os.makedirs(out, exist_ok=True)
+    def run(netlist, layout):
+        return ['python3', os.path.join(ROOT, 'flow', 'spare_cells.py'), '--netlist', case(netlist), '--def', case(layout),
+                '--placed', case('spares_placed.txt'), '--output', os.path.join(out, layout.replace('.', '_') + '.tsv')]
+    faults = run('spares_faults.v', 'spares_faults.def')
+    return [
+        ('spare table clean', run('spares_clean.v', 'spares_clean.def'), True, 'PASS'),
+        ('spare table gate in use', faults, False, 'spare_00_nor0/Y drives 1 pins'),
+        ('spare table input off its tie', faults, False, 'spare_00_inv0/A is not on a spare sg13g2_tielo'),
+        ('spare table resized spare', faults, False, 'spare_00_buf0 is sg13g2_buf_4, placed as sg13g2_buf_2'),
+        ('spare table flop on the other clock', faults, False, 'spare_00_flop1 is on clk, placed on axi_aclk'),
+        ('spare table spare not in the DEF', faults, False, 'spare_00_mux0 is in the netlist but not in the DEF'),
+        ('spare table truncated DEF', run('spares_clean.v', 'spares_truncated.def'), False,
+         'no complete COMPONENTS section'),
+        ('spare table missing netlist', run('no_such.v', 'spares_clean.def'), False, 'not found or empty'),
+    ]
+
+
 GROUPS = {
+    'spares': spares,
     'loop': loop,
     'xprop': xprop,
     'scan_shift': scan_shift,

@@ -21,7 +21,8 @@ HANDOFF_SDC := $(addprefix $(HANDOFF_DIR)/$(DESIGN)_,func.sdc shift.sdc common.s
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).spef)
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).lib)
 HANDOFF_VIEWS := $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).v $(HANDOFF_VIEW).lef $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) \
-  $(HANDOFF_SDC) $(HANDOFF_VIEW)_pins.tsv $(HANDOFF_VIEW)_scan_chains.tsv $(HANDOFF_DIR)/manufacturability.rpt
+  $(HANDOFF_SDC) $(HANDOFF_VIEW)_pins.tsv $(HANDOFF_VIEW)_scan_chains.tsv $(HANDOFF_VIEW)_spares.tsv \
+  $(HANDOFF_DIR)/manufacturability.rpt
 HANDOFF_STAMP := $(HANDOFF_DIR)/stamps/layout.hash
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/config.tcl
 
@@ -108,6 +109,16 @@ $(HANDOFF_VIEW)_pins.tsv: $(HANDOFF_STAMP) flow/pin_order.py
 $(HANDOFF_VIEW)_scan_chains.tsv: $(HANDOFF_STAMP) flow/scan_chains.py checks/liberty.py
 	mkdir -p $(@D)
 	timeout $(HANDOFF_TIMEOUT) python3 flow/scan_chains.py --netlist $(HANDOFF_NETLIST) --output $@.part \
+	  --liberty $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --liberty $(HANDOFF_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+	mv $@.part $@
+
+# The spare cells by name, master and position, each checked to be unused and as the place stage
+# left it (reports/spares.txt beside the layout).
+$(HANDOFF_VIEW)_spares.tsv: $(HANDOFF_STAMP) flow/spare_cells.py flow/scan_chains.py checks/liberty.py
+	mkdir -p $(@D)
+	timeout $(HANDOFF_TIMEOUT) python3 flow/spare_cells.py --def $(HANDOFF_DEF) --netlist $(HANDOFF_NETLIST) \
+	  --placed $(HANDOFF_FROM)/reports/spares.txt --output $@.part \
 	  --liberty $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --liberty $(HANDOFF_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
 	mv $@.part $@
