@@ -52,10 +52,10 @@ Resets, test and scan
   clock gate and disables every SRAM. Both must be 0 in functional operation.
 * In test both clock pins must get the same shift clock (20 ns, 50 MHz). Chain 7 holds the
   ``axi_aclk`` flops and would get half the pulses if ``axi_aclk`` stayed divided.
-* There are eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6 hold 777 ``clk``
-  flops each and chain 7 the 165 ``axi_aclk`` flops. No chain crosses a clock domain, and none
-  ends on a synchronizer's first stage. The scan chain table gives each chain's first and last
-  flop.
+* There are eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6 hold 789 or 790
+  ``clk`` flops each and chain 7 the 169 ``axi_aclk`` flops, the spare flops included. No chain
+  crosses a clock domain, and none ends on a synchronizer's first stage or a spare flop. The scan
+  chain table gives each chain's first and last flop.
 
 Placement and power
 ===================
@@ -149,6 +149,10 @@ Hand-off views
        AXI, clocks and resets, scan
    * - ``glazing_ddm_scan_chains.tsv``
      - chain, clock, ``scan_in`` and ``scan_out`` pins, length, first and last flop
+   * - ``glazing_ddm_spares.tsv``
+     - the spare cells and their tie cells for metal-only changes: name, kind, master, cluster,
+       lower-left corner in um, orientation, and for a flop its clock, chain and place in the
+       chain from ``scan_in``, counted from 0
    * - ``manufacturability.rpt``
      - the manufacturability report of the routed database, zero by every rule
 

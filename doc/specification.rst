@@ -76,7 +76,8 @@ Planned size
 The plan estimated about 32,000 standard cells. The first synthesis set ``CORR_RX`` = 1 (39,225
 logic cells against 53,472 for two receivers) and the flat netlist of the frozen RTL has 44,084
 cells at RTL freeze and 44,127 with the present constraints, buffers and tie cells included. The planned size is therefore 44,000 cells, and the size
-limit allows 1.5 times that. No logic was added or removed to reach a count.
+limit allows 1.5 times that. No logic was added or removed to reach a count. The spare cells of release 1.1
+(see Spare cells) are not counted in it.
 
 .. list-table:: Logic cells by unit at ``CORR_RX`` = 1, first synthesis, without buffers and tie cells
    :header-rows: 1
@@ -818,6 +819,7 @@ Scan
 Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 6 hold ``clk``
 flops and chain 7 the ``axi_aclk`` flops, so no chain crosses a domain. The chains are stitched by
 location after the first global placement, and none ends on the first stage of a synchronizer.
+The spare flops are stitched in with the others.
 ``scan_out`` is tied to 0 in the RTL. The SRAM enables are forced off while ``scan_en`` is 1.
 
 Clock gates
@@ -1020,6 +1022,184 @@ Halos
 Every macro keeps a 10 um placement halo. Channels that carry buses get soft placement blockages
 where the congestion map asks for them. Nothing is placed or drawn in the notch.
 
+Spare cells
+===========
+
+Release 1.2 will be a metal-only change of the release 1.1 layout. It will stretch the estimator's
+``trim_valid`` pulse to two ``clk`` cycles and change the ID constant in the register file's read
+multiplexer. Release 1.1 therefore carries spare cells in its base layers, and a change rewires them
+on the metal and via layers alone.
+
+Kinds
+-----
+
+The spares come in clusters of ten cells, each with the three tie cells that hold its inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 14 40
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - Typical use
+   * - scan flop
+     - ``sg13g2_sdfrbp_1``
+     - 2
+     - a new register bit or a delayed copy; ``Q_N`` gives the inverted state without an inverter
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 2
+     - decodes, AND-OR terms
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 2
+     - decodes, OR terms with an inverter
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 2
+     - polarity, and the output of a patch
+   * - 2:1 mux
+     - ``sg13g2_mux2_1``
+     - 1
+     - a load enable, a constant replaced under a select
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 1
+     - a long wire to the load
+   * - tie cells
+     - ``sg13g2_tielo`` (2), ``sg13g2_tiehi`` (1)
+     - 3
+     - at most eight inputs each, as elsewhere in the block
+
+The NAND2, NOR2 and mux have drive 1, because the logic of a patch stays within one cluster or
+its neighbours and drives one or two pins. The inverter and the buffer have drive 2, because one of
+them usually ends a patch and carries its result to the register or port it feeds, up to the reach
+given below. There, 300 um of wire and a pin load the driver with about 55 fF. At the slow corner a
+drive-1 NOR2 rises in 0.84 ns into 65 fF, over the 0.8 ns that the repair keeps under the 1 ns
+slew limit, and a drive-2 inverter or buffer in under 0.26 ns.
+
+The spare flops are the design's scan flop with a ``Q_N`` pin added. Each is a sink of its clock
+tree and a link of a scan chain from the start, so a change that uses one rewires its ``D`` (and
+``RESET_B`` where the new register needs the domain's reset) and leaves the trees and the chains as
+they are.
+
+Count
+-----
+
+We sized a cluster from the late changes that the estimator (including the trim outputs), the
+register file and the AXI slave are likely to need. The first two are those planned for release
+1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 11 11 11 11
+
+   * - Change
+     - Unit
+     - Flops
+     - NAND2, NOR2
+     - Inverters
+     - Muxes
+   * - ``trim_valid`` stretched to two ``clk`` cycles
+     - estimator
+     - 1
+     - 1
+     - 1
+     - 0
+   * - ID constant changed in two bits, address decode rebuilt
+     - register file
+     - 0
+     - 11
+     - 2
+     - 0
+   * - register bit added, written and read back
+     - register file
+     - 1
+     - 2
+     - 1
+     - 1
+   * - four-bit field clamped by a saturating compare
+     - estimator
+     - 0
+     - 4
+     - 1
+     - 1
+   * - AXI handshake output held one more ``axi_aclk`` cycle
+     - AXI slave
+     - 1
+     - 1
+     - 1
+     - 0
+
+The stretch is a flop that holds the pulse one cycle longer and an OR of the two (NOR2 and
+inverter) ahead of the port buffer. The ID change needs a zero decode of the ten address bits
+(nine NAND2 and NOR2 gates) and one gate and one inverter for each changed bit. It takes four gates
+if the decode that the read multiplexer already has can be reused. Every change of the table but
+the ID change fits one cluster, and the ID change takes the two-input gates of three neighbouring
+clusters. The second flop of a cluster leaves room for another change close by.
+
+A grid over the logic area (below) gives 45 clusters, so the block has 450 spare cells, 1.02% of
+the 44,127 cells of the netlist, and 135 tie cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - scan flops
+     - 90 (86 on ``clk``, 4 on ``axi_aclk``)
+   * - NAND2, NOR2, inverters
+     - 90 each
+   * - muxes, buffers
+     - 45 each
+   * - tie cells
+     - 135
+
+The spare cells and their tie cells are no part of the function. Where the cell count is compared
+with the planned size of 44,000 cells, they are left out.
+
+Spread
+------
+
+The core is cut into 9 x 6 tiles of 296.4 x 219.9 um. A tile gets one cluster, in a single row at
+the free stretch of row nearest its centre, if it has a stretch as long as a cluster (73.4 um with
+the padding). Rows exclude the SRAMs with their 10 um halos and the notch, and the channel between
+the first two SRAM columns is left out too. The nine tiles over the notch get none, so 45 tiles
+hold a cluster.
+
+A register in a tile lies within 148.2 + 109.9 = 258 um (Manhattan) of the tile's centre. A cluster
+sits near that centre, or at the edge of an SRAM that covers it. We bound the distance from every
+register of ``u_residual_estimator``, ``u_regfile`` and ``u_axi_slave`` to the centre of its
+nearest cluster at 300 um. The place stage measures that distance after legalization and stops
+with an error above the bound. Over the 1,121 registers of release 1.1 it is at most 242.4 um,
+at ``u_residual_estimator.quotient_first[1][11]``.
+
+Every cluster's first flop is on ``clk``. The second is on ``axi_aclk`` in each cluster that is the
+nearest one to an ``axi_aclk`` register, and on ``clk`` elsewhere. That gives four ``axi_aclk``
+spares along the bottom strip, so every ``axi_aclk`` register has one within the same reach. An
+``axi_aclk`` flop in all 45 clusters would spread that tree, 165 sinks in the bottom strip and
+delayed at its root to the ``clk`` latency, over the whole die.
+
+Connections and names
+---------------------
+
+* Every spare input is tied low, except ``RESET_B``, which is tied high so that the chains shift
+  through the spare flops. ``SCD`` and ``SCE`` come from the chain stitching, which orders the
+  spare flops by location with the others. A spare's tied ``D`` keeps it off the chains' tails
+  like a synchronizer's first stage, so a change may make any spare flop a first stage.
+* The gate outputs are left open.
+* Cells are named ``spare_<cluster>_<kind><n>`` with the kinds ``flop``, ``nand``, ``nor``,
+  ``inv``, ``mux`` and ``buf``. The tie cells are ``spare_<cluster>_tielo<n>`` and
+  ``spare_<cluster>_tiehi<n>`` on the nets ``spare_<cluster>_low<n>`` and
+  ``spare_<cluster>_high<n>``.
+* The gates, the tie cells and their nets are set don't-touch as soon as they are wired, and the
+  mark is kept in the database. The flops are not, because the clock tree builder stops on a held
+  sink. A change must lift the mark from the cells and nets that it rewires.
+* Every layout stage from placement on checks that each spare keeps its cell, its tie inputs, its
+  clock and its open outputs, and stops otherwise. ``make handoff`` lists the spares by name,
+  master and position in ``glazing_ddm_spares.tsv`` and checks the same on the routed netlist.
+
 Manufacturability rules
 =======================
 
@@ -1050,9 +1230,10 @@ flops (see the SRAM margins).
 
 ``axi_aclk`` gets its own small tree in the bottom strip, delayed at its root to the insertion
 delay of the ``clk`` tree. The mean arrivals of the two clocks stay within 0.1 ns of each other.
-The tree stage matches them on estimated wires, and routing adds about 0.2 ns more to the larger
+The tree stage matches them on estimated wires, and routing adds 0.2 to 0.4 ns more to the larger
 ``clk`` tree, so a stage after routing measures the gap on extracted wires at the slow corner
-and adds one more delay cell ahead of the ``axi_aclk`` root where that narrows it.
+and adds a delay cell ahead of the ``axi_aclk`` root where that narrows it. Where one cell leaves
+more than 0.1 ns, it adds a second and a third the same way.
 Without that match a 0.5 ns ``axi_aclk`` tree against a 2 ns ``clk`` tree would give about
 -1.25 ns of hold on the crossing bits, and some hundred hold buffers.
 
