@@ -126,6 +126,10 @@ proc report_stage {stage} {
   puts "[string toupper $stage] wns [format %.3f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
 }
 
+proc spare_flops {} {
+  return [lmap inst [[ord::get_db_block] getInsts] {expr {[string match spare_*_flop* [$inst getName]] ? [$inst getName] : [continue]}}]
+}
+
 # Spares keep the master, ties and clock that the place stage gave them, and spare gates drive
 # nothing, until a change puts them to use.
 proc check_spares {stage} {

@@ -29,7 +29,9 @@ proc mean_arrival {iterms} {
 # CLOCK TREES
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters take at most eight sinks.
 # Trunk nets (those that reach no sink) are routed on Metal4 and Metal5.
+unset_dont_touch [spare_flops]
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers -sink_clustering_size 8
+set_dont_touch [spare_flops]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -284,6 +284,9 @@ foreach chain $chains {
 close $report
 
 # REPAIR
+# Spare flops are held through every repair, so their long scan links are buffered, never
+# resized; only the tree builder sees them free.
+set_dont_touch [spare_flops]
 estimate_parasitics -placement
 buffer_ports
 repair_slew $slew_margin
