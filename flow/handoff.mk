@@ -38,8 +38,29 @@ HANDOFF_SESSION = mkdir -p $(HANDOFF_DIR) && FLOW_RESULTS=$(HANDOFF_FROM) FLOW_N
   timeout $(HANDOFF_TIMEOUT) $(PNR) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(3) 2>&1 \
   || { tail -n 20 $(3); exit 1; }
 
-$(HANDOFF_SPEF) &: $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS)
+# PARASITICS
+# The views carry the parasitics that sign-off extracted and timed on this layout, taken from its
+# run folder. Every sign-off run empties that folder first, and a partial run (make bench,
+# make early) leaves no extraction, so the copy fails unless the folder holds a run on this DEF.
+# HANDOFF_PARASITICS=own extracts with the router instead, which reads about 2% more capacitance.
+HANDOFF_PARASITICS ?= signoff
+HANDOFF_SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+
+# The stamp holds the choice, so that a change of it makes the files again.
+$(HANDOFF_DIR)/stamps/parasitics.hash: FORCE
+	$(call content_stamp,$(HANDOFF_SCRIPTS),$(HANDOFF_PARASITICS))
+
+ifeq ($(HANDOFF_PARASITICS),own)
+$(HANDOFF_SPEF) &: $(HANDOFF_STAMP) $(HANDOFF_DIR)/stamps/parasitics.hash
 	$(call HANDOFF_SESSION,parasitics,,$(HANDOFF_DIR)/parasitics.log)
+else ifeq ($(HANDOFF_PARASITICS),signoff)
+# A file is replaced only when its content differs, so the views after it follow the content.
+$(HANDOFF_SPEF) &: $(HANDOFF_STAMP) $(HANDOFF_DIR)/stamps/parasitics.hash FORCE
+	timeout $(HANDOFF_TIMEOUT) python3 flow/signoff_parasitics.py --run $(HANDOFF_SIGNOFF_RUN) --def $(HANDOFF_DEF) \
+	  --design $(DESIGN) $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_VIEW)_$(corner).spef)
+else
+$(error HANDOFF_PARASITICS is $(HANDOFF_PARASITICS): signoff or own)
+endif
 
 $(HANDOFF_VIEW)_%.lib: $(HANDOFF_VIEW)_%.spef $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS) $(HANDOFF_SDC) /opt/signoff/sdc.tcl
 	$(call HANDOFF_SESSION,liberty,$*,$(HANDOFF_DIR)/liberty_$*.log)
