@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
 # Views of the routed layout for the chip, written into HANDOFF_DIR and then read back against the
-# netlist's ports. The layout is only read: make handoff runs no flow stage, so bring HANDOFF_FROM
-# up to date first (make finish). Views follow the content of the layout's files, not their dates.
+# netlist's ports and the project's constraints. The layout is only read: make handoff runs no flow
+# stage and no sign-off, so build and sign off HANDOFF_FROM first (make signoff). Views follow the
+# content of the layout's files, not their dates.
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_FROM ?= build/flow
@@ -10,6 +11,7 @@ HANDOFF_DEF ?= $(HANDOFF_FROM)/final.def
 HANDOFF_GDS ?= $(HANDOFF_FROM)/$(DESIGN).gds
 HANDOFF_NETLIST ?= $(HANDOFF_FROM)/$(DESIGN)_final.v
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
 HANDOFF_THREADS := 6
 HANDOFF_TIMEOUT ?= 1800
 HANDOFF_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -17,7 +19,9 @@ HANDOFF_PYTHON ?= $(PYTHON_EXE)
 HANDOFF_READER ?= openroad -no_splash -no_init
 
 HANDOFF_VIEW := $(HANDOFF_DIR)/$(DESIGN)
-HANDOFF_SDC := $(addprefix $(HANDOFF_DIR)/$(DESIGN)_,func.sdc shift.sdc common.sdc)
+HANDOFF_SDC := $(HANDOFF_VIEW)_common.sdc \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(mode)_$(corner).sdc))
+HANDOFF_SDC_READBACK := $(patsubst $(HANDOFF_VIEW)_%.sdc,$(HANDOFF_DIR)/readback_%.rpt,$(filter-out %_common.sdc,$(HANDOFF_SDC)))
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).spef)
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).lib)
 HANDOFF_VIEWS := $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).v $(HANDOFF_VIEW).lef $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) \
@@ -25,8 +29,8 @@ HANDOFF_VIEWS := $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).v $(HANDOFF_VIEW).lef $(HAN
 HANDOFF_STAMP := $(HANDOFF_DIR)/stamps/layout.hash
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/config.tcl
 
-.PHONY: handoff handoff-readback
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.rpt
+.PHONY: handoff handoff-readback handoff-readback-fault
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.rpt $(HANDOFF_SDC_READBACK)
 
 $(HANDOFF_STAMP): FORCE
 	$(call content_stamp,$(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST),)
@@ -34,7 +38,7 @@ $(HANDOFF_STAMP): FORCE
 # LAYOUT SESSIONS
 # Parasitics, a timing view per corner and the abstract, each in a session of its own.
 HANDOFF_SESSION = mkdir -p $(HANDOFF_DIR) && FLOW_RESULTS=$(HANDOFF_FROM) FLOW_NETLIST=$(HANDOFF_NETLIST) \
-  FLOW_SDC=$(HANDOFF_DIR)/$(DESIGN)_func.sdc HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEP=$(1) HANDOFF_CORNER=$(2) \
+  FLOW_SDC=$(HANDOFF_VIEW)_func_$(or $(2),typ).sdc HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEP=$(1) HANDOFF_CORNER=$(2) \
   timeout $(HANDOFF_TIMEOUT) $(PNR) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(3) 2>&1 \
   || { tail -n 20 $(3); exit 1; }
 
@@ -62,7 +66,30 @@ else
 $(error HANDOFF_PARASITICS is $(HANDOFF_PARASITICS): signoff or own)
 endif
 
-$(HANDOFF_VIEW)_%.lib: $(HANDOFF_VIEW)_%.spef $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS) $(HANDOFF_SDC) /opt/signoff/sdc.tcl
+# CONSTRAINTS
+# A hand-off SDC for each mode and corner, with every port delay a plain figure against the clock
+# at the block's pin. Each is resolved in OpenROAD from the project's constraints as sign-off reads
+# them, and then read back in a session of its own against the same.
+HANDOFF_CONSTRAINTS_SESSION = mkdir -p $(HANDOFF_DIR) && FLOW_RESULTS=$(HANDOFF_FROM) FLOW_NETLIST=$(HANDOFF_NETLIST) \
+  FLOW_SDC=constraints/$(DESIGN)_$(1).sdc HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_DEF) \
+  HANDOFF_CORNER=$(2) HANDOFF_STEP=$(3) HANDOFF_CONSTRAINTS=$(4) timeout $(HANDOFF_TIMEOUT) \
+  $(HANDOFF_READER) -threads $(HANDOFF_THREADS) -exit flow/handoff_constraints.tcl
+
+define HANDOFF_CONSTRAINT_RULES
+$(HANDOFF_VIEW)_$(1)_$(2).sdc: constraints/$(DESIGN)_$(1).sdc constraints/$(DESIGN)_common.sdc /opt/signoff/sdc.tcl \
+  $(HANDOFF_VIEW)_$(2).spef $(HANDOFF_STAMP) flow/handoff_constraints.tcl flow/config.tcl
+	$$(call HANDOFF_CONSTRAINTS_SESSION,$(1),$(2),write,) > $(HANDOFF_DIR)/constraints_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/constraints_$(1)_$(2).log; exit 1; }
+
+$(HANDOFF_DIR)/readback_$(1)_$(2).rpt: $(HANDOFF_VIEW)_$(1)_$(2).sdc $(HANDOFF_VIEW)_common.sdc
+	$$(call HANDOFF_CONSTRAINTS_SESSION,$(1),$(2),readback,$(HANDOFF_VIEW)_$(1)_$(2).sdc) 2>&1 | tee $$@.part
+	mv $$@.part $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call HANDOFF_CONSTRAINT_RULES,$(mode),$(corner)))))
+
+$(HANDOFF_VIEW)_%.lib: $(HANDOFF_VIEW)_%.spef $(HANDOFF_VIEW)_func_%.sdc $(HANDOFF_VIEW)_common.sdc \
+  $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS)
 	$(call HANDOFF_SESSION,liberty,$*,$(HANDOFF_DIR)/liberty_$*.log)
 
 $(HANDOFF_VIEW).lef: $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS)
@@ -116,7 +143,7 @@ $(HANDOFF_VIEW).v: $(HANDOFF_STAMP)
 	cp $(HANDOFF_NETLIST) $@.part
 	mv $@.part $@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+$(HANDOFF_VIEW)_common.sdc: constraints/$(DESIGN)_common.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -144,7 +171,7 @@ $(HANDOFF_DIR)/manufacturability.rpt: $(HANDOFF_STAMP) checks/manufacturability.
 # constraints. Inputs can be pointed elsewhere, as in make handoff-readback HANDOFF_READBACK_LEF=...
 HANDOFF_READBACK_LEF ?= $(HANDOFF_VIEW).lef
 HANDOFF_READBACK_LIBERTY ?= $(HANDOFF_LIBERTY)
-HANDOFF_READBACK = FLOW_RESULTS=$(HANDOFF_FROM) FLOW_NETLIST=$(HANDOFF_VIEW).v FLOW_SDC=$(HANDOFF_DIR)/$(DESIGN)_func.sdc \
+HANDOFF_READBACK = FLOW_RESULTS=$(HANDOFF_FROM) FLOW_NETLIST=$(HANDOFF_VIEW).v FLOW_SDC=$(HANDOFF_VIEW)_func_typ.sdc \
   HANDOFF_NETLIST=$(HANDOFF_VIEW).v HANDOFF_LEF=$(HANDOFF_READBACK_LEF) HANDOFF_LIBERTY='$(HANDOFF_READBACK_LIBERTY)' \
   HANDOFF_PINS=$(HANDOFF_VIEW)_pins.tsv timeout $(HANDOFF_TIMEOUT) $(HANDOFF_READER) -threads $(HANDOFF_THREADS) \
   -exit flow/handoff_readback.tcl
@@ -155,3 +182,22 @@ $(HANDOFF_DIR)/readback.rpt: $(HANDOFF_VIEWS) flow/handoff_readback.tcl
 
 handoff-readback:
 	$(HANDOFF_READBACK)
+
+# The read-back of the constraints must fail on a figure that is 2 ps off. A copy of the functional
+# SDC at slow has the first -max output delay of a single port raised by 2 ps.
+HANDOFF_FAULT_DIR := build/handoff_fault
+HANDOFF_FAULT_SDC := $(HANDOFF_FAULT_DIR)/$(DESIGN)_func_slow.sdc
+
+handoff-readback-fault: $(HANDOFF_VIEW)_func_slow.sdc $(HANDOFF_VIEW)_common.sdc
+	rm -rf $(HANDOFF_FAULT_DIR) && mkdir -p $(HANDOFF_FAULT_DIR)
+	cp $(HANDOFF_VIEW)_common.sdc $(HANDOFF_FAULT_DIR)/
+	awk '!done && /^set_output_delay -clock [a-z_]+ -max [-0-9.]+ \[get_ports [a-z_]+\]$$/ \
+	  { $$5 = sprintf("%.4f", $$5 + 0.002); done = 1 } { print } END { exit !done }' \
+	  $(HANDOFF_VIEW)_func_slow.sdc > $(HANDOFF_FAULT_SDC)
+	diff $(HANDOFF_VIEW)_func_slow.sdc $(HANDOFF_FAULT_SDC) || true
+	if $(call HANDOFF_CONSTRAINTS_SESSION,func,slow,readback,$(HANDOFF_FAULT_SDC)) \
+	  > $(HANDOFF_FAULT_DIR)/readback_func_slow.rpt 2>&1; then \
+	  echo "the read-back passed $(HANDOFF_FAULT_SDC)"; exit 1; fi
+	grep -E '^(READ|MATCH|MISMATCH|READBACK)' $(HANDOFF_FAULT_DIR)/readback_func_slow.rpt
+	grep -q '^MISMATCH output .* (2.0 ps apart)$$' $(HANDOFF_FAULT_DIR)/readback_func_slow.rpt
+	grep -q '^READBACK FAIL: 1 mismatches$$' $(HANDOFF_FAULT_DIR)/readback_func_slow.rpt

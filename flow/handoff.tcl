@@ -97,16 +97,12 @@ switch -- $step {
     set spef $out/${design}_$corner.spef
     read_spef $spef
 
-    # Constraints without the port drivers, which are the chip's
-    set ::clock_tree_built 1
+    # The corner's hand-off constraints, without the port drivers, which are the chip's
     set ::block_views 1
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
     set_operating_conditions -analysis_type on_chip_variation
     set ::sta_gated_clock_checks_enabled 1
-    # The SDC's arrival queries fix each net's reduced model before set_load reaches it, so the
-    # parasitics are read again, as sign-off does.
-    read_spef $spef
 
     # Model
     puts [format "HANDOFF %s: worst late slack %.3f ns, worst early slack %.3f ns, over every check" $corner \
