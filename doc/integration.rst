@@ -121,7 +121,9 @@ Hand-off views
 ==============
 
 ``make handoff`` writes every view into ``build/handoff`` from the routed database of
-``make signoff`` and reads the LEF and the Liberty views back against the netlist's ports.
+``make signoff`` and the parasitics that sign-off extracted on it. It reads the abstract and the
+Liberty views back against the netlist's ports, and each SDC against the project's constraints.
+No view sources a file outside the folder.
 
 .. list-table::
    :header-rows: 1
@@ -133,14 +135,18 @@ Hand-off views
      - the routed block, with no shape on TopMetal2
    * - ``glazing_ddm.v``
      - the scan-inserted, routed netlist with the eight chains stitched
-   * - ``glazing_ddm_func.sdc``, ``glazing_ddm_shift.sdc``, ``glazing_ddm_common.sdc``
-     - the ``func`` and ``shift`` constraints and the part they share
+   * - ``glazing_ddm_func_slow.sdc``, ``glazing_ddm_func_typ.sdc``, ``glazing_ddm_func_fast.sdc``
+     - the ``func`` constraints of each corner, every port delay a plain figure
+   * - ``glazing_ddm_shift_slow.sdc``, ``glazing_ddm_shift_typ.sdc``, ``glazing_ddm_shift_fast.sdc``
+     - the ``shift`` constraints of each corner, alike
+   * - ``glazing_ddm_common.sdc``
+     - the part that both modes share (margins, derates, port drivers and loads, design rules)
    * - ``glazing_ddm_slow.spef``, ``glazing_ddm_typ.spef``, ``glazing_ddm_fast.spef``
-     - extracted parasitics for the maximum, nominal and minimum RC, which sign-off reads at the
-       slow, typical and fast corners
+     - sign-off's own parasitics of the signed-off layout, for its slow (maximum RC), typical and
+       fast (minimum RC) corners
    * - ``glazing_ddm_slow.lib``, ``glazing_ddm_typ.lib``, ``glazing_ddm_fast.lib``
-     - timing views of the block in ``func``, each written with one corner loaded and without
-       port drivers
+     - timing views of the block in ``func``, each written with one corner loaded, from that
+       corner's SPEF and ``func`` SDC and without port drivers
    * - ``glazing_ddm.lef``
      - abstract: L outline, pins, obstructions on Metal1 to TopMetal1 with the reserved Metal5
        lines open
@@ -152,10 +158,85 @@ Hand-off views
    * - ``manufacturability.rpt``
      - the manufacturability report of the routed database, zero by every rule
 
-The constraints take their port budgets from the sign-off command's SDC helper
-(``/opt/signoff/sdc.tcl``), which places them at the mean register arrival. A chip flow without
-that helper must replace ``at_mean_arrival`` by the figures above.
+Port delays
+-----------
 
-The SPEF files come from one extraction with the kit's nominal rules, with the capacitance scaled
-by 1.12 and 0.88 for the maximum and minimum RC, as sign-off does. They are not sign-off's own
-files and read about 2% more capacitance in all.
+The project's port budgets count from the clock's arrival at one register, the one nearest the
+mean arrival of its clock, which the sign-off command's helper names as the delays' reference pin.
+The hand-off SDCs hold what that resolves to on the signed-off layout, against the clock edge at
+the block's pin:
+
+* an input delay is the budget plus the reference register's clock arrival, and an output delay
+  is the budget less it;
+* ``-max`` takes the late arrival and ``-min`` the early one, because the timer adds the late
+  arrival to an input's setup path and captures an output's setup check at it, and uses the early
+  one for hold.
+
+The arrivals differ by corner, so each corner has its own SDC, and a chip flow must read each with
+the views of its corner. A single SDC would be 0.99 ns off for ``clk`` at the fast corner if it
+held the slow figures. The references and their arrivals (ns) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` reference
+     - Early, late
+     - ``axi_aclk`` reference
+     - Early, late
+   * - slow
+     - ``u_output_packer.fifo_data[5][93]``
+     - 1.6710, 1.8469
+     - ``u_axi_slave.w_data[7]``
+     - 1.5764, 1.7423
+   * - typ
+     - ``u_output_packer.fifo_data[5][91]``
+     - 1.1025, 1.2186
+     - ``u_axi_slave.aw_address[6]``
+     - 0.9776, 1.0805
+   * - fast
+     - ``u_residual_estimator.product[24]``
+     - 0.7752, 0.8568
+     - ``u_axi_slave.w_strobe[3]``
+     - 0.6461, 0.7142
+
+The FFT inputs, for example, have a budget of 3.3 ns and so a ``-max`` of 5.1469 ns at slow,
+4.5186 ns at typ and 4.1568 ns at fast. The resets keep their plain delays in ``func``, since they
+are timed from the clock edge at their pins. In ``shift`` they count from the reference too.
+
+The arrivals are sign-off's, with each clock pin driven by ``sg13g2_buf_4`` as the common
+constraints set it. That driver adds about 0.05 ns to every arrival at slow. With the hand-off
+SDCs, every port path of the block times to the same arrival, required time and slack as with the
+project's constraints, within 0.05 ps, in both modes at slow and fast.
+
+Each SDC is written in OpenROAD from the project's constraints at its corner
+(``flow/handoff_constraints.tcl``) and read back in a session of its own. The read-back fails if a
+port's figure differs from the timer's by more than 1 ps, if a port delay is missing or extra, or
+if a line cannot be read. ``make handoff-readback-fault`` shows it failing on a copy in which one
+figure is 2 ps off.
+
+Parasitics
+----------
+
+The SPEF files are those that sign-off extracted and timed in the signing run. Sign-off extracts
+once, in OpenROAD with the kit's nominal rules (``IHP_rcx_patterns.rules``) and the technology
+LEF's via resistances, and writes the result three times with the capacitance unit scaled by 1.12
+(slow, maximum RC), 1 (typical) and 0.88 (fast, minimum RC). Resistance is not scaled, so the slow
+and fast files differ only in their ``*C_UNIT`` line. Their wire capacitance is 549.47 pF,
+490.60 pF and 431.73 pF.
+
+``make handoff`` copies them from sign-off's folder, ``build/signoff/glazing_ddm``, and only from a
+run whose inputs include the DEF of the views. Every sign-off run empties that folder first, and
+partial runs such as ``make bench`` and ``make early`` leave no extraction in it. ``make handoff``
+then fails, and names the two ways on: ``make signoff`` on the layout, or
+``make handoff HANDOFF_PARASITICS=own``, which extracts with the router and scales as sign-off
+does. A hand-off must carry the parasitics that were signed off, so the fallback is never taken
+by itself.
+
+The router's extraction reads more capacitance. On the R07 layout it has 501.39 pF at typical,
+2.2% over sign-off's 490.60 pF, and a median 4.4% more on nets over 1 fF. ``net2665`` has
+196.6 fF against sign-off's 179.7 fF, and the ``clk`` root net ``clknet_0_clk`` 406.9 fF against
+404.2 fF. Liberty views written on it differ from those on sign-off's files by a median of 6.5 ps
+at slow, at most 29 ps on a port's arc (the setup of ``scan_in[1]``) and 93 ps on the minimum
+period of ``clk``. Release 1.0's views were built on that extraction, and its SDCs sourced the
+helper.

@@ -95,6 +95,16 @@ cell area.
      - 0
      - as R07
 
+   * - R09 stand-alone hand-off views
+     - ``handoff`` branch (layout of ``bca2787``)
+     - views on sign-off's SPEF, SDCs of plain figures, all read back
+     - +0.582
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - as R07
+
 R05 passed every check but record: routing and DRC (with the kit's extra rules) with no marker,
 mutants (26 of 30, 18 of 20), timing, LVS, gate-level simulation, and IR drop at 0.11% with the
 chip's TopMetal2 crossings as feed points. record failed because ``signoff.csv`` had been written
@@ -108,7 +118,7 @@ chains and the four-state check on the RTL and the netlist passed.
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_routed_signoff.rst``,
 ``r03_clean_full_signoff.rst`` (which also covers R04), ``r06_clock_balance.rst``,
-``r07_signoff_pass.rst``, ``r08_release_handoff.rst``.
+``r07_signoff_pass.rst``, ``r08_release_handoff.rst``, ``r09_standalone_handoff.rst``.
 
 The flow's own runs on intermediate netlists, while its stages were written, have no rows or
 records here; their changes are in the commit messages of ``flow/``.

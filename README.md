@@ -63,11 +63,14 @@ reasoning, and stay as they are:
   top gain keeps 10% of margin.
 - The kit states its DC current limits for 11 years at 105 C and gives no derating to the 125 C
   slow corner. The grid stays below 20% of every limit (19.1% on the VSS Metal1 rail, vias 3.5%).
-- The hand-off SPEF files come from the router's extraction with sign-off's corner scaling, and
-  read about 2% more capacitance than sign-off's own.
-- The constraints take their port budgets from the sign-off command's SDC helper
-  (`/opt/signoff/sdc.tcl`). A chip flow without it must replace `at_mean_arrival` by the figures
-  in the integration notes.
+- The hand-off SPEF files are sign-off's own, copied from its run folder, so `make handoff` needs
+  a whole sign-off run on the same layout, and every sign-off run empties that folder first.
+  `make handoff HANDOFF_PARASITICS=own` takes the router's extraction instead, which reads 2.2%
+  more capacitance.
+- The project's constraints take their port budgets from the sign-off command's SDC helper
+  (`/opt/signoff/sdc.tcl`). The hand-off SDCs hold the figures it resolves to, one SDC for each
+  mode and corner. Their clock arrivals include the `sg13g2_buf_4` that the constraints put on
+  each clock pin, about 0.05 ns at slow.
 - The notch's inner corner is snapped to the site and row grids at (1,791.84, 672.84) um, so the
   range FFT's corner is 896.16 x 671.16 um, 0.84 um less high than half the block's height, and
   the cells' NWell at the ends of the rows reaches 0.24 um into it. The specification's frozen
@@ -86,15 +89,18 @@ and change no input of the layout. `signoff run signoff/glazing_ddm.toml --relea
 `9f32784` on the R07 layout with nothing open (R08, `runs/r08_release_handoff.rst`). At a release
 of this size sign-off leaves out the kit's extra DRC rules, which R07 ran clean on the same GDS.
 
-The hand-off views are built from the routed database of that run: `make signoff` (or
-`make finish`), then `make handoff`, which writes them into `build/handoff/` and reads the LEF and
-the Liberty views back against the netlist's ports. They are built, not committed, and
-`doc/integration.rst` lists them:
+The hand-off views are built from the routed database and the sign-off run on it: `make signoff`,
+then `make handoff`, which writes them into `build/handoff/` and reads the LEF and the Liberty
+views back against the netlist's ports and each SDC against the project's constraints. They are
+built, not committed, and `doc/integration.rst` lists them. Release 1.0 handed off one SDC a mode
+that sourced the helper, and SPEF files of the router's extraction. The views now stand alone
+(R09, `runs/r09_standalone_handoff.rst`):
 
 - `glazing_ddm.gds`, the routed block with nothing on TopMetal2;
 - `glazing_ddm.v`, the scan-inserted, routed netlist;
-- `glazing_ddm_func.sdc`, `glazing_ddm_shift.sdc` and `glazing_ddm_common.sdc`;
-- `glazing_ddm_slow.spef`, `glazing_ddm_typ.spef` and `glazing_ddm_fast.spef`;
+- `glazing_ddm_func_slow.sdc`, `_typ` and `_fast`, the same for `shift`, and
+  `glazing_ddm_common.sdc`, with every port delay a plain figure;
+- `glazing_ddm_slow.spef`, `glazing_ddm_typ.spef` and `glazing_ddm_fast.spef`, sign-off's own;
 - `glazing_ddm_slow.lib`, `glazing_ddm_typ.lib` and `glazing_ddm_fast.lib`, in mode `func`;
 - `glazing_ddm.lef`, the abstract with the L outline and the reserved Metal5 lines open;
 - `glazing_ddm_pins.tsv` (pin order), `glazing_ddm_scan_chains.tsv` and `manufacturability.rpt`.
@@ -128,7 +134,8 @@ SIGNOFF PASS signs the block off.
 | `make cells` | cell count by unit |
 | `make finish` | floorplan, power grid, placement with scan, clock tree, routing, clock balance, GDS |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run and the project checks |
-| `make handoff` | the hand-off views in `build/handoff/`, after `make signoff` or `make finish` |
+| `make handoff` | the hand-off views in `build/handoff/`, after `make signoff` on the same layout |
+| `make handoff-readback-fault` | the read-back of the hand-off SDCs on a copy with one figure 2 ps off, which it must fail |
 | `make checks`, `make check-selftest` | the project checks, and each check against its failing input |
 | `make ci` | what CI runs (below) |
 
