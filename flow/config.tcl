@@ -59,7 +59,9 @@ set trunk_layers Metal4-Metal5
 
 # TIMING
 set hold_margin 0.1             ;# the SRAM write hold at the slow corner needs it
-set setup_margin 0.0
+# Setup repair aims at the slack that release 1.0 signed off with. At a margin of 0 it stopped
+# once the correlator's product paths met, wherever placement happened to leave them.
+set setup_margin 0.7
 set slew_margin 20              ;# percent of the 1 ns slew limit kept for routed wires
 
 proc load_design_views {} {
