@@ -60,11 +60,18 @@ Resets, test and scan
 Placement and power
 ===================
 
-* The outline is an L, 2,688.00 x 1,344.00 um. Its upper-right notch belongs to the range FFT.
-  The notch's inner corner lies on the site and row grids at (1,791.84, 672.84) um, so the notch
-  is 896.16 x 671.16 um, 0.84 um less high than half the block's height. No metal of the block
-  crosses the notch's edges. The NWell and pSD layers of the cells at the ends of the rows reach
-  up to 0.24 um past its vertical edge, and the FFT must keep its wells' spacing to them.
+* The outline is an L, 2,688.00 x 1,344.00 um, less the upper-right notch of 896.00 x 672.00 um
+  from (1,792.00, 672.00) um, which belongs to the range FFT. The DEF's die, the abstract and the
+  GDS outline give this L exactly.
+* Every shape of the block, on every layer, stays at least 0.90 um inside the notch's two inner
+  edges, the FFT pins excepted. This is half of the widest spacing that applies across the edge
+  (NWell to NWell of another net, 1.80 um), so an FFT that keeps 0.90 um on its side abuts with no
+  spacing error. The rows there end at x = 1,790.40 um and below y = 669.06 um, and the cells'
+  wells stop at least 0.40 um short of the keep-out.
+* The FFT pins are 2.0 um long and end exactly on the edges: ``fft_data[63:0]``, ``fft_valid``
+  and ``fft_first`` on Metal3 at x = 1,792.00 um, ``fft_data[127:64]``, ``fft_last`` and
+  ``fft_ready`` on Metal2 at y = 672.00 um. Inside the keep-out only each pin's own wire comes
+  near it.
 * The block's origin must lie on a multiple of 1.68 um in y. Every fourth Metal5 track, at
   y = 1.68 m um from the block's lower edge (m an integer), is reserved across the block for the
   chip's front-end control and calibration nets, and the block draws nothing within 0.31 um of
