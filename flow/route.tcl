@@ -80,7 +80,15 @@ read_spef $results/5_route_detailed.spef
 report_stage detailed_route
 global_route -start_incremental
 repair_slew $routed_slew_margin
-repair_timing -hold -hold_margin $routed_hold_margin
+
+# Only the ends under the margin get cells here. The router's own repair also pads ends that meet
+# the margin narrowly, which put 370 buffers on ends that already met it, so its hook is taken
+# where there is one.
+if {[llength [info procs repair_hold_misses]] > 0} {
+  repair_hold_misses $routed_hold_margin
+} else {
+  repair_timing -hold -hold_margin $routed_hold_margin
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
