@@ -93,6 +93,45 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+
+# STRAY WIRES
+# This route can take a net that the repair changed far outside its global route. The slew
+# buffers' nets came out 0.9 to 2.1 mm long where 0.2 to 0.5 mm serves, and one broke the slew
+# limit in sign-off. Wires that leave the box of their guides by more than 20 um are routed again
+# on their own.
+proc strays {reach} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [llength [$net getGuides]] == 0} { continue }
+    set guides [lmap guide [$net getGuides] {$guide getBox}]
+    set box [$wire getBBox]
+    set outside [tcl::mathfunc::max \
+      [expr {[tcl::mathfunc::min {*}[lmap guide $guides {$guide xMin}]] - [$box xMin]}] \
+      [expr {[tcl::mathfunc::min {*}[lmap guide $guides {$guide yMin}]] - [$box yMin]}] \
+      [expr {[$box xMax] - [tcl::mathfunc::max {*}[lmap guide $guides {$guide xMax}]]}] \
+      [expr {[$box yMax] - [tcl::mathfunc::max {*}[lmap guide $guides {$guide yMax}]]}]]
+    if {$outside > $reach} { lappend found $net }
+  }
+  return $found
+}
+
+proc wire_microns {nets} {
+  set length 0
+  foreach net $nets { incr length [[$net getWire] getLength] }
+  return [expr {round($length / double([um 1]))}]
+}
+
+set stray_nets [strays [um 20]]
+set stray_before [wire_microns $stray_nets]
+if {[llength $stray_nets] > 0} {
+  global_route -start_incremental
+  foreach net $stray_nets { odb::dbWire_destroy [$net getWire] }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+}
+puts "ROUTE [llength $stray_nets] stray wires routed again: $stray_before um before,\
+  [wire_microns $stray_nets] um after, [llength [strays [um 20]]] left outside their guides"
 check_antennas -report_file $reports/antenna.rpt
 
 # FILL
