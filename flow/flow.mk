@@ -15,6 +15,7 @@ STAMPS := $(RESULTS)/stamps
 LOGS := $(RESULTS)/logs
 COMMON := flow/config.tcl flow/flow.mk $(wildcard $(PNR_HOOKS))
 RUN_STAGE = mkdir -p $(LOGS) && FLOW_RESULTS=$(RESULTS) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_HOOKS=$(PNR_HOOKS) \
+  FLOW_EXTRACTOR='$(OPENROAD) -no_init -threads $(THREADS)' \
   $(PNR) -threads $(THREADS) -exit $(1) 2>&1 | tee $(LOGS)/$(2).log
 
 .PHONY: all floorplan pdn place cts route balance finish picture clean FORCE
@@ -42,7 +43,7 @@ FLOORPLAN_INPUTS := $(COMMON) flow/floorplan.tcl $(NETLIST) $(SDC)
 PDN_INPUTS := $(COMMON) flow/pdn.tcl $(RESULTS)/1_floorplan.odb
 PLACE_INPUTS := $(COMMON) flow/place.tcl $(RESULTS)/2_pdn.odb $(SDC)
 CTS_INPUTS := $(COMMON) flow/cts.tcl $(RESULTS)/3_place.odb $(SDC)
-ROUTE_INPUTS := $(COMMON) flow/route.tcl $(RESULTS)/4_cts.odb $(SDC)
+ROUTE_INPUTS := $(COMMON) flow/route.tcl flow/extract.tcl $(RESULTS)/4_cts.odb $(SDC)
 BALANCE_INPUTS := $(COMMON) flow/balance.tcl $(RESULTS)/5_route.odb $(SDC)
 FINISH_INPUTS := $(COMMON) flow/finish.tcl $(RESULTS)/5_1_balance.odb $(SDC)
 GDS_INPUTS := flow/merge_gds.py $(RESULTS)/final.def

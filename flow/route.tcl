@@ -69,13 +69,19 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -
 # REPAIR ON EXTRACTED WIRES
 # Extracted wires differ from the global-route estimate, by up to 0.25 ns of SRAM write hold,
 # so slew and hold are repaired once more and the touched nets are routed again. The slew
-# margin covers the slow corner's larger RC in sign-off, which these nominal rules miss, and the
-# hold margin its smaller RC at the fast corner, where sign-off reads hold about 0.03 ns worse.
+# margin covers the slow corner's larger RC in sign-off, which these nominal rules miss. The hold
+# margin covers its smaller RC at the fast corner: on the FFT input ports, timed from the
+# registers' mean arrival, sign-off read 0.03 ns less hold than this repair aimed at.
 set routed_slew_margin 15
-set routed_hold_margin 0.1
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/5_route_detailed.spef
+set routed_hold_margin 0.13
+
+# The router's own extraction gave some clock leaf nets a sixth of the via resistance that
+# sign-off reads (106 against 645 ohms on one), which hid up to 0.08 ns of hold at the fast
+# corner from this repair. The wires are therefore extracted here as sign-off extracts them.
+write_def $results/5_route_detailed.def
+exec env EXTRACT_DEF=$results/5_route_detailed.def EXTRACT_SPEF=$results/5_route_detailed.spef \
+  {*}$::env(FLOW_EXTRACTOR) -exit [file join [file dirname [info script]] extract.tcl] \
+  > $results/logs/5_route_extract.log 2>@1
 read_spef $results/5_route_detailed.spef
 report_stage detailed_route
 global_route -start_incremental
@@ -132,6 +138,22 @@ if {[llength $stray_nets] > 0} {
 }
 puts "ROUTE [llength $stray_nets] stray wires routed again: $stray_before um before,\
   [wire_microns $stray_nets] um after, [llength [strays [um 20]]] left outside their guides"
+
+# SLEW ON THE FINAL WIRES
+# Wires that the last routes drew anew are extracted once more as sign-off reads them, and any
+# net whose slew now breaks the limit less the margin is buffered and routed again.
+write_def $results/5_route_final.def
+exec env EXTRACT_DEF=$results/5_route_final.def EXTRACT_SPEF=$results/5_route_final.spef \
+  {*}$::env(FLOW_EXTRACTOR) -exit [file join [file dirname [info script]] extract.tcl] \
+  > $results/logs/5_route_extract_final.log 2>@1
+read_spef $results/5_route_final.spef
+set cells_before [llength [[ord::get_db_block] getInsts]]
+global_route -start_incremental
+repair_slew $routed_slew_margin
+detailed_placement
+global_route -end_incremental
+puts "ROUTE [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] slew buffers on the final wires"
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
 check_antennas -report_file $reports/antenna.rpt
 
 # FILL
