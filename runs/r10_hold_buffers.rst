@@ -125,14 +125,62 @@ Sign-off timing passed parasitics, electrical, slack, corners, constrained, exce
 sdc in 4 minutes. The flow from routing to GDS took 81 s at six threads, and the route stage as
 long as before.
 
+Extraction as sign-off reads it
+-------------------------------
+
+The gap above is in the extraction, not in the tree: the router's own extraction gives some
+clock leaf nets a sixth of the via resistance that sign-off's gives them. The routed repairs now
+read the wires as sign-off extracts them (``flow/extract.tcl``: the kit's nominal rules with the
+technology LEF's cut resistances, run by the open extractor), before the hold repair and again
+after the last route, where any net then over the slew limit less 15% is buffered and routed
+again. On the release 1.1 layout (notch keep-out and spare cells in, setup repair aimed at
+0.7 ns), with ``signoff run --only timing`` on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed hold repair
+     - Hold before it (flow)
+     - Ends, buffers
+     - Sign-off hold, fast
+     - Sign-off setup, slow
+   * - router's extraction, margin 0.1 ns, ends under it only
+     - 0.088 ns
+     - 4 buffers
+     - not run (the 1.0 layout read +0.049 ns)
+     - not run
+   * - sign-off's extraction, margin 0.1 ns
+     - 0.053 ns
+     - 84 buffers
+     - +0.070 ns, but two nets at 1.18 and 1.13 ns of slew
+     - +0.658 ns
+   * - the same and the slew pass after the last route
+     - 0.053 ns
+     - 84 buffers
+     - +0.070 ns, every timing group passes
+     - +0.658 ns
+   * - the same, margin 0.13 ns
+     - 0.053 ns
+     - 234 ends, 188 buffers
+     - +0.086 ns, every timing group passes
+     - +0.658 ns
+
+The worst hold ends are now the FFT input ports into ``u_ingress.word_data``. Their budgets count
+from the register nearest the mean arrival, which sign-off resolves to
+``u_output_packer.fifo_data[0][11]`` at 0.784 ns at the fast corner, while the ingress registers'
+leaf arrives at 0.941 ns. The router's timer resolves the same constraint to another register
+(see ``tools/README.rst``), so its view of these ports stays about 0.03 ns kinder than sign-off's.
+We keep the margin at 0.13 ns, so the release 1.1 layout signs off at +0.086 ns of hold with 188
+buffers from this repair. R07's +0.104 ns came from padding 298 ends that already met the margin,
+and we do not restore it that way.
+
 Not checked
 -----------
 
 - DRC, LVS, IR drop, power, gate-level simulation and equivalence were not run on this layout.
 - The project's current density check failed because it read the IR drop currents of the R07
   layout, 78 of whose segments are not in this one. It needs sign-off's IR drop run first.
-- The record check will fail until ``runs/signoff.csv`` takes the new hold slack, 0.0487 ns
-  against 0.1037 ns.
+- The record check was left to the release 1.1 record run, which takes the new figures.
 
 The other project checks passed: manufacturability, utilization (51.76%), floorplan, clocks at
 both corners, scan shift, four-state and the trim loop. The clock check found the mean arrivals
