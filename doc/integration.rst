@@ -100,6 +100,18 @@ above it. The block's own drop, fed at the TopMetal2 crossings, is:
      - 1.32 mV (0.110%)
      - 2.890% (34.7 mV)
 
+Spare cells
+===========
+
+The base layers carry 450 spare cells for metal-only changes, in 45 clusters on a grid over the
+logic rows, with 135 tie cells that hold their inputs. Each cluster has two scan flops
+(``sg13g2_sdfrbp_1``), two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_2``, and one
+each of ``sg13g2_mux2_1`` and ``sg13g2_buf_2``. 86 spare flops hang on the ``clk`` tree and 4 on the
+``axi_aclk`` tree, and every spare flop is stitched into a scan chain, so a change that uses one
+changes neither a tree nor a chain. Every register of the estimator, the register file and the
+AXI slave has a cluster within 245 um (300 um allowed). The spares drive nothing and are no part
+of the function. ``glazing_ddm_spares.tsv`` lists each by name, master and position.
+
 Sequencer
 =========
 
@@ -107,8 +119,11 @@ Sequencer
   as (-j)^(kn) would move it to band 4 - k.
 * A positive trim step reduces the transmitter's phase advance per chirp by 2 pi / 4096, modulo
   4096 steps.
-* ``trim_valid`` comes 25 ``clk`` periods after the group's last bin is taken (at most 27) and is
-  high for one cycle. The trims change only then and hold between updates.
+* ``trim_valid`` comes 25 ``clk`` periods after the group's last bin is taken (at most 27). In
+  releases 1.0 and 1.1 it is high for one ``clk`` cycle, so a sequencer that samples it on
+  ``axi_aclk`` misses it in about half the streams; such a sequencer needs release 1.2, whose
+  pulse is two cycles wide (the interface's sampling rule). The trims change only at the pulse's
+  first edge and hold between updates.
 * The sequencer must latch ``trim_tx0`` and ``trim_tx1`` in the cycle where ``trim_valid`` is high
   and apply them from the group after the one in which it latched them. The loop's gain and
   stability are derived for exactly this delay.
