@@ -173,6 +173,9 @@ foreach inst $tree_cells {
     break
   }
 }
+# Tree cells keep a site free on either side. Abutting trunk buffers left the router an access
+# via beside a pin only, with a Metal1 jog of 1.4 um between them.
+set_placement_padding -instances [lmap inst $tree_cells {$inst getName}] -left 1 -right 1
 detailed_placement
 foreach inst $moved { $inst setPlacementStatus PLACED }
 puts "CTS [llength $moved] of [llength $tree_cells] tree cells moved clear of Metal4 straps"
