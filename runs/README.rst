@@ -96,7 +96,7 @@ cell area.
      - as R07
 
    * - R09 stand-alone hand-off views
-     - ``handoff`` branch (layout of ``bca2787``)
+     - ``773de67`` (layout of ``bca2787``)
      - views on sign-off's SPEF, SDCs of plain figures, all read back
      - +0.582
      - 0

@@ -1,7 +1,7 @@
 R09 Stand-alone hand-off views
 ==============================
 
-Runs, on the ``handoff`` branch from ``a31519c``, with a copy of the release 1.0 build: R07's
+Runs, at ``773de67`` (the hand-off changes on ``a31519c``), with a copy of the release 1.0 build: R07's
 routed layout and its whole sign-off run. No flow stage ran.
 
 * ``make handoff``, from an empty ``build/handoff`` (9 min 17 s);
