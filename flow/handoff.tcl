@@ -152,9 +152,10 @@ switch -- $step {
     set routing [lmap layer [$tech getLayers] {expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]}}]
     lassign [split $signal_layers -] lowest highest
     set obstructed [lrange $routing [lsearch $routing $lowest] [lsearch $routing $highest]]
-    foreach layer $used {
-      if {$layer ni $obstructed} { error "the abstract obstructs $layer, which the block must leave free" }
-    }
+    # On an L die the writer obstructs every layer of the technology, TopMetal2 and the base
+    # layers too. Only the block's signal layers are obstructed again below; the GDS check holds
+    # TopMetal2 empty.
+    set dropped [lmap layer $used {expr {$layer in $obstructed ? [continue] : $layer}}]
 
     # New obstructions
     proc rect {x0 y0 x1 y1} { return "      RECT [microns $x0] [microns $y0] [microns $x1] [microns $y1] ;\n" }
@@ -193,7 +194,8 @@ switch -- $step {
     append obs "  END\n"
     write_text $out/$design.lef.part [string replace $text [lindex $section 0] [lindex $section 1] "\n$obs"]
     puts "HANDOFF abstract: L of [microns $width] x [microns $height] um less the notch from\
-      ([microns $notch_x], [microns $notch_y]), obstructions on [join $obstructed {, }],\
+      ([microns $notch_x], [microns $notch_y]), obstructions on [join $obstructed {, }]\
+      (the writer's on [join $dropped {, }] dropped),\
       Metal5 in $strips strips [microns $keep_out] um clear of each reserved line"
     publish $out/$design.lef
   }
