@@ -1,16 +1,19 @@
 #!/bin/bash
 # tools/equiv.sh threads=N name=NAME netlist=FILE [hints=DIR] corr_rx=N RTL_FILES..
-# Proves NETLIST equal to the RTL with eqcheck, in build/eqcheck/NAME. Exit 0 only on a proof.
+# tools/equiv.sh threads=N name=NAME netlist=FILE golden=NETLIST
+# Proves NETLIST equal to the RTL, or to another netlist, with eqcheck, in build/eqcheck/NAME. Exit 0 only on a proof.
 set -euo pipefail
 
 rtl_files=()
 hints=""
+golden=""
 for word in "$@"; do
     case "$word" in
         threads=*) threads="${word#*=}" ;;
         name=*) name="${word#*=}" ;;
         netlist=*) netlist="${word#*=}" ;;
         hints=*) hints="${word#*=}" ;;
+        golden=*) golden="${word#*=}" ;;
         corr_rx=*) corr_rx="${word#*=}" ;;
         *) rtl_files+=("$word") ;;
     esac
@@ -25,15 +28,10 @@ work="$(realpath -m build)/eqcheck/$name"
 rm -rf "$work"
 mkdir -p "$work/in"
 
-# REFERENCE
+# SCAN OUTPUT
 # scan_out is tied off in the RTL and driven by the chains after stitching, so it is compared in neither.
-gatesyn ref --top glazing_ddm --threads "$threads" -G "CORR_RX=$corr_rx" \
-    --lib "$cell_lib" --lib "$sram_lib" --remove-port scan_out \
-    --findings "$work/in/reference.findings" -o "$work/in/reference.v" "${rtl_files[@]}" \
-    2> "$work/reference.log"
-
-# NETLIST
-python3 - "$netlist" "$work/in/netlist.v" <<'EOF'
+strip_scan_out() {
+    python3 - "$1" "$2" <<'EOF2'
 import re, sys
 text = open(sys.argv[1]).read()
 start = re.search(r"^module glazing_ddm\b", text, re.M).start()
@@ -44,7 +42,27 @@ text, count = re.subn(r"^(\s*)output(\s*\[\d+:\d+\])?\s+scan_out\s*;", r"\1wire\
 if count != 1:
     sys.exit("equiv: no output scan_out in " + sys.argv[1])
 open(sys.argv[2], "w").write(text)
-EOF
+EOF2
+}
+
+# REFERENCE
+if [ -n "$golden" ]; then
+    strip_scan_out "$golden" "$work/in/reference.v"
+    reference_line="['in/reference.v']"
+    netlist_line="['in/netlist.v']"
+    cells_line=""
+else
+    gatesyn ref --top glazing_ddm --threads "$threads" -G "CORR_RX=$corr_rx" \
+        --lib "$cell_lib" --lib "$sram_lib" --remove-port scan_out \
+        --findings "$work/in/reference.findings" -o "$work/in/reference.v" "${rtl_files[@]}" \
+        2> "$work/reference.log"
+    reference_line="['in/reference.v', 'in/reference.v.boxes']"
+    netlist_line="['in/netlist.v', 'in/reference.v.boxes']"
+    cells_line="coarse_cells: true"
+fi
+
+# NETLIST
+strip_scan_out "$netlist" "$work/in/netlist.v"
 
 hint_line=""
 if [ -n "$hints" ]; then
@@ -56,14 +74,14 @@ fi
 # Two related clocks, so the pulse rule is off; scan_en is held at 0 as in functional mode.
 cat > "$work/job.yaml" <<EOF
 input_paths:
-  - ['in/reference.v', 'in/reference.v.boxes']
-  - ['in/netlist.v', 'in/reference.v.boxes']
+  - $reference_line
+  - $netlist_line
 verilog_design1_top: 'glazing_ddm'
 verilog_design2_top: 'glazing_ddm'
 liberty_files: ['$cell_lib', '$sram_lib']
 mode: replace
 golden_x: free
-coarse_cells: true
+$cells_line
 clock: ['clk', 'axi_aclk']
 control_rule: off
 constants: {scan_en: 0}
