@@ -90,7 +90,8 @@ check-clocks-fast:
 
 # CURRENT DENSITY
 # The supply currents of the last sign-off run (ir check) on the routed layout, held against the kit's limits.
-CHECK_CURRENTS ?= $(wildcard build/signoff/glazing_ddm/ir/*.current.csv)
+CHECK_SIGNOFF_OUT ?= build/signoff/glazing_ddm
+CHECK_CURRENTS ?= $(wildcard $(CHECK_SIGNOFF_OUT)/ir/*.current.csv)
 CHECK_LIMIT_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 .PHONY: check-current-density
 checks: check-current-density

@@ -177,7 +177,36 @@ def spares():
     ]
 
 
+def frozen_wires():
+    def run(name, nets='frozen_wires_nets.txt'):
+        return ['python3', os.path.join(HERE, 'frozen_wires.py'), '--start', case('frozen_wires_start.def'),
+                '--changed', case(name), '--nets', case(nets)]
+    faults = run('frozen_wires_faults.def')
+    return [
+        ('frozen wires listed nets only', run('frozen_wires_clean.def'), True, 'other nets changed 0'),
+        ('frozen wires other net rerouted', faults, False, 'net b rerouted or reconnected, and it is not in'),
+        ('frozen wires cell moved', faults, False, 'section COMPONENTS differs'),
+        ('frozen wires truncated DEF', run('frozen_wires_truncated.def'), False, 'no END DESIGN'),
+        ('frozen wires missing list', run('frozen_wires_clean.def', 'no_such.txt'), False, 'net list not found'),
+    ]
+
+
+def equiv_points():
+    run = lambda report, expect: ['python3', os.path.join(ROOT, 'eco', 'equiv_points.py'), case(report),
+                                  '--expect', case(expect)]
+    return [
+        ('equivalence points as listed', run('equiv_points_differ.json', 'equiv_points_expect.txt'), True, 'PASS'),
+        ('equivalence points one unlisted', run('equiv_points_differ.json', 'equiv_points_short.txt'), False,
+         'u_b$_DFF_PP0_ differs and is not listed'),
+        ('equivalence points no difference', run('equiv_points_equal.json', 'equiv_points_expect.txt'), False,
+         'verdict EQUIVALENT'),
+        ('equivalence points missing report', run('no_such.json', 'equiv_points_expect.txt'), False, 'No such file'),
+    ]
+
+
 GROUPS = {
+    'frozen_wires': frozen_wires,
+    'equiv_points': equiv_points,
     'spares': spares,
     'loop': loop,
     'xprop': xprop,
