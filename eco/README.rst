@@ -38,8 +38,8 @@ other sizes and buffers):
   ORed into the sum of ``ack_read_data[1]``, for example an INV on the output of NAND4
   ``_39946_`` and a NAND2 of that and ``_01366_``.
 
-The spare flop is not in a scan chain, so the chains keep their lengths and the new flop is not
-covered by the scan test.
+The spare flop keeps its place in its scan chain, so the chains keep their lengths and the new
+flop is shifted like any other.
 
 Testbench
 ---------
@@ -87,6 +87,22 @@ The top-level Makefile includes ``eco.mk`` with ``-include eco/eco.mk`` after it
        ``build/signoff/eco_function``.
    * - ``eco-ci``
      - ``eco-bench-frozen-rtl``, then ``eco-function``.
+   * - ``eco-synth``
+     - Synthesis of the patched RTL into ``build/eco/synth/glazing_ddm.v``.
+   * - ``eco-plan``
+     - The pin moves onto spare cells, ``build/eco/plan.tsv``, with ``plan.txt`` and ``changed.txt``.
+   * - ``eco``
+     - The release 1.2 layout in ``build/eco/flow`` from the routed release 1.1 database, its GDS,
+       and the check that only the touched nets changed.
+   * - ``eco-equiv``
+     - The routed release 1.2 netlist against the patched synthesized netlist (must pass) and
+       against the routed release 1.1 netlist (must fail at the planned registers alone).
+   * - ``eco-signoff``
+     - ``eco`` and ``eco-equiv``, then sign-off of the ECO layout into ``build/signoff/eco`` and
+       ``eco-checks``.
+   * - ``eco-checks``
+     - The project checks that apply to a routed layout, on ``build/eco/flow``, into
+       ``build/eco/checks``.
 
 ``signoff/glazing_ddm_eco.toml`` includes the same locked limits as ``signoff/glazing_ddm.toml``
 and names the copy's design with ``design = "build/eco/src/design.json"``. Sign-off takes every
@@ -164,3 +180,67 @@ one gain a run. Every gain from 0 to 15 converged with the same group counts as 
 
 Not checked here: gate-level simulation, equivalence and everything on the layout, which need
 the ECO netlist.
+
+Layout
+======
+
+Release 1.2 is built on the routed release 1.1 database (``build/flow/6_final.odb``) by
+``eco_layout.mk``, which ``eco.mk`` includes. No cell is added, removed or moved. Only pins of
+spare cells and of the cells whose inputs change are moved to other nets, and the nets that gain
+or lose a pin are routed again whole.
+
+Finding the change
+------------------
+
+``eco_plan.py`` reads the routed netlist and the netlist synthesized from the patched RTL, whose
+registers keep the RTL's names. It evaluates every register's next state, every macro input and
+every output port in both netlists on 30,720 random patterns, with ``scan_en`` held low and the
+registers, macro outputs and input ports as free inputs. Five families of patterns are used, with
+inputs at 1 with probability 1/2, 1/16, 1/4, 3/4 and 15/16, because a decode of an all-zero
+address is almost never seen in uniform patterns. Where the two netlists differ it looks for the
+cheapest mend, in this order:
+
+- a register that only the new netlist has takes the nearest spare flop on its clock, its D on the
+  net that carries the new register's next state and its RESET_B on the net of its clear, both
+  taken from the register that reads it where that register has them;
+- an input of a gate in the changed register's cone tied to a spare tie cell;
+- a spare mux that ORs or ANDs an existing net, or its complement, into a net of the cone, in
+  front of the loads that lead to the register.
+
+For a mux the register's next state is evaluated with those loads held at 0 and at 1, which fixes
+the term wherever the two differ, and the term is then looked up among the nets of the changed
+registers' cones and the new registers' outputs. Every candidate is accepted only if every end
+point that it reaches then agrees with the patched netlist, and the whole design is compared again
+at the end. The patterns are no proof, and ``eco-equiv`` is.
+
+Each spare is the nearest free one of its kind to the cell it serves, and a tie net is the nearest
+spare tie cell's with fewer than eight loads. Names come from the netlist of the database that is
+read, so the plan follows a rebuilt release 1.1 layout.
+
+The stage
+---------
+
+``eco.tcl`` runs in the router like the flow's stages. It checks that every pin of the plan is
+still on the net that the plan expects, moves the pins inside an incremental global route,
+destroys the wires of every touched net, and routes them in detail. The release 1.1 database
+carries 132 router markers where ports meet the notch's edge, which the router takes for an
+obstruction and sign-off passes. The stage stops if the route adds any marker beyond them, if
+``check_wiring`` finds an open, if a moved pin ended elsewhere, or if any spare the plan left
+alone changed. It times the endpoints that the moved cells reach before and after
+(``reports/eco_before.rpt``, ``reports/eco_after.rpt``) on extracted wires.
+
+``checks/frozen_wires.py`` then compares the two DEFs. Everything outside the NETS section must be
+equal, components, pins, special nets and fill included, and so must every net that is not in
+``reports/eco_nets.txt``. It prints the wire length and vias by layer of each listed net before
+and after. ``make check-selftest`` shows it failing on a rerouted net that was not listed, a moved
+cell and a cut-short DEF.
+
+Sign-off
+--------
+
+``signoff/glazing_ddm_eco.toml`` names the patched synthesized netlist and the ECO's DEF and GDS,
+freezes the release 1.1 DEF's base layers, placement, ports, pins, pin order, outline and clock
+tree, and bounds the added cells at 0 and the rerouted nets at the count that the plan gives. The
+power sources are those of release 1.1, since the grid is unchanged. ``runs/r10_eco_release_1_2.rst``
+gives the spares, nets, layers, timing and verdicts of the first run.
+

@@ -59,3 +59,5 @@ eco-function: $(ECO_SRC)/design.json
 eco-ci:
 	$(MAKE) eco-bench-frozen-rtl
 	$(MAKE) eco-function
+
+include eco/eco_layout.mk
