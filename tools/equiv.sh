@@ -1,12 +1,14 @@
 #!/bin/bash
 # tools/equiv.sh threads=N name=NAME netlist=FILE [hints=DIR] corr_rx=N RTL_FILES..
-# tools/equiv.sh threads=N name=NAME netlist=FILE golden=NETLIST
+# tools/equiv.sh threads=N name=NAME netlist=FILE golden=NETLIST [report=FILE]
 # Proves NETLIST equal to the RTL, or to another netlist, with eqcheck, in build/eqcheck/NAME. Exit 0 only on a proof.
+# report= gets a copy of the JSON report, whatever the verdict.
 set -euo pipefail
 
 rtl_files=()
 hints=""
 golden=""
+report=""
 for word in "$@"; do
     case "$word" in
         threads=*) threads="${word#*=}" ;;
@@ -14,6 +16,7 @@ for word in "$@"; do
         netlist=*) netlist="${word#*=}" ;;
         hints=*) hints="${word#*=}" ;;
         golden=*) golden="${word#*=}" ;;
+        report=*) report="$(realpath -m "${word#*=}")" ;;
         corr_rx=*) corr_rx="${word#*=}" ;;
         *) rtl_files+=("$word") ;;
     esac
@@ -96,4 +99,8 @@ cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 grep -h "Verdict:" run.log || tail -5 run.log
+if [ -n "$report" ]; then
+    mkdir -p "$(dirname "$report")"
+    cp report.json "$report"
+fi
 exit $status
