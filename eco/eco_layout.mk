@@ -10,6 +10,7 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_PLAN := $(ECO_DIR)/plan.tsv
 ECO_CHANGED := $(ECO_DIR)/changed.txt
 ECO_SIGNOFF_OUT := build/signoff/eco
+ECO_HOOKS ?= tools/eco_hooks.tcl
 
 .PHONY: eco eco-synth eco-plan eco-equiv eco-signoff eco-checks
 
@@ -43,7 +44,7 @@ $(ECO_PLAN) $(ECO_CHANGED): $(ECO_STAMPS)/plan.hash
 # again and writes the database, DEF, netlist and parasitics of release 1.2.
 eco: $(ECO_FLOW)/glazing_ddm.gds $(ECO_FLOW)/reports/frozen_wires.rpt
 
-ECO_STAGE_INPUTS = eco/eco.tcl flow/config.tcl $(wildcard $(PNR_HOOKS)) $(SDC) $(ECO_PLAN) \
+ECO_STAGE_INPUTS = eco/eco.tcl flow/config.tcl $(wildcard $(ECO_HOOKS) $(PNR_HOOKS)) $(SDC) $(ECO_PLAN) \
   $(ECO_START)/6_final.odb $(ECO_START)/final.spef $(ECO_START)/reports/spares.txt
 
 $(ECO_STAMPS)/layout.hash: $(ECO_PLAN) FORCE
@@ -52,7 +53,7 @@ $(ECO_STAMPS)/layout.hash: $(ECO_PLAN) FORCE
 $(ECO_FLOW)/final.def $(ECO_FLOW)/glazing_ddm_final.v $(ECO_FLOW)/final.spef &: $(ECO_STAMPS)/layout.hash
 	mkdir -p $(ECO_FLOW)/logs
 	ECO_START=$(ECO_START)/6_final.odb ECO_PLAN=$(ECO_PLAN) FLOW_RESULTS=$(ECO_FLOW) \
-	  FLOW_NETLIST=$(ECO_START)/glazing_ddm_final.v FLOW_SDC=$(SDC) FLOW_HOOKS=$(PNR_HOOKS) \
+	  FLOW_NETLIST=$(ECO_START)/glazing_ddm_final.v FLOW_SDC=$(SDC) FLOW_HOOKS=$(ECO_HOOKS) \
 	  $(PNR) -threads $(THREADS) -exit eco/eco.tcl 2>&1 | tee $(ECO_FLOW)/logs/6_eco.log
 
 $(ECO_FLOW)/glazing_ddm.gds: $(ECO_FLOW)/final.def flow/merge_gds.py
@@ -84,9 +85,9 @@ $(ECO_DIR)/equiv/release11.hash: $(ECO_FLOW)/glazing_ddm_final.v $(ECO_START)/gl
 $(ECO_DIR)/equiv/release11.pass: $(ECO_DIR)/equiv/release11.hash
 	rm -f $@
 	status=0; $(EQUIV) name=eco_release11 netlist=$(ECO_FLOW)/glazing_ddm_final.v \
-	  golden=$(ECO_START)/glazing_ddm_final.v || status=$$?; \
+	  golden=$(ECO_START)/glazing_ddm_final.v report=$(ECO_DIR)/equiv/release11.json || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "the check against release 1.1 ended with $$status, not with a difference"; exit 1; fi
-	python3 eco/equiv_points.py build/eqcheck/eco_release11/report.json --expect $(ECO_CHANGED)
+	python3 eco/equiv_points.py $(ECO_DIR)/equiv/release11.json --expect $(ECO_CHANGED)
 	touch $@
 
 # SIGN-OFF AND CHECKS

@@ -607,6 +607,8 @@ class Planner:
         if others:
             raise NetlistError("changes that no register's next state explains: "
                                + ", ".join("/".join(key) for key in others[:10]))
+        if not self.changed and not self.notes:
+            raise NetlistError("the two netlists agree at every register, macro pin and port: nothing to plan")
         self.first_changes = list(self.changed)
         # Terms come from the changed registers' cones as they were before any move.
         self.pool = set()
