@@ -71,16 +71,27 @@ foreach move $moves {
     }
   }
 }
+foreach move $moves {
+  set inst [lindex $move 0]
+  if {[[$inst getMaster] isSequential]} {
+    dict set endpoints "from:[get_full_name [sta::db_to_sta_pin [$inst findITerm CLK]]]" 1
+  }
+}
 set endpoints [lsort [dict keys $endpoints]]
+set out [open $reports/eco_endpoints.txt w]
+puts $out [join $endpoints "\n"]
+close $out
 
+# A name from:PIN stands for the paths that start at a moved flop's clock pin.
 proc endpoint {name} {
-  set object [get_pins -quiet $name]
-  if {[llength $object] == 0} { set object [get_ports $name] }
-  return $object
+  set pin [regsub {^from:} $name {}]
+  set object [get_pins -quiet $pin]
+  if {[llength $object] == 0} { set object [get_ports $pin] }
+  return [list [expr {$pin eq $name ? "-to" : "-from"}] $object]
 }
 
-proc endpoint_slack {object min_max} {
-  set paths [find_timing_paths -to $object -path_delay $min_max]
+proc endpoint_slack {name min_max} {
+  set paths [find_timing_paths {*}[endpoint $name] -path_delay $min_max]
   if {[llength $paths] == 0} { return "-" }
   return [format %.3f [get_property [lindex $paths 0] slack]]
 }
@@ -89,13 +100,12 @@ proc report_endpoints {file_name} {
   set out [open $file_name w]
   puts $out [format "%-60s %10s %10s" endpoint setup_ns hold_ns]
   foreach name $::endpoints {
-    set object [endpoint $name]
-    puts $out [format "%-60s %10s %10s" $name [endpoint_slack $object max] [endpoint_slack $object min]]
+    puts $out [format "%-60s %10s %10s" $name [endpoint_slack $name max] [endpoint_slack $name min]]
   }
   close $out
   foreach name $::endpoints {
-    report_checks -to [endpoint $name] -path_delay max -format full_clock_expanded -digits 3 >> $file_name
-    report_checks -to [endpoint $name] -path_delay min -format full_clock_expanded -digits 3 >> $file_name
+    report_checks {*}[endpoint $name] -path_delay max -format full_clock_expanded -digits 3 >> $file_name
+    report_checks {*}[endpoint $name] -path_delay min -format full_clock_expanded -digits 3 >> $file_name
   }
 }
 

@@ -104,3 +104,21 @@ ECO_CHECKS := check-manufacturability check-utilization-final check-outline chec
 
 eco-checks:
 	$(MAKE) -k $(ECO_CHECKS) CHECK_FLOW=$(ECO_FLOW) CHECK_OUT=$(ECO_DIR)/checks CHECK_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+
+# AFFECTED PATHS
+# Setup and hold at the endpoints that the moved cells reach, and from the moved flops, on the
+# release 1.1 layout and on the ECO, each on its own sign-off run's parasitics, one corner a session.
+ECO_START_SIGNOFF ?= build/signoff/$(DESIGN)
+ECO_TIMING = TIMING_DEF=$(1)/final.def TIMING_SPEF=$(2)/parasitics/$(3).spef TIMING_CORNER=$(firstword $(subst _, ,$(3))) \
+  TIMING_ENDPOINTS=$(ECO_FLOW)/reports/eco_endpoints.txt TIMING_OUT=$(ECO_DIR)/timing/$(4)_$(3).tsv \
+  timeout 1800 $(OPENROAD) -no_init -threads 4 -exit eco/affected_timing.tcl
+
+.PHONY: eco-timing
+eco-timing: $(ECO_FLOW)/final.def
+	mkdir -p $(ECO_DIR)/timing
+	$(call ECO_TIMING,$(ECO_START),$(ECO_START_SIGNOFF),slow_1p08V_125C,start)
+	$(call ECO_TIMING,$(ECO_START),$(ECO_START_SIGNOFF),fast_1p32V_m40C,start)
+	$(call ECO_TIMING,$(ECO_FLOW),$(ECO_SIGNOFF_OUT),slow_1p08V_125C,eco)
+	$(call ECO_TIMING,$(ECO_FLOW),$(ECO_SIGNOFF_OUT),fast_1p32V_m40C,eco)
+	cd $(ECO_DIR)/timing && paste start_slow_1p08V_125C.tsv eco_slow_1p08V_125C.tsv start_fast_1p32V_m40C.tsv \
+	  eco_fast_1p32V_m40C.tsv | cut -f1,2,5,9,12 | column -t | tee affected.txt
