@@ -3,6 +3,31 @@ include = ["signoff/glazing_ddm.limits.toml", "signoff/glazing_ddm_power.toml"]
 design = "build/eco/src/design.json"
 related_clocks = [["clk", "axi_aclk"]]
 
+# The patched RTL synthesized (make eco-synth), and the release 1.1 layout rewired on its spares (make eco)
+[files]
+synth = "build/eco/synth/glazing_ddm.v"
+def = "build/eco/flow/final.def"
+gds = "build/eco/flow/glazing_ddm.gds"
+
+# METAL-ONLY CHANGE
+# Release 1.2 may rewire the routed release 1.1 layout only: every cell, fill included, stays where it was.
+[frozen]
+start = "build/flow/final.def"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+# The plan moves 13 pins. The nets that gain or lose one are 7 for trim_valid (its old D net, the
+# reset net and the spare flop's Q, which feed the spare flop and mux, the new net from the mux to the
+# D pin, and the spare flop's and mux's three tie nets) and 5 for the ID (the address decode net and
+# the sum of bit 1, which feed the mux, the new net from the mux, the tie-high net that takes the decode's
+# place in bit 0, and the mux's tie-low net).
+[[goal]]
+figure = "nets_rerouted"
+max = 12
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

@@ -129,6 +129,8 @@ SIGNOFF PASS signs the block off.
 | `make finish` | floorplan, power grid, placement with scan, clock tree, routing, clock balance, GDS |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run and the project checks |
 | `make handoff` | the hand-off views in `build/handoff/`, after `make signoff` or `make finish` |
+| `make eco` | release 1.2's metal-only layout in `build/eco/flow`, rewired on the spares of the routed release 1.1 database (`eco/README.rst`) |
+| `make eco-signoff` | `make eco`, its equivalence proofs, the sign-off of `signoff/glazing_ddm_eco.toml` and the project checks on that layout |
 | `make checks`, `make check-selftest` | the project checks, and each check against its failing input |
 | `make ci` | what CI runs (below) |
 
