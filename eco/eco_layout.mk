@@ -121,4 +121,5 @@ eco-timing: $(ECO_FLOW)/final.def
 	$(call ECO_TIMING,$(ECO_FLOW),$(ECO_SIGNOFF_OUT),slow_1p08V_125C,eco)
 	$(call ECO_TIMING,$(ECO_FLOW),$(ECO_SIGNOFF_OUT),fast_1p32V_m40C,eco)
 	cd $(ECO_DIR)/timing && paste start_slow_1p08V_125C.tsv eco_slow_1p08V_125C.tsv start_fast_1p32V_m40C.tsv \
-	  eco_fast_1p32V_m40C.tsv | cut -f1,2,5,9,12 | column -t | tee affected.txt
+	  eco_fast_1p32V_m40C.tsv | cut -f1,2,5,9,12 | sed '1s/.*/endpoint setup_slow_start setup_slow_eco hold_fast_start hold_fast_eco/' \
+	  | column -t | tee affected.txt
