@@ -59,7 +59,7 @@ def compile_function(text):
 class Logic:
     """A netlist as a mutable graph of pins and nets, evaluated on random patterns."""
 
-    def __init__(self, path, cells, top, aliases=None):
+    def __init__(self, path, cells, top):
         netlist = scan_chains.Netlist(path, top)
         self.cells = cells
         self.master = {}
@@ -68,7 +68,7 @@ class Logic:
         self.driver = {}
         self.loads = {}
         self.ports = netlist.ports
-        self.aliases = aliases or {}
+        self.aliases = {}
         self.functions = {}
         for port, direction in netlist.ports.items():
             net = netlist.resolve(port)
@@ -266,7 +266,6 @@ class Planner:
         self.moves = []
         self.notes = []
         self.new_nets = 0
-        self.clock_memo = {}
 
     # Compare points: the next state and clear of every register, macro inputs and output ports.
     def points(self, logic, registers, memo=None):
@@ -278,7 +277,6 @@ class Planner:
         for inst in logic.master:
             cell = logic.cell(inst)
             if logic.kind(inst) == "box" and not cell.is_clock_gate and cell.outputs():
-                cell = logic.cell(inst)
                 for pin in logic.inst_pins.get(inst, ()):
                     if logic.direction(inst, pin) == "input" and pin not in cell.clock_pins:
                         found[(inst, pin)] = logic.pin_value(inst, pin, memo)
