@@ -4,7 +4,8 @@ Integration notes
 
 ``glazing_ddm`` is placed once on the chip, between the range FFT and the radar-cube memory. These
 notes give what the chip must provide and what it receives. Figures come from the whole sign-off
-run R07 and its project checks (``runs/``), on the layout that ``make handoff`` reads.
+run R11 of release 1.1 and its project checks (``runs/``), on the layout that ``make handoff``
+reads.
 
 Clocks
 ======
@@ -22,22 +23,22 @@ offset of its own. The insertion delays from the pins to the registers are:
    * - Clock
      - Slow corner
      - Fast corner
-   * - ``clk``, 5,439 flops
-     - 1.668 (1.580 to 1.774)
-     - 0.776 (0.736 to 0.844)
+   * - ``clk``, 5,525 flops
+     - 1.721 (1.593 to 1.881)
+     - 0.810 (0.705 to 0.941)
    * - ``clk``, 8 SRAM clock pins
-     - 0.663 (0.549 to 0.761)
-     - 0.346 (0.304 to 0.376)
-   * - ``axi_aclk``, 165 flops
-     - 1.695 (1.690 to 1.702)
-     - 0.722 (0.720 to 0.726)
+     - 0.777 (0.500 to 0.962)
+     - 0.415 (0.266 to 0.512)
+   * - ``axi_aclk``, 169 flops
+     - 1.711 (1.707 to 1.720)
+     - 0.728 (0.725 to 0.732)
 
 These are the clock check's figures on the flow's extracted wires with the 5% derates. The mean
-arrivals of the two clocks are 0.027 ns apart at the slow corner and 0.054 ns at the fast corner
+arrivals of the two clocks are 0.009 ns apart at the slow corner and 0.081 ns at the fast corner
 (the specification allows 0.1 ns). The SRAMs are clocked on an early branch on purpose.
 
 Port budgets count from the mean arrival of the registers on port paths, as sign-off measures it:
-1.759 ns (slow) and 0.816 ns (fast) for ``clk``, 1.659 ns and 0.680 ns for ``axi_aclk``. The
+1.818 ns (slow) and 0.854 ns (fast) for ``clk``, 1.649 ns and 0.687 ns for ``axi_aclk``. The
 Liberty views below carry these delays in their arcs, so the chip needs no latency of its own for
 the block.
 
@@ -94,8 +95,8 @@ above it. The block's own drop, fed at the TopMetal2 crossings, is:
      - Block drop
      - Left to the chip's grid
    * - ``VDD``
-     - 1.73 mV (0.144%)
-     - 2.856% (34.3 mV)
+     - 1.26 mV (0.105%)
+     - 2.895% (34.7 mV)
    * - ``VSS``
      - 1.32 mV (0.110%)
      - 2.890% (34.7 mV)
@@ -248,8 +249,8 @@ The SPEF files are those that sign-off extracted and timed in the signing run. S
 once, in OpenROAD with the kit's nominal rules (``IHP_rcx_patterns.rules``) and the technology
 LEF's via resistances, and writes the result three times with the capacitance unit scaled by 1.12
 (slow, maximum RC), 1 (typical) and 0.88 (fast, minimum RC). Resistance is not scaled, so the slow
-and fast files differ only in their ``*C_UNIT`` line. Their wire capacitance is 549.47 pF,
-490.60 pF and 431.73 pF.
+and fast files differ only in their ``*C_UNIT`` line. On the release 1.1 layout their wire
+capacitance is 552.34 pF, 493.16 pF and 433.98 pF.
 
 ``make handoff`` copies them from sign-off's folder, ``build/signoff/glazing_ddm``, and only from a
 run whose inputs include the DEF of the views. Every sign-off run empties that folder first, and

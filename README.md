@@ -12,45 +12,56 @@ with eight 256x64 SRAMs on an L-shaped outline.
 
 ## Status
 
-The block is **signed off**. Run R07 (`runs/r07_signoff_pass.rst`) ran `make signoff` from a clean
-checkout at commit `bca2787` with `build/` empty, and the sign-off command ended in
-**SIGNOFF PASS** with every check passed and `signoff/pending` empty. Every project check passed
-on the same build. The release run (`signoff run --release`, R08) passed on that layout, and the
-hand-off views were built from it and read back. Every figure below comes from R07 unless its row
-names another run.
+Release 1.1 is **signed off**. Run R11 (`runs/r11_release_1_1.rst`) ran `make signoff` from a
+clean checkout at commit `13cd1d8` with `build/` empty, and the sign-off command ended in
+**SIGNOFF PASS** with `signoff/pending` empty. Every project check passed on the same build.
+Release 1.1 draws the notch exactly at the specification's outline with a keep-out along its
+edges, and carries spare cells for the metal-only change of release 1.2. Every figure below comes
+from R11 unless its row names another run. Release 1.2 (a metal-only change for a two-cycle
+`trim_valid` and a new ID) is open; see Releases.
 
 ## Targets and results
 
-| Target | Limit | Measured (R07, `bca2787`) | Status |
+| Target | Limit | Measured (R11, `13cd1d8`) | Status |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.2727 ns, 0.22 ns uncertainty, 5% derates | setup slack +0.582 ns (func), +1.410 ns (shift) | met |
-| Hold, every corner | 0.05 ns uncertainty | +0.104 ns (fast), +0.359 ns (slow) | met |
-| AXI4-Lite clock | clk / 2, synchronous, mean arrivals within 0.1 ns | clk - axi_aclk -0.027 ns (slow), +0.054 ns (fast) | met |
-| Scan shift | 50 MHz, full scan | both clocks at 20 ns in mode shift; eight chains (7 x 777 clk flops, 165 axi_aclk flops), each shifted by simulation | met |
-| Port budgets | FFT 3.3, cube 3.6, trims 4.0, AXI 5.8, shift 6.0 ns | port registers within 0.098 ns of the mean arrival | met |
+| Core clock, slow corner with OCV | 7.2727 ns, 0.22 ns uncertainty, 5% derates | setup slack +0.657 ns (func), +1.004 ns (shift) | met |
+| Hold, every corner | 0.05 ns uncertainty | +0.039 ns (fast), +0.344 ns (slow) | met |
+| AXI4-Lite clock | clk / 2, synchronous, mean arrivals within 0.1 ns | clk - axi_aclk +0.009 ns (slow), +0.081 ns (fast) | met |
+| Scan shift | 50 MHz, full scan | both clocks at 20 ns in mode shift; eight chains (789 or 790 clk flops in chains 0 to 6, 169 axi_aclk flops in chain 7, the spare flops included), each shifted by simulation | met |
+| Port budgets | FFT 3.3, cube 3.6, trims 4.0, AXI 5.8, shift 6.0 ns | port registers within 0.230 ns of the mean arrival (sign-off's clocks check) | met |
 | Throughput | 1024 cycles a group | 1024 (`FIGURE group_cycles`) | met |
 | Trim latency | at most 27 cycles | 25 in every run | met |
 | Trim loop | converges for every LOOP_GAIN | gains 0 to 15 within one step of the ideal trim, RTL estimator (`make check-loop`) | met |
-| Utilization at the start | 50% | 50.02% over the L core at the floorplan, 51.86% after routing | met |
-| Frozen outline | 3,612,672 um^2 | 2,688.00 x 1,344.00 um bounding box, 3,612,672 um^2 | met |
-| Size | 66,000 cells (1.5 x the planned 44,000) | 44,127 after synthesis, 51,409 placed | met |
-| Static IR drop | 3% per rail | VDD 0.144%, VSS 0.110%, fed at the TopMetal2 crossings | met |
-| Grid current density | the kit's DC limits | worst 19.1% of the limit (VSS Metal1 rail), vias at most 3.5% of 0.4 mA a cut | met |
-| Manufacturability report | zero | 0 reserved-track shapes, 0 TopMetal2 shapes, 0 trunk wire below Metal4, 0 unpadded cells (of 19,552) | met |
-| Routing, antennas, DRC, LVS | no marker, no waiver | router 0, antenna check clean, DRC 0 (862 rules, the extra rules included), LVS clean | met |
+| Utilization at the start | 50% | 50.03% over the L core at the floorplan, 52.66% after routing | met |
+| Frozen outline | 3,612,672 um^2, the L with the notch from (1,792.00, 672.00) um | 2,688.00 x 1,344.00 um bounding box; die, abstract and GDS give the L exactly; nothing within 0.90 um of the notch's edges but the FFT pins (outline check) | met |
+| Size | 66,000 cells (1.5 x the planned 44,000) | 44,127 after synthesis; 52,539 placed, of which 450 spare cells and 135 tie cells are no part of the function | met |
+| Spare cells | about 1% of the logic, a cluster near every register of the estimator, register file and AXI slave | 450 cells (1.02%) in 45 clusters, within 245 um of every such register (300 um allowed), unused and as placed after every stage | met |
+| Static IR drop | 3% per rail | VDD 0.105%, VSS 0.110%, fed at the TopMetal2 crossings | met |
+| Grid current density | the kit's DC limits | worst 23.5% of the limit (Metal1 rail), vias at most 3.3% of 0.4 mA a cut | met |
+| Manufacturability report | zero | 0 reserved-track shapes, 0 TopMetal2 shapes, 0 trunk wire below Metal4, 0 unpadded cells (of 19,592) | met |
+| Routing, antennas, DRC, LVS | no marker, no waiver | router 0, antenna check clean, DRC 0 (the kit's rules and the extra ones), LVS clean | met |
 | Mutants | 85% and 70% | 86.7% (26 of 30) and 90% (18 of 20) | met |
 | Coverage, gate-level simulation | 90% lines and branches; every run on both netlists | 99.3% lines, 98.7% branches; all runs pass on the synthesized and the routed netlist | met |
-| Four-state check | no control output unknown after reset | 0 unknown of 365 samples, RTL and netlist | met |
-| Power (workload) | reported | 95.6 mW, of which SRAMs 42.4 mW and clock 12.0 mW | |
+| Four-state check | no control output unknown after reset | 0 unknown, RTL and netlist | met |
+| Power (workload) | reported | 97.0 mW, of which SRAMs 42.4 mW and clock 12.7 mW | |
 
 The planned size came from an estimate of about 32,000 cells. Synthesis at `CORR_RX` = 1 gives
-44,127, and the specification states the corrected plan of 44,000 with the reasons.
+44,127, and the specification states the corrected plan of 44,000 with the reasons. The spare
+cells and their tie cells are added in the layout for metal-only changes; they are not counted
+against the planned size.
 
 ## Open items and known weaknesses
 
 Nothing is open in `signoff/pending`. These points were found by the checks, by probes or by
 reasoning, and stay as they are:
 
+- Hold at the fast corner is +0.039 ns, against +0.104 ns in release 1.0. The worst ends are the
+  FFT input ports into `u_ingress.word_data`, whose budgets count from the register nearest the
+  mean clock arrival; the ingress registers hang on a leaf 0.21 ns later than that register. The
+  router's timer resolves the same constraint to another register, so the routed hold repair sees
+  these ports about 0.09 ns kinder than sign-off does (`runs/r10_hold_buffers.rst`). Release 1.0's
+  margin came from padding 298 ends that already met the repair's margin, which the repair no
+  longer does.
 - Six mutants survive, above both thresholds, and no test at the ports can see them:
   - the reset values of three crossing flops (`ack_read_data` bit 26, `req_write`, and the first
     stage of the acknowledge synchronizer), which reach no port while its valid is high, or change
@@ -62,60 +73,54 @@ reasoning, and stay as they are:
 - The trim loop bench needs 227,372 groups at LOOP_GAIN = 15 against a budget of 253,652, so the
   top gain keeps 10% of margin.
 - The kit states its DC current limits for 11 years at 105 C and gives no derating to the 125 C
-  slow corner. The grid stays below 20% of every limit (19.1% on the VSS Metal1 rail, vias 3.5%).
-- The hand-off SPEF files are sign-off's own, copied from its run folder, so `make handoff` needs
-  a whole sign-off run on the same layout, and every sign-off run empties that folder first.
-  `make handoff HANDOFF_PARASITICS=own` takes the router's extraction instead, which reads 2.2%
-  more capacitance.
-- The project's constraints take their port budgets from the sign-off command's SDC helper
-  (`/opt/signoff/sdc.tcl`). The hand-off SDCs hold the figures it resolves to, one SDC for each
-  mode and corner. Their clock arrivals include the `sg13g2_buf_4` that the constraints put on
-  each clock pin, about 0.05 ns at slow.
-- The notch's inner corner is snapped to the site and row grids at (1,791.84, 672.84) um, so the
-  range FFT's corner is 896.16 x 671.16 um, 0.84 um less high than half the block's height, and
-  the cells' NWell at the ends of the rows reaches 0.24 um into it. The specification's frozen
-  outline and the integration notes give these figures.
+  slow corner. The grid stays below 25% of every limit.
+- The router counts 132 markers between the FFT pins and the notch, which it treats as an
+  obstruction that the pins touch. Sign-off's routing check and the DRC deck find nothing there.
+- The hand-off SDCs' port figures are written and read back by the same resolution code; the
+  read-back also checks them against the timer's own arrivals and capture edges, which is not a
+  fully independent implementation.
 - Metal density was not checked. The block carries no fill, and the kit's density rules apply to
   the chip after its fill.
 - The flow reads the OpenROAD-flow-scripts platform copy of the IHP views, because sign-off reads
   that copy.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints, layout flow and sign-off
-configuration are those of `bca2787`, which R07 signed off. The commits after it add the scan
-shift check on the project's simulator, the integration notes, the run records and this README,
-and change no input of the layout. `signoff run signoff/glazing_ddm.toml --release` passed at
-`9f32784` on the R07 layout with nothing open (R08, `runs/r08_release_handoff.rst`). At a release
-of this size sign-off leaves out the kit's extra DRC rules, which R07 ran clean on the same GDS.
+The repository keeps no tags. Each release is given by the commit of its layout inputs, the run
+that signed it off, and the hand-off.
 
-The hand-off views are built from the routed database and the sign-off run on it: `make signoff`,
-then `make handoff`, which writes them into `build/handoff/` and reads the LEF and the Liberty
-views back against the netlist's ports and each SDC against the project's constraints. They are
-built, not committed, and `doc/integration.rst` lists them. Release 1.0 handed off one SDC a mode
-that sourced the helper, and SPEF files of the router's extraction. The views now stand alone
-(R09, `runs/r09_standalone_handoff.rst`):
+| Release | Layout inputs | Signed off by | Release run and hand-off |
+|---|---|---|---|
+| 1.0 | `bca2787` | R07, `make signoff` from a clean checkout at `bca2787`: SIGNOFF PASS | R08 at `9f32784` on the R07 layout: `signoff run --release` passed; views built and read back |
+| 1.1 | `13cd1d8` | R11, `make signoff` from a clean checkout at `13cd1d8`: SIGNOFF PASS | R11 on the same layout: `signoff run --release` passed at `13cd1d8`; views built and read back at `a31f800` |
 
-- `glazing_ddm.gds`, the routed block with nothing on TopMetal2;
-- `glazing_ddm.v`, the scan-inserted, routed netlist;
-- `glazing_ddm_func_slow.sdc`, `_typ` and `_fast`, the same for `shift`, and
-  `glazing_ddm_common.sdc`, with every port delay a plain figure;
-- `glazing_ddm_slow.spef`, `glazing_ddm_typ.spef` and `glazing_ddm_fast.spef`, sign-off's own;
-- `glazing_ddm_slow.lib`, `glazing_ddm_typ.lib` and `glazing_ddm_fast.lib`, in mode `func`;
-- `glazing_ddm.lef`, the abstract with the L outline and the reserved Metal5 lines open;
-- `glazing_ddm_pins.tsv` (pin order), `glazing_ddm_scan_chains.tsv` and `manufacturability.rpt`.
+Release 1.1 changes no RTL. It draws the die as the exact L with a 0.90 um keep-out inside the
+notch's edges and the FFT pins on them, adds 450 spare cells with their tie cells, aims setup
+repair at 0.7 ns, and repairs hold and slew after routing on sign-off's extraction, padding only
+the ends under the margin. The hand-off SDCs give every port delay as a plain figure against the
+clock at the block's pin, one file for each mode and corner, and the SPEF files are sign-off's own.
+
+The hand-off views are built from the routed database after a sign-off run of it: `make signoff`,
+then `make handoff`, which writes them into `build/handoff/` and reads them back (abstract and
+Liberty against the netlist's ports, each SDC figure against the timer's view of the project's
+constraints within 1 ps). They are built, not committed, and `doc/integration.rst` lists them.
+
+Release 1.2 is prepared as a patch and an ECO script (`eco/`). Its function side passes the
+sign-off function groups on the patched copy, and its new sequencer test fails on the 1.1 RTL, as
+it must. Its layout is not yet signed off.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `glazing_ddm.sv` is the top |
-| `tb/` | self-checking top-level testbench (eleven runs) and the trim loop bench in `tb/loop/` |
+| `tb/` | self-checking top-level testbench (eleven runs; twelve in the release 1.2 patch) and the trim loop bench in `tb/loop/` |
 | `model/` | bit-exact Python reference model, scene generator, generators of the seed table and test vectors |
-| `tests/cases/` | test inputs that the project writes (vectors, small DEF files for the checks' failing cases) |
+| `tests/cases/` | test inputs that the project writes (vectors, small DEF and GDS files for the checks' failing cases) |
 | `constraints/` | SDC by mode: `glazing_ddm_func.sdc`, `glazing_ddm_shift.sdc`, and what they share |
 | `flow/` | layout stages from floorplan to GDS, the clock balance after routing, and the hand-off views |
-| `checks/` | the project's own checks (manufacturability, utilization, floorplan, clocks, current density, scan shift, four-state) |
+| `checks/` | the project's own checks (manufacturability, utilization, floorplan, outline, clocks, current density, scan shift, four-state) |
+| `eco/` | release 1.2: the RTL and testbench patch, its make rules and the metal-only change on the release 1.1 database |
 | `signoff/` | sign-off configuration, locked limits, `pending` |
 | `tools/` | everything that names the team's synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
 | `doc/` | specification, interface, integration notes, design review |
