@@ -101,10 +101,12 @@ build/flow/stamps/power_sources.hash: build/flow/final.def FORCE
 $(POWER_SOURCES): build/flow/stamps/power_sources.hash
 	python3 flow/power_sources.py build/flow/final.def $@
 
-# The whole sign-off on the routed layout, then the project checks, which read its current files.
-# The verdict of either fails the target, but the checks run whatever the sign-off said.
+# The whole sign-off on the routed layout, then the project checks, which read its current files,
+# then release 1.2's metal-only change on that layout with its own sign-off and checks. Any verdict
+# fails the target, but every step runs whatever the ones before said.
 signoff: finish power-sources
-	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=$$?; $(MAKE) -k checks || status=1; exit $$status
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=$$?; $(MAKE) -k checks || status=1; \
+	  $(MAKE) eco-signoff || status=1; exit $$status
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
