@@ -129,6 +129,27 @@ Sequencer
   and apply them from the group after the one in which it latched them. The loop's gain and
   stability are derived for exactly this delay.
 
+Release 1.2
+===========
+
+Release 1.2 is a metal-only change of release 1.1, made on its spare cells:
+
+* ``trim_valid`` is high for exactly two ``clk`` cycles, for an update slot and for an immediate
+  trim load, so exactly one rising edge of ``axi_aclk`` falls inside each pulse whatever the
+  stream's phase to the divider. The trims change at the pulse's first edge and hold through both
+  cycles. A sequencer on ``axi_aclk`` latches them at that one edge, 26 or 27 ``clk`` edges after
+  the group's last bin.
+* The ID register reads 0x474C5A02 (release 1.1: 0x474C5A01).
+* Masks: only Metal1 to Metal5 and Via1 to Via4 change, on 12 nets. The base layers (wells,
+  implants, Activ, GatPoly, Cont), TopVia1, TopMetal1, the pins, the outline and the clock trees are
+  those of release 1.1. The change uses three spare cells (``spare_05_flop1`` as the new flop,
+  ``spare_05_mux0`` and ``spare_03_mux0``) and re-ties one NAND4 input. The spare flop keeps its
+  place in scan chain 0, so the chains are unchanged.
+
+``make handoff HANDOFF_FROM=build/eco/flow HANDOFF_DIR=build/eco/handoff HANDOFF_SIGNOFF_RUN=build/signoff/eco HANDOFF_SPARES_USED="spare_05_flop1 spare_05_mux0 spare_03_mux0"``
+writes release 1.2's views, with the same names, from the ECO's layout and its sign-off run. Its
+spare table marks the three spares in use.
+
 Streams
 =======
 

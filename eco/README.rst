@@ -178,8 +178,8 @@ reads ``rtl/``, so we ran the bench by hand with ``tools/sim_bench.sh`` on the p
 one gain a run. Every gain from 0 to 15 converged with the same group counts as release 1.1
 (227,372 at G = 15 against a budget of 253,652), and the model's 64 vector groups agreed.
 
-Not checked here: gate-level simulation, equivalence and everything on the layout, which need
-the ECO netlist.
+Gate-level simulation, equivalence and everything on the layout need the ECO netlist, and are
+covered under Layout below.
 
 Layout
 ======

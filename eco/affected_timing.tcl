@@ -21,7 +21,7 @@ switch $corner {
 foreach path [concat $def_file $spef_file $endpoint_file $libs] { require $path "input" }
 
 # DESIGN
-# One corner a session, as sign-off times it, on sign-off's parasitics of that corner.
+# One corner at a time, as sign-off times it, on sign-off's parasitics of that corner.
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/$sram.lef

@@ -107,7 +107,7 @@ eco-checks:
 
 # AFFECTED PATHS
 # Setup and hold at the endpoints that the moved cells reach, and from the moved flops, on the
-# release 1.1 layout and on the ECO, each on its own sign-off run's parasitics, one corner a session.
+# release 1.1 layout and on the ECO, each on its own sign-off run's parasitics, one corner at a time.
 ECO_START_SIGNOFF ?= build/signoff/$(DESIGN)
 ECO_TIMING = TIMING_DEF=$(1)/final.def TIMING_SPEF=$(2)/parasitics/$(3).spef TIMING_CORNER=$(firstword $(subst _, ,$(3))) \
   TIMING_ENDPOINTS=$(ECO_FLOW)/reports/eco_endpoints.txt TIMING_OUT=$(ECO_DIR)/timing/$(4)_$(3).tsv \

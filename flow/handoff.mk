@@ -162,11 +162,12 @@ $(HANDOFF_VIEW)_scan_chains.tsv: $(HANDOFF_STAMP) flow/scan_chains.py checks/lib
 	mv $@.part $@
 
 # The spare cells by name, master and position, each checked to be unused and as the place stage
-# left it (reports/spares.txt beside the layout).
+# left it (reports/spares.txt beside the layout), but those that HANDOFF_SPARES_USED names.
+HANDOFF_SPARES_USED ?=
 $(HANDOFF_VIEW)_spares.tsv: $(HANDOFF_STAMP) flow/spare_cells.py flow/scan_chains.py checks/liberty.py
 	mkdir -p $(@D)
 	timeout $(HANDOFF_TIMEOUT) python3 flow/spare_cells.py --def $(HANDOFF_DEF) --netlist $(HANDOFF_NETLIST) \
-	  --placed $(HANDOFF_FROM)/reports/spares.txt --output $@.part \
+	  --placed $(HANDOFF_FROM)/reports/spares.txt --output $@.part $(addprefix --used ,$(HANDOFF_SPARES_USED)) \
 	  --liberty $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --liberty $(HANDOFF_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
 	mv $@.part $@

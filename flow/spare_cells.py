@@ -136,6 +136,8 @@ def main():
     parser.add_argument("--placed", help="the place stage's spares.txt, which every spare must still match")
     parser.add_argument("--top", default="glazing_ddm")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--used", action="append", default=[],
+                        help="a spare that a metal-only change put to use; its inputs and outputs are not checked")
     args = parser.parse_args()
 
     paths = [args.def_file, args.netlist] + (args.liberty or LIBERTY) + ([args.placed] if args.placed else [])
@@ -187,7 +189,8 @@ def main():
                 problems.append(f"{name} drives {loads} pins, over {TIE_LOADS}")
         else:
             found, clock = check_cell(design, name, kind, memo)
-            problems.extend(found)
+            if name not in args.used:
+                problems.extend(found)
             if kind == "flop":
                 if name not in chain_place:
                     problems.append(f"{name} is on no scan chain")
@@ -199,7 +202,8 @@ def main():
             key = f"{kind} {clock}" if kind == "flop" else kind
             counts[key] = counts.get(key, 0) + 1
         master, x, y, orient = layout.get(name, (spares[name], 0.0, 0.0, "-"))
-        rows.append((name, kind, spares[name], cluster, f"{x:.2f}", f"{y:.2f}", orient, clock, chain, position))
+        state = "used" if name in args.used else "spare"
+        rows.append((name, kind, spares[name], cluster, f"{x:.2f}", f"{y:.2f}", orient, clock, chain, position, state))
 
     for kind in sorted(counts):
         print(f"{kind}: {counts[kind]}")
@@ -213,10 +217,15 @@ def main():
         print("FAIL")
         return 1
     with open(args.output, "w") as output:
-        output.write("name\tkind\tmaster\tcluster\tx_um\ty_um\torient\tclock\tchain\tposition\n")
+        output.write("name\tkind\tmaster\tcluster\tx_um\ty_um\torient\tclock\tchain\tposition\tstate\n")
         for row in rows:
             output.write("\t".join(str(value) for value in row) + "\n")
-    print(f"every spare unused and as placed, written to {args.output}")
+    unknown = sorted(set(args.used) - set(spares))
+    if unknown:
+        print(f"ERROR: --used names no spare: {' '.join(unknown)}")
+        print("FAIL")
+        return 1
+    print(f"every spare as placed and unused but the {len(args.used)} put to use, written to {args.output}")
     print("PASS")
     return 0
 

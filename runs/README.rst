@@ -124,6 +124,16 @@ cell area.
      - 0
      - 2,688.00 x 1,344.00 um L, 800,715 um^2 cells after routing
 
+   * - R12 release 1.2, metal-only change on the R11 layout
+     - ``a6ba718``
+     - ECO layout, its sign-off with ``--record``: SIGNOFF PASS; project checks passed
+     - +0.657
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - as R11; 0 cells added, 12 nets rerouted
+
 R05 passed every check but record: routing and DRC (with the kit's extra rules) with no marker,
 mutants (26 of 30, 18 of 20), timing, LVS, gate-level simulation, and IR drop at 0.11% with the
 chip's TopMetal2 crossings as feed points. record failed because ``signoff.csv`` had been written
@@ -138,7 +148,8 @@ chains and the four-state check on the RTL and the netlist passed.
 Records: ``r01_first_synthesis.rst``, ``r02_first_routed_signoff.rst``,
 ``r03_clean_full_signoff.rst`` (which also covers R04), ``r06_clock_balance.rst``,
 ``r07_signoff_pass.rst``, ``r08_release_handoff.rst``, ``r09_standalone_handoff.rst``, ``r10_hold_buffers.rst``,
-``r11_release_1_1.rst``.
+``r11_release_1_1.rst``,
+``r12_eco_release_1_2.rst``.
 
 The flow's own runs on intermediate netlists, while its stages were written, have no rows or
 records here; their changes are in the commit messages of ``flow/``.

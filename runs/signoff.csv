@@ -16,16 +16,16 @@ glazing_ddm,timed_endpoints,25693
 glazing_ddm,wire_length_um,3.38834e+06
 glazing_ddm_eco,bench_group_cycles,1024
 glazing_ddm_eco,bench_trim_latency_cycles,25
-glazing_ddm_eco,cell_area_um2,792457
+glazing_ddm_eco,cell_area_um2,800715
 glazing_ddm_eco,core_area_um2,3.51947e+06
 glazing_ddm_eco,die_area_um2,3.61267e+06
 glazing_ddm_eco,excepted_endpoints,1992
 glazing_ddm_eco,exceptions,9
-glazing_ddm_eco,hold_slack_ns,0.083859
+glazing_ddm_eco,hold_slack_ns,0.039272
 glazing_ddm_eco,max_delays_ns,25.1
 glazing_ddm_eco,period_ns,7.2727
-glazing_ddm_eco,power_mw,96.7352
-glazing_ddm_eco,setup_slack_ns,0.395736
+glazing_ddm_eco,power_mw,96.9655
+glazing_ddm_eco,setup_slack_ns,0.65697
 glazing_ddm_eco,synth_cells,43812
 glazing_ddm_eco,timed_endpoints,25697
-glazing_ddm_eco,wire_length_um,3.40502e+06
+glazing_ddm_eco,wire_length_um,3.38883e+06

@@ -17,8 +17,9 @@ clean checkout at commit `13cd1d8` with `build/` empty, and the sign-off command
 **SIGNOFF PASS** with `signoff/pending` empty. Every project check passed on the same build.
 Release 1.1 draws the notch exactly at the specification's outline with a keep-out along its
 edges, and carries spare cells for the metal-only change of release 1.2. Every figure below comes
-from R11 unless its row names another run. Release 1.2 (a metal-only change for a two-cycle
-`trim_valid` and a new ID) is open; see Releases.
+from R11 unless its row names another run. Release 1.2, a metal-only change on the spares for a
+two-cycle `trim_valid` and a new ID, passed its own sign-off on the R11 layout (R12), but no whole
+`make signoff` from a clean checkout has run with it yet; see Releases.
 
 ## Targets and results
 
@@ -105,9 +106,20 @@ then `make handoff`, which writes them into `build/handoff/` and reads them back
 Liberty against the netlist's ports, each SDC figure against the timer's view of the project's
 constraints within 1 ps). They are built, not committed, and `doc/integration.rst` lists them.
 
-Release 1.2 is prepared as a patch and an ECO script (`eco/`). Its function side passes the
-sign-off function groups on the patched copy, and its new sequencer test fails on the 1.1 RTL, as
-it must. Its layout is not yet signed off.
+Release 1.2 is a metal-only change of release 1.1 (`eco/README.rst`, `runs/r12_eco_release_1_2.rst`).
+The RTL and testbench change is a patch that make applies to a copy; the patched bench's new
+sequencer test passes on it at both phases of the stream to `axi_aclk`, and fails on the 1.1 RTL
+(`make eco-bench-frozen-rtl`), as it must. `make eco` maps the change onto three spare cells and a
+tie net of the routed 1.1 database and reroutes 12 nets on Metal1 to Metal5 and Via1 to Via4;
+nothing else changes. At `a6ba718`, on the R11 layout:
+
+| Release | Layout inputs | Signed off by | Release run and hand-off |
+|---|---|---|---|
+| 1.2 | `a6ba718` (the 1.1 layout of `13cd1d8` and the ECO) | R12, `signoff run signoff/glazing_ddm_eco.toml --record`: SIGNOFF PASS (record not compared in that run); every project check on the ECO layout passed | views built from the ECO layout and read back; `signoff run --release` on it not yet finished |
+
+Still open for release 1.2: a whole `make signoff` from a clean checkout, which now rebuilds
+release 1.1 and the ECO and signs off both. Its hand-off views come from
+`make handoff HANDOFF_FROM=build/eco/flow HANDOFF_DIR=build/eco/handoff HANDOFF_SIGNOFF_RUN=build/signoff/eco HANDOFF_SPARES_USED="spare_05_flop1 spare_05_mux0 spare_03_mux0"`.
 
 ## Layout of the repository
 
