@@ -53,8 +53,8 @@ against the planned size.
 
 ## Open items and known weaknesses
 
-Nothing is open in `signoff/pending`. These points were found by the checks, by probes or by
-reasoning, and stay as they are:
+Nothing is open in `signoff/pending`. Release 1.2 still needs a whole `make signoff` from a clean
+checkout. These points were found by the checks, by probes or by reasoning, and stay as they are:
 
 - Hold at the fast corner is +0.039 ns, against +0.104 ns in release 1.0. The worst ends are the
   FFT input ports into `u_ingress.word_data`, whose budgets count from the register nearest the
@@ -164,7 +164,8 @@ that every run starts empty. Stages redo when the content of their inputs change
 ## Continuous integration
 
 `.ci/run` installs what it needs and runs `make ci`: the testbench, mutants and coverage through
-`signoff run --only lock,design,bench,mutants,coverage`, the trim loop bench, the layout through
-global placement, the equivalence proof of that placed netlist against the RTL, `signoff run
---early` on the placed DEF, and the floorplan check. At `6a75bd4` it passed in 8.1 minutes from a
-fresh clone with an empty `HOME`, and at `bca2787` in 11.4 minutes.
+`signoff run --only lock,design,bench,mutants,coverage`, release 1.2's patched bench with its
+function groups and the check that its sequencer test fails on the 1.1 RTL, the trim loop bench,
+the layout through global placement, the equivalence proof of that placed netlist against the RTL,
+`signoff run --early` on the placed DEF, and the floorplan check. At `c259c81` it passed in 10.6
+minutes from a fresh clone with an empty `HOME`.
