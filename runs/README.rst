@@ -126,7 +126,7 @@ cell area.
 
    * - R12 release 1.2, metal-only change on the R11 layout
      - ``a6ba718``
-     - ECO layout, its sign-off with ``--record``: SIGNOFF PASS; project checks passed
+     - ECO layout, its sign-off with ``--record``, then its release run: SIGNOFF PASS; project checks passed
      - +0.657
      - 0
      - +0.039

@@ -304,7 +304,16 @@ extra rules) wrote the ECO's rows of ``runs/signoff.csv`` and ended in::
 
    SIGNOFF PASS glazing_ddm_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The record check does not compare in a run that writes the figures, so this run is no test of them.
+The record check does not compare in a run that writes the figures. ``signoff run
+signoff/glazing_ddm_eco.toml --release`` on the same ECO layout at ``b5492c0`` (21 minutes; at a
+release of this size the kit's extra DRC rules are left out) then compared them::
+
+   SIGNOFF PASS glazing_ddm_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``make handoff`` with ``HANDOFF_FROM=build/eco/flow`` built release 1.2's views from the ECO layout
+and its sign-off run in 161 s and read every one back (the six SDCs at 828 of 828 port delays
+within 1 ps); its spare table marks ``spare_05_flop1``, ``spare_05_mux0`` and ``spare_03_mux0`` as
+used.
 
 .. list-table::
    :header-rows: 1

@@ -18,8 +18,8 @@ clean checkout at commit `13cd1d8` with `build/` empty, and the sign-off command
 Release 1.1 draws the notch exactly at the specification's outline with a keep-out along its
 edges, and carries spare cells for the metal-only change of release 1.2. Every figure below comes
 from R11 unless its row names another run. Release 1.2, a metal-only change on the spares for a
-two-cycle `trim_valid` and a new ID, passed its own sign-off on the R11 layout (R12), but no whole
-`make signoff` from a clean checkout has run with it yet; see Releases.
+two-cycle `trim_valid` and a new ID, passed its own sign-off and release run on the R11 layout
+(R12), but no whole `make signoff` from a clean checkout has run with it yet; see Releases.
 
 ## Targets and results
 
@@ -115,7 +115,7 @@ nothing else changes. At `a6ba718`, on the R11 layout:
 
 | Release | Layout inputs | Signed off by | Release run and hand-off |
 |---|---|---|---|
-| 1.2 | `a6ba718` (the 1.1 layout of `13cd1d8` and the ECO) | R12, `signoff run signoff/glazing_ddm_eco.toml --record`: SIGNOFF PASS (record not compared in that run); every project check on the ECO layout passed | views built from the ECO layout and read back; `signoff run --release` on it not yet finished |
+| 1.2 | `a6ba718` (the 1.1 layout of `13cd1d8` and the ECO) | R12, `signoff run signoff/glazing_ddm_eco.toml --record`: SIGNOFF PASS (record not compared in that run); every project check on the ECO layout passed | `signoff run signoff/glazing_ddm_eco.toml --release` on the ECO layout at `b5492c0`: SIGNOFF PASS, 31 passed, record compared; views built from the ECO layout and read back at `b5492c0` |
 
 Still open for release 1.2: a whole `make signoff` from a clean checkout, which now rebuilds
 release 1.1 and the ECO and signs off both. Its hand-off views come from
@@ -167,5 +167,5 @@ that every run starts empty. Stages redo when the content of their inputs change
 `signoff run --only lock,design,bench,mutants,coverage`, release 1.2's patched bench with its
 function groups and the check that its sequencer test fails on the 1.1 RTL, the trim loop bench,
 the layout through global placement, the equivalence proof of that placed netlist against the RTL,
-`signoff run --early` on the placed DEF, and the floorplan check. At `c259c81` it passed in 10.6
+`signoff run --early` on the placed DEF, and the floorplan check. At `b5492c0` it passed in 10.6
 minutes from a fresh clone with an empty `HOME`.
