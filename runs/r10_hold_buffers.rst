@@ -170,8 +170,9 @@ from the register nearest the mean arrival, which sign-off resolves to
 ``u_output_packer.fifo_data[0][11]`` at 0.784 ns at the fast corner, while the ingress registers'
 leaf arrives at 0.941 ns. The router's timer resolves the same constraint to another register
 (see ``tools/README.rst``), so its view of these ports stays about 0.03 ns kinder than sign-off's.
-We keep the margin at 0.13 ns, so the release 1.1 layout signs off at +0.086 ns of hold with 188
-buffers from this repair. R07's +0.104 ns came from padding 298 ends that already met the margin,
+We keep the margin at 0.13 ns. The layout above signed off at +0.086 ns of hold with 188 buffers
+from this repair; the padding of the clock tree cells that followed moved the tree, and the
+release 1.1 layout of R11 reads +0.039 ns with 197 buffers, on the same FFT input ports. R07's +0.104 ns came from padding 298 ends that already met the margin,
 and we do not restore it that way.
 
 Not checked
