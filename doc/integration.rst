@@ -146,9 +146,9 @@ Release 1.2 is a metal-only change of release 1.1, made on its spare cells:
   ``spare_05_mux0`` and ``spare_03_mux0``) and re-ties one NAND4 input. The spare flop keeps its
   place in scan chain 0, so the chains are unchanged.
 
-``make handoff HANDOFF_FROM=build/eco/flow HANDOFF_DIR=build/eco/handoff HANDOFF_SIGNOFF_RUN=build/signoff/eco HANDOFF_SPARES_USED="spare_05_flop1 spare_05_mux0 spare_03_mux0"``
-writes release 1.2's views, with the same names, from the ECO's layout and its sign-off run. Its
-spare table marks the three spares in use.
+``make handoff-eco`` writes release 1.2's views into ``build/eco/handoff``, with the same names,
+from the ECO's layout and its sign-off run, and reads them back as ``make handoff`` does. Its
+spare table marks in use the spares that the ECO's plan names.
 
 Streams
 =======

@@ -118,8 +118,7 @@ nothing else changes. At `a6ba718`, on the R11 layout:
 | 1.2 | `a6ba718` (the 1.1 layout of `13cd1d8` and the ECO) | R12, `signoff run signoff/glazing_ddm_eco.toml --record`: SIGNOFF PASS (record not compared in that run); every project check on the ECO layout passed | `signoff run signoff/glazing_ddm_eco.toml --release` on the ECO layout at `b5492c0`: SIGNOFF PASS, 31 passed, record compared; views built from the ECO layout and read back at `b5492c0` |
 
 Still open for release 1.2: a whole `make signoff` from a clean checkout, which now rebuilds
-release 1.1 and the ECO and signs off both. Its hand-off views come from
-`make handoff HANDOFF_FROM=build/eco/flow HANDOFF_DIR=build/eco/handoff HANDOFF_SIGNOFF_RUN=build/signoff/eco HANDOFF_SPARES_USED="spare_05_flop1 spare_05_mux0 spare_03_mux0"`.
+release 1.1 and the ECO and signs off both. Its hand-off views come from `make handoff-eco`.
 
 ## Layout of the repository
 
@@ -154,6 +153,7 @@ SIGNOFF PASS signs the block off.
 | `make handoff` | the hand-off views in `build/handoff/`, after `make signoff` on the same layout |
 | `make handoff-readback-fault` | the read-back of the hand-off SDCs on a copy with one figure 2 ps off, which it must fail |
 | `make eco` | release 1.2's metal-only layout in `build/eco/flow`, rewired on the spares of the routed release 1.1 database (`eco/README.rst`) |
+| `make handoff-eco`, `make handoff-eco-readback-fault` | release 1.2's hand-off views in `build/eco/handoff/` from the ECO layout, after `make signoff`, and the read-back's failing case on them |
 | `make eco-signoff` | `make eco`, its equivalence proofs, the sign-off of `signoff/glazing_ddm_eco.toml` and the project checks on that layout |
 | `make checks`, `make check-selftest` | the project checks, and each check against its failing input |
 | `make ci` | what CI runs (below) |
