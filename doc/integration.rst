@@ -5,7 +5,9 @@ Integration notes
 ``glazing_ddm`` is placed once on the chip, between the range FFT and the radar-cube memory. These
 notes give what the chip must provide and what it receives. Figures come from the whole sign-off
 run R11 of release 1.1 and its project checks (``runs/``), on the layout that ``make handoff``
-reads.
+reads. Run R13 signed off release 1.1 and release 1.2 (the layout that ``make handoff-eco``
+reads) in one clean build and read the same figures on both, since release 1.2 moves no cell and
+touches no clock or supply net.
 
 Clocks
 ======

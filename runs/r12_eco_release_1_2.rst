@@ -415,7 +415,7 @@ Not checked
   reject stops ``make eco-equiv``.
 - The spare flop that became ``trim_first`` keeps its place in its scan chain and is shifted by the
   scan check. Capture through the new logic is not tested.
-- No whole ``make signoff`` from a clean checkout has run with the ECO in it, so release 1.2 is
-  not signed off by the project's definition, and its record rows have not yet been compared by a
-  later run.
+- No whole ``make signoff`` from a clean checkout had run with the ECO in it when this record was
+  written, so release 1.2 was not yet signed off by the project's definition. R13
+  (``r13_release_1_2_signoff.rst``) ran it, and its record check compared these rows.
 - Gate-level simulation of the ECO netlist ran only inside sign-off (``gatesim``, 24 items).

@@ -12,18 +12,24 @@ with eight 256x64 SRAMs on an L-shaped outline.
 
 ## Status
 
-Release 1.1 is **signed off**. Run R11 (`runs/r11_release_1_1.rst`) ran `make signoff` from a
-clean checkout at commit `13cd1d8` with `build/` empty, and the sign-off command ended in
-**SIGNOFF PASS** with `signoff/pending` empty. Every project check passed on the same build.
+Release 1.2 is **signed off**. Run R13 (`runs/r13_release_1_2_signoff.rst`) ran `make signoff`
+from a clean checkout at commit `97c6263` with `build/` empty. It rebuilt release 1.1 to GDS and
+the sign-off command ended in **SIGNOFF PASS** for it; it then applied release 1.2's metal-only
+change to that routed database, and the sign-off command ended in **SIGNOFF PASS** for the ECO
+layout as well, its frozen table (base layers, placement, ports, pins, pin order, outline, clock
+tree) included. `signoff/pending` is empty, and every project check passed on both layouts. The
+release run passed on the ECO layout, and the hand-off views of both releases were built from that
+build and read back.
+
 Release 1.1 draws the notch exactly at the specification's outline with a keep-out along its
-edges, and carries spare cells for the metal-only change of release 1.2. Every figure below comes
-from R11 unless its row names another run. Release 1.2, a metal-only change on the spares for a
-two-cycle `trim_valid` and a new ID, passed its own sign-off and release run on the R11 layout
-(R12), but no whole `make signoff` from a clean checkout has run with it yet; see Releases.
+edges, and carries spare cells for metal-only changes. Release 1.2 uses three of them to make
+`trim_valid` two `clk` cycles wide, so that a sequencer on `axi_aclk` samples it at either phase,
+and sets the ID to 0x474C5A02. The figures below are the release 1.1 layout's, from R11, and R13
+read the same on both layouts (`runs/r13_release_1_2_signoff.rst` lists the few that differ).
 
 ## Targets and results
 
-| Target | Limit | Measured (R11, `13cd1d8`) | Status |
+| Target | Limit | Measured (R11 at `13cd1d8`; R13 at `97c6263` the same) | Status |
 |---|---|---|---|
 | Core clock, slow corner with OCV | 7.2727 ns, 0.22 ns uncertainty, 5% derates | setup slack +0.657 ns (func), +1.004 ns (shift) | met |
 | Hold, every corner | 0.05 ns uncertainty | +0.039 ns (fast), +0.344 ns (slow) | met |
@@ -38,7 +44,7 @@ two-cycle `trim_valid` and a new ID, passed its own sign-off and release run on 
 | Size | 66,000 cells (1.5 x the planned 44,000) | 44,127 after synthesis; 52,539 placed, of which 450 spare cells and 135 tie cells are no part of the function | met |
 | Spare cells | about 1% of the logic, a cluster near every register of the estimator, register file and AXI slave | 450 cells (1.02%) in 45 clusters, within 245 um of every such register (300 um allowed), unused and as placed after every stage | met |
 | Static IR drop | 3% per rail | VDD 0.105%, VSS 0.110%, fed at the TopMetal2 crossings | met |
-| Grid current density | the kit's DC limits | worst 23.5% of the limit (Metal1 rail), vias at most 3.3% of 0.4 mA a cut | met |
+| Grid current density | the kit's DC limits | worst 23.5% of the limit (Metal1 rail), vias at most 3.9% of 0.4 mA a cut (VSS Via1 to Via3) | met |
 | Manufacturability report | zero | 0 reserved-track shapes, 0 TopMetal2 shapes, 0 trunk wire below Metal4, 0 unpadded cells (of 19,592) | met |
 | Routing, antennas, DRC, LVS | no marker, no waiver | router 0, antenna check clean, DRC 0 (the kit's rules and the extra ones), LVS clean | met |
 | Mutants | 85% and 70% | 86.7% (26 of 30) and 90% (18 of 20) | met |
@@ -53,8 +59,7 @@ against the planned size.
 
 ## Open items and known weaknesses
 
-Nothing is open in `signoff/pending`. Release 1.2 still needs a whole `make signoff` from a clean
-checkout. These points were found by the checks, by probes or by reasoning, and stay as they are:
+Nothing is open in `signoff/pending`. These points were found by the checks, by probes or by reasoning, and stay as they are:
 
 - Hold at the fast corner is +0.039 ns, against +0.104 ns in release 1.0. The worst ends are the
   FFT input ports into `u_ingress.word_data`, whose budgets count from the register nearest the
@@ -94,6 +99,7 @@ that signed it off, and the hand-off.
 |---|---|---|---|
 | 1.0 | `bca2787` | R07, `make signoff` from a clean checkout at `bca2787`: SIGNOFF PASS | R08 at `9f32784` on the R07 layout: `signoff run --release` passed; views built and read back |
 | 1.1 | `13cd1d8` | R11, `make signoff` from a clean checkout at `13cd1d8`: SIGNOFF PASS | R11 on the same layout: `signoff run --release` passed at `13cd1d8`; views built and read back at `a31f800` |
+| 1.2 | `97c6263` (the 1.1 layout of `13cd1d8` and the ECO of `a6ba718`) | R13, `make signoff` from a clean checkout at `97c6263`: SIGNOFF PASS for release 1.1 and for the ECO layout (31 passed, frozen and record included); every project check passed on both | R13 on the same build: `signoff run signoff/glazing_ddm_eco.toml --release` passed; views built with `make handoff-eco` and read back at `17a46d5` |
 
 Release 1.1 changes no RTL. It draws the die as the exact L with a 0.90 um keep-out inside the
 notch's edges and the FFT pins on them, adds 450 spare cells with their tie cells, aims setup
@@ -111,14 +117,12 @@ The RTL and testbench change is a patch that make applies to a copy; the patched
 sequencer test passes on it at both phases of the stream to `axi_aclk`, and fails on the 1.1 RTL
 (`make eco-bench-frozen-rtl`), as it must. `make eco` maps the change onto three spare cells and a
 tie net of the routed 1.1 database and reroutes 12 nets on Metal1 to Metal5 and Via1 to Via4;
-nothing else changes. At `a6ba718`, on the R11 layout:
+nothing else changes.
 
-| Release | Layout inputs | Signed off by | Release run and hand-off |
-|---|---|---|---|
-| 1.2 | `a6ba718` (the 1.1 layout of `13cd1d8` and the ECO) | R12, `signoff run signoff/glazing_ddm_eco.toml --record`: SIGNOFF PASS (record not compared in that run); every project check on the ECO layout passed | `signoff run signoff/glazing_ddm_eco.toml --release` on the ECO layout at `b5492c0`: SIGNOFF PASS, 31 passed, record compared; views built from the ECO layout and read back at `b5492c0` |
-
-Still open for release 1.2: a whole `make signoff` from a clean checkout, which now rebuilds
-release 1.1 and the ECO and signs off both. Its hand-off views come from `make handoff-eco`.
+R12 (`runs/r12_eco_release_1_2.rst`) records how the change was made, the spares and nets it uses,
+the layers it changes and the timing before and after; the ECO layout of R13 is byte for byte
+R12's. Release 1.2's views come from `make handoff-eco`, into `build/eco/handoff/`, after
+`make signoff`.
 
 ## Layout of the repository
 
