@@ -4,10 +4,9 @@ Integration notes
 
 ``glazing_ddm`` is placed once on the chip, between the range FFT and the radar-cube memory. These
 notes give what the chip must provide and what it receives. Figures come from the whole sign-off
-run R11 of release 1.1 and its project checks (``runs/``), on the layout that ``make handoff``
-reads. Run R13 signed off release 1.1 and release 1.2 (the layout that ``make handoff-eco``
-reads) in one clean build and read the same figures on both, since release 1.2 moves no cell and
-touches no clock or supply net.
+run R11 of release 1.1 and its project checks (``runs/``). Run R13 signed off release 1.1 and
+release 1.2 in one clean build and read the same figures on both, since release 1.2 moves no cell
+and touches no clock or supply net. ``make handoff`` reads release 1.2's layout.
 
 Clocks
 ======
@@ -148,9 +147,10 @@ Release 1.2 is a metal-only change of release 1.1, made on its spare cells:
   ``spare_05_mux0`` and ``spare_03_mux0``) and re-ties one NAND4 input. The spare flop keeps its
   place in scan chain 0, so the chains are unchanged.
 
-``make handoff-eco`` writes release 1.2's views into ``build/eco/handoff``, with the same names,
-from the ECO's layout and its sign-off run, and reads them back as ``make handoff`` does. Its
-spare table marks in use the spares that the ECO's plan names.
+``make handoff`` writes release 1.2's views into ``build/handoff`` from the ECO's layout and its
+sign-off run, and its spare table marks in use the spares that the ECO's plan names.
+``make handoff HANDOFF_RELEASE=1.1`` writes release 1.1's views, with the same names, into
+``build/handoff_1_1``.
 
 Streams
 =======
@@ -166,8 +166,10 @@ Streams
 Hand-off views
 ==============
 
-``make handoff`` writes every view into ``build/handoff`` from the routed database of
-``make signoff`` and the parasitics that sign-off extracted on it. It reads the abstract and the
+``make handoff`` writes every view of release 1.2 into ``build/handoff`` from the ECO layout that
+``make signoff`` leaves and the parasitics that sign-off extracted on it (with
+``HANDOFF_RELEASE=1.1``, release 1.1's views into ``build/handoff_1_1`` from the routed release 1.1
+database). It reads the abstract and the
 Liberty views back against the netlist's ports, and each SDC against the project's constraints.
 No view sources a file outside the folder.
 
@@ -275,8 +277,9 @@ LEF's via resistances, and writes the result three times with the capacitance un
 and fast files differ only in their ``*C_UNIT`` line. On the release 1.1 layout their wire
 capacitance is 552.34 pF, 493.16 pF and 433.98 pF.
 
-``make handoff`` copies them from sign-off's folder, ``build/signoff/glazing_ddm``, and only from a
-run whose inputs include the DEF of the views. Every sign-off run empties that folder first, and
+``make handoff`` copies them from sign-off's folder of the release, ``build/signoff/eco`` (release
+1.2) or ``build/signoff/glazing_ddm`` (release 1.1), and only from a run whose inputs include the
+DEF of the views. Every sign-off run empties that folder first, and
 partial runs such as ``make bench`` and ``make early`` leave no extraction in it. ``make handoff``
 then fails, and names the two ways on: ``make signoff`` on the layout, or
 ``make handoff HANDOFF_PARASITICS=own``, which extracts with the router and scales as sign-off

@@ -125,17 +125,4 @@ eco-timing: $(ECO_FLOW)/final.def
 	  | column -t | tee affected.txt
 
 # HAND-OFF VIEWS OF RELEASE 1.2
-# The views of the ECO layout, after eco-signoff on it: make handoff on build/eco/flow with that
-# sign-off run's parasitics, listing as used the spare cells that the plan puts to use.
-.PHONY: handoff-eco handoff-eco-readback-fault
-ECO_HANDOFF = HANDOFF_FROM=$(ECO_FLOW) HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_SIGNOFF_RUN=$(ECO_SIGNOFF_OUT) \
-  HANDOFF_SPARES_USED="$$(awk '$$1 ~ /^spare_/ {print $$1}' $(ECO_PLAN) | sort -u | tr '\n' ' ')"
-
-# Like make handoff, it runs no stage: build and sign off the ECO layout first (make signoff).
-handoff-eco:
-	test -s $(ECO_PLAN) && test -s $(ECO_FLOW)/final.def
-	$(MAKE) handoff $(ECO_HANDOFF)
-
-handoff-eco-readback-fault:
-	test -s $(ECO_PLAN)
-	$(MAKE) handoff-readback-fault $(ECO_HANDOFF)
+# make handoff writes them from this stage's layout and its sign-off run (flow/handoff.mk).

@@ -4,8 +4,26 @@
 # stage and no sign-off, so build and sign off HANDOFF_FROM first (make signoff). Views follow the
 # content of the layout's files, not their dates.
 
+# RELEASE
+# make handoff writes the views of the current release, 1.2: the ECO layout that make eco leaves in
+# build/eco/flow, with the parasitics of its sign-off run in build/signoff/eco, and the spare cells
+# that the ECO plan puts to use listed as used. make handoff HANDOFF_RELEASE=1.1 writes release
+# 1.1's views from the routed database in build/flow into build/handoff_1_1. The ECO plan is hashed
+# with the layout, so a missing plan stops release 1.2's views.
+HANDOFF_RELEASE ?= 1.2
+ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF_DIR ?= build/handoff
+HANDOFF_FROM ?= build/eco/flow
+HANDOFF_SIGNOFF_RUN ?= build/signoff/eco
+HANDOFF_PLAN ?= build/eco/plan.tsv
+HANDOFF_SPARES_USED ?= $(shell awk '$$1 ~ /^spare_/ {print $$1}' $(HANDOFF_PLAN) 2> /dev/null | sort -u)
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_DIR ?= build/handoff_1_1
 HANDOFF_FROM ?= build/flow
+HANDOFF_PLAN ?=
+else
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE): 1.2 or 1.1)
+endif
 HANDOFF_ODB ?= $(HANDOFF_FROM)/6_final.odb
 HANDOFF_DEF ?= $(HANDOFF_FROM)/final.def
 HANDOFF_GDS ?= $(HANDOFF_FROM)/$(DESIGN).gds
@@ -34,7 +52,7 @@ HANDOFF_SCRIPTS := flow/handoff.tcl flow/config.tcl
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.rpt $(HANDOFF_SDC_READBACK)
 
 $(HANDOFF_STAMP): FORCE
-	$(call content_stamp,$(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST),)
+	$(call content_stamp,$(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_PLAN),)
 
 # LAYOUT SESSIONS
 # Parasitics, a timing view per corner and the abstract, each in a session of its own.
@@ -197,7 +215,7 @@ handoff-readback:
 
 # The read-back of the constraints must fail on a figure that is 2 ps off. A copy of the functional
 # SDC at slow has the first -max output delay of a single port raised by 2 ps.
-HANDOFF_FAULT_DIR := build/handoff_fault
+HANDOFF_FAULT_DIR := $(HANDOFF_DIR)_fault
 HANDOFF_FAULT_SDC := $(HANDOFF_FAULT_DIR)/$(DESIGN)_func_slow.sdc
 
 handoff-readback-fault: $(HANDOFF_VIEW)_func_slow.sdc $(HANDOFF_VIEW)_common.sdc

@@ -108,7 +108,8 @@ the ends under the margin. The hand-off SDCs give every port delay as a plain fi
 clock at the block's pin, one file for each mode and corner, and the SPEF files are sign-off's own.
 
 The hand-off views are built from the routed database after a sign-off run of it: `make signoff`,
-then `make handoff`, which writes them into `build/handoff/` and reads them back (abstract and
+then `make handoff`, which writes release 1.2's into `build/handoff/` (release 1.1's with
+`HANDOFF_RELEASE=1.1`, into `build/handoff_1_1/`) and reads them back (abstract and
 Liberty against the netlist's ports, each SDC figure against the timer's view of the project's
 constraints within 1 ps). They are built, not committed, and `doc/integration.rst` lists them.
 
@@ -121,8 +122,8 @@ nothing else changes.
 
 R12 (`runs/r12_eco_release_1_2.rst`) records how the change was made, the spares and nets it uses,
 the layers it changes and the timing before and after; the ECO layout of R13 is byte for byte
-R12's. Release 1.2's views come from `make handoff-eco`, into `build/eco/handoff/`, after
-`make signoff`.
+R12's. Release 1.2's views come from `make handoff`, into `build/handoff/`, after `make signoff`
+(R13 built them at `17a46d5` with the target's earlier name, `make handoff-eco`).
 
 ## Layout of the repository
 
@@ -154,10 +155,9 @@ SIGNOFF PASS signs the block off.
 | `make cells` | cell count by unit |
 | `make finish` | floorplan, power grid, placement with scan, clock tree, routing, clock balance, GDS |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run and the project checks |
-| `make handoff` | the hand-off views in `build/handoff/`, after `make signoff` on the same layout |
-| `make handoff-readback-fault` | the read-back of the hand-off SDCs on a copy with one figure 2 ps off, which it must fail |
+| `make handoff` | release 1.2's hand-off views in `build/handoff/`, from the ECO layout after `make signoff`; with `HANDOFF_RELEASE=1.1`, release 1.1's in `build/handoff_1_1/` |
+| `make handoff-readback-fault` | the read-back of the hand-off SDCs on a copy with one figure 2 ps off, which it must fail (same `HANDOFF_RELEASE`) |
 | `make eco` | release 1.2's metal-only layout in `build/eco/flow`, rewired on the spares of the routed release 1.1 database (`eco/README.rst`) |
-| `make handoff-eco`, `make handoff-eco-readback-fault` | release 1.2's hand-off views in `build/eco/handoff/` from the ECO layout, after `make signoff`, and the read-back's failing case on them |
 | `make eco-signoff` | `make eco`, its equivalence proofs, the sign-off of `signoff/glazing_ddm_eco.toml` and the project checks on that layout |
 | `make checks`, `make check-selftest` | the project checks, and each check against its failing input |
 | `make ci` | what CI runs (below) |
