@@ -190,10 +190,12 @@ $(HANDOFF_VIEW)_spares.tsv: $(HANDOFF_STAMP) flow/spare_cells.py flow/scan_chain
 	  --liberty $(HANDOFF_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
 	mv $@.part $@
 
+# The check runs into the views' own folder, so that the project checks' logs of make signoff stay.
 $(HANDOFF_DIR)/manufacturability.rpt: $(HANDOFF_STAMP) checks/manufacturability.py
-	$(MAKE) --no-print-directory check-manufacturability CHECK_ROUTED_DEF=$(HANDOFF_DEF)
+	$(MAKE) --no-print-directory check-manufacturability CHECK_ROUTED_DEF=$(HANDOFF_DEF) \
+	  CHECK_OUT=$(HANDOFF_DIR)/checks
 	mkdir -p $(@D)
-	cp $(CHECK_OUT)/manufacturability.rpt $@.part
+	cp $(HANDOFF_DIR)/checks/manufacturability.rpt $@.part
 	mv $@.part $@
 
 # READ-BACK
