@@ -4,8 +4,8 @@ Integration notes
 
 ``glazing_ddm`` is placed once on the chip, between the range FFT and the radar-cube memory. These
 notes give what the chip must provide and what it receives. Figures come from the whole sign-off
-run R11 of release 1.1 and its project checks (``runs/``). Run R13 signed off release 1.1 and
-release 1.2 in one clean build and read the same figures on both, since release 1.2 moves no cell
+run R11 of release 1.1 and its project checks (``runs/``). Runs R13 and R14 each signed off
+release 1.1 and release 1.2 in one clean build and read the same figures on both, since release 1.2 moves no cell
 and touches no clock or supply net. ``make handoff`` reads release 1.2's layout.
 
 Clocks

@@ -144,6 +144,16 @@ cell area.
      - 0
      - as R12
 
+   * - R14 whole sign-off again, hand-off views of both releases from ``make handoff``
+     - ``a4abbce``
+     - GDS of release 1.1 and of its ECO, both whole sign-offs: SIGNOFF PASS each; every project check passed; release run of the ECO passed; views of both releases built and read back
+     - +0.657
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - as R12
+
 R05 passed every check but record: routing and DRC (with the kit's extra rules) with no marker,
 mutants (26 of 30, 18 of 20), timing, LVS, gate-level simulation, and IR drop at 0.11% with the
 chip's TopMetal2 crossings as feed points. record failed because ``signoff.csv`` had been written
@@ -159,7 +169,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_routed_signoff.rst``,
 ``r03_clean_full_signoff.rst`` (which also covers R04), ``r06_clock_balance.rst``,
 ``r07_signoff_pass.rst``, ``r08_release_handoff.rst``, ``r09_standalone_handoff.rst``, ``r10_hold_buffers.rst``,
 ``r11_release_1_1.rst``,
-``r12_eco_release_1_2.rst``, ``r13_release_1_2_signoff.rst``.
+``r12_eco_release_1_2.rst``, ``r13_release_1_2_signoff.rst``, ``r14_handoff_current_release.rst``.
 
 The flow's own runs on intermediate netlists, while its stages were written, have no rows or
 records here; their changes are in the commit messages of ``flow/``.

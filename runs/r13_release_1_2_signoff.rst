@@ -14,6 +14,9 @@ Runs, all in one fresh clone with ``build/`` a link to an empty folder under ``/
 * at ``17a46d5`` (which adds only the ``handoff-eco`` targets): ``make handoff``,
   ``make handoff-readback-fault``, ``make handoff-eco`` and ``make handoff-eco-readback-fault``.
 
+Since ``a4abbce`` there is no ``handoff-eco`` target: ``make handoff`` writes release 1.2's views,
+and ``make handoff HANDOFF_RELEASE=1.1`` release 1.1's (R14).
+
 Release 1.1
 -----------
 

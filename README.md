@@ -19,7 +19,10 @@ change to that routed database, and the sign-off command ended in **SIGNOFF PASS
 layout as well, its frozen table (base layers, placement, ports, pins, pin order, outline, clock
 tree) included. `signoff/pending` is empty, and every project check passed on both layouts. The
 release run passed on the ECO layout, and the hand-off views of both releases were built from that
-build and read back.
+build and read back. Run R14 (`runs/r14_handoff_current_release.rst`) repeated the whole clean
+`make signoff` at `a4abbce`, which changes only the hand-off's make rules and documents, with the
+same verdicts and figures; its release run passed, and `make handoff` built release 1.2's views
+and `make handoff HANDOFF_RELEASE=1.1` release 1.1's, both read back.
 
 Release 1.1 draws the notch exactly at the specification's outline with a keep-out along its
 edges, and carries spare cells for metal-only changes. Release 1.2 uses three of them to make
@@ -29,7 +32,7 @@ read the same on both layouts (`runs/r13_release_1_2_signoff.rst` lists the few 
 
 ## Targets and results
 
-| Target | Limit | Measured (R11 at `13cd1d8`; R13 at `97c6263` the same) | Status |
+| Target | Limit | Measured (R11 at `13cd1d8`; R13 at `97c6263` and R14 at `a4abbce` the same) | Status |
 |---|---|---|---|
 | Core clock, slow corner with OCV | 7.2727 ns, 0.22 ns uncertainty, 5% derates | setup slack +0.657 ns (func), +1.004 ns (shift) | met |
 | Hold, every corner | 0.05 ns uncertainty | +0.039 ns (fast), +0.344 ns (slow) | met |
@@ -82,6 +85,13 @@ Nothing is open in `signoff/pending`. These points were found by the checks, by 
   slow corner. The grid stays below 25% of every limit.
 - The router counts 132 markers between the FFT pins and the notch, which it treats as an
   obstruction that the pins touch. Sign-off's routing check and the DRC deck find nothing there.
+- The router's own DRC check on the routed database (run R14) gives two more markers, which the
+  router leaves out of its count: Metal1 spacing between the VSS rail under the notch and the
+  Metal1 strip obstruction that closes the notch's edge to wires. The strip stands 0.18 um above
+  the rail (the minimum spacing), and the technology LEF's spacing table asks 0.22 um beside a rail
+  that wide over that long a run. The strip is an obstruction and is not drawn in the GDS, and no
+  wire fits in the gap; the DRC deck finds nothing there. The router also writes 6.7 um of wire on
+  three nets with non-default rules as taper near pins.
 - The hand-off SDCs' port figures are written and read back by the same resolution code; the
   read-back also checks them against the timer's own arrivals and capture edges, which is not a
   fully independent implementation.
@@ -99,7 +109,7 @@ that signed it off, and the hand-off.
 |---|---|---|---|
 | 1.0 | `bca2787` | R07, `make signoff` from a clean checkout at `bca2787`: SIGNOFF PASS | R08 at `9f32784` on the R07 layout: `signoff run --release` passed; views built and read back |
 | 1.1 | `13cd1d8` | R11, `make signoff` from a clean checkout at `13cd1d8`: SIGNOFF PASS | R11 on the same layout: `signoff run --release` passed at `13cd1d8`; views built and read back at `a31f800` |
-| 1.2 | `97c6263` (the 1.1 layout of `13cd1d8` and the ECO of `a6ba718`) | R13, `make signoff` from a clean checkout at `97c6263`: SIGNOFF PASS for release 1.1 and for the ECO layout (31 passed, frozen and record included); every project check passed on both | R13 on the same build: `signoff run signoff/glazing_ddm_eco.toml --release` passed; views built with `make handoff-eco` and read back at `17a46d5` |
+| 1.2 | `97c6263` (the 1.1 layout of `13cd1d8` and the ECO of `a6ba718`) | R13, `make signoff` from a clean checkout at `97c6263`: SIGNOFF PASS for release 1.1 and for the ECO layout (31 passed, frozen and record included); every project check passed on both | R13 on the same build: `signoff run signoff/glazing_ddm_eco.toml --release` passed; views built with `make handoff-eco` and read back at `17a46d5`; R14 at `a4abbce`: release run passed again, views built with `make handoff` and read back |
 
 Release 1.1 changes no RTL. It draws the die as the exact L with a 0.90 um keep-out inside the
 notch's edges and the FFT pins on them, adds 450 spare cells with their tie cells, aims setup
