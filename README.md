@@ -181,5 +181,5 @@ that every run starts empty. Stages redo when the content of their inputs change
 `signoff run --only lock,design,bench,mutants,coverage`, release 1.2's patched bench with its
 function groups and the check that its sequencer test fails on the 1.1 RTL, the trim loop bench,
 the layout through global placement, the equivalence proof of that placed netlist against the RTL,
-`signoff run --early` on the placed DEF, and the floorplan check. At `30e0f91` it passed in 6.5
-minutes from a fresh clone with an empty `HOME` (at `b5492c0`, in 10.6 minutes).
+`signoff run --early` on the placed DEF, and the floorplan check. At `883da25` it passed in 8.6
+minutes from a fresh clone with an empty `HOME` (at `30e0f91` in 6.5 minutes, at `b5492c0` in 10.6).
