@@ -101,26 +101,42 @@ build/flow/stamps/power_sources.hash: build/flow/final.def FORCE
 $(POWER_SOURCES): build/flow/stamps/power_sources.hash
 	python3 flow/power_sources.py build/flow/final.def $@
 
-# The whole sign-off on the routed layout, then the project checks, which read its current files,
-# then release 1.2's metal-only change on that layout with its own sign-off and checks. Any verdict
-# fails the target, but every step runs whatever the ones before said.
+# The whole sign-off on the routed layout, then the project checks, which read its current files.
+# Either verdict fails the target, but the checks run whatever sign-off said.
 signoff: finish power-sources
-	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=$$?; $(MAKE) -k checks || status=1; \
-	  $(MAKE) eco-signoff || status=1; exit $$status
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=$$?; $(MAKE) -k checks || status=1; exit $$status
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 include flow/handoff.mk
 
+# EARLIER RELEASES
+# make release RELEASE=1.2 checks that release's commit out as a worktree under build/releases and
+# runs the commit's own make signoff there, with a build folder of its own. The worktree has no
+# locked files beside it, so its sign-off reads the lock check as not applicable.
+RELEASE_COMMIT_1.0 := bca2787
+RELEASE_COMMIT_1.1 := 13cd1d8
+RELEASE_COMMIT_1.2 := a4abbce
+RELEASE_GOALS ?= signoff
+RELEASE_TREE = build/releases/$(RELEASE)
+
+.PHONY: release
+release:
+	@test -n '$(RELEASE_COMMIT_$(RELEASE))' || { echo 'RELEASE is "$(RELEASE)": 1.0, 1.1 or 1.2'; exit 1; }
+	git worktree prune
+	if [ -e $(RELEASE_TREE) ]; then git -C $(RELEASE_TREE) checkout --detach $(RELEASE_COMMIT_$(RELEASE)); \
+	  else mkdir -p $(dir $(RELEASE_TREE)) && git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE)); fi
+	git -C $(RELEASE_TREE) status --porcelain | { ! grep -q .; } || { echo '$(RELEASE_TREE) has changes'; exit 1; }
+	mkdir -p $(RELEASE_TREE)/build
+	$(MAKE) -C $(RELEASE_TREE) $(RELEASE_GOALS) 2>&1 | tee build/releases/$(RELEASE).log
+
 # CONTINUOUS INTEGRATION
-# The bench, release 1.2's patched bench and its failure on the frozen RTL, the trim loop at
-# every gain, the layout through global placement with its
-# equivalence proof, the constraints against the placed design, and the floorplan targets.
+# The bench with its mutants and coverage, the trim loop at every gain, the layout through global
+# placement with its equivalence proof, the constraints against the placed design, and the
+# floorplan targets.
 ci:
 	$(MAKE) function
-	$(MAKE) eco-bench-frozen-rtl
-	$(MAKE) eco-function
 	$(MAKE) check-loop
 	$(MAKE) place
 	$(MAKE) equiv-placed
@@ -131,4 +147,3 @@ FORCE:
 
 -include flow/flow.mk
 -include checks/checks.mk
--include eco/eco.mk

@@ -28,7 +28,7 @@
     "inc": [],
     "data": ["tests/cases/estimator_vectors.hex", "tests/cases/scene_a_fft.hex", "tests/cases/scene_a_cube.hex", "tests/cases/scene_a_rx1_expect.hex", "tests/cases/scene_a_rx2_expect.hex", "tests/cases/scene_b_fft.hex", "tests/cases/scene_b_cube.hex", "tests/cases/scene_b_rx1_expect.hex", "tests/cases/scene_b_rx2_expect.hex"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=backpressure", "+test=resets", "+test=axi", "+test=estimator", "+test=markers", "+test=enable", "+test=config", "+test=loop", "+test=bands", "+test=vectors"]
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=resets", "+test=axi", "+test=estimator", "+test=markers", "+test=enable", "+test=config", "+test=loop", "+test=bands", "+test=vectors", "+test=sequencer"]
   },
   "spec": "doc/specification.rst",
   "model": "model/glz_model.py",

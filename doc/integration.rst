@@ -140,17 +140,19 @@ Release 1.2 is a metal-only change of release 1.1, made on its spare cells:
   stream's phase to the divider. The trims change at the pulse's first edge and hold through both
   cycles. A sequencer on ``axi_aclk`` latches them at that one edge, 26 or 27 ``clk`` edges after
   the group's last bin.
-* The ID register reads 0x474C5A02 (release 1.1: 0x474C5A01).
+* The ID register reads 0x474C5A02 (release 1.1: 0x474C5A01). The ID names the register map,
+  not the mask set, so a later release that keeps the map keeps the ID.
 * Masks: only Metal1 to Metal5 and Via1 to Via4 change, on 12 nets. The base layers (wells,
   implants, Activ, GatPoly, Cont), TopVia1, TopMetal1, the pins, the outline and the clock trees are
   those of release 1.1. The change uses three spare cells (``spare_05_flop1`` as the new flop,
   ``spare_05_mux0`` and ``spare_03_mux0``) and re-ties one NAND4 input. The spare flop keeps its
   place in scan chain 0, so the chains are unchanged.
 
-``make handoff`` writes release 1.2's views into ``build/handoff`` from the ECO's layout and its
-sign-off run, and its spare table marks in use the spares that the ECO's plan names.
-``make handoff HANDOFF_RELEASE=1.1`` writes release 1.1's views, with the same names, into
-``build/handoff_1_1``.
+Release 1.2's views are built at its own commit, where ``make handoff`` writes them into
+``build/handoff`` from the ECO's layout and its sign-off run, with the spares that the ECO's plan
+names marked in use (``make release RELEASE=1.2 RELEASE_GOALS='signoff handoff'`` runs both in a
+worktree under ``build/releases``). Release 1.1's come from the same commit with
+``HANDOFF_RELEASE=1.1``.
 
 Streams
 =======
@@ -166,10 +168,8 @@ Streams
 Hand-off views
 ==============
 
-``make handoff`` writes every view of release 1.2 into ``build/handoff`` from the ECO layout that
-``make signoff`` leaves and the parasitics that sign-off extracted on it (with
-``HANDOFF_RELEASE=1.1``, release 1.1's views into ``build/handoff_1_1`` from the routed release 1.1
-database). It reads the abstract and the
+``make handoff`` writes every view of the main line's release into ``build/handoff`` from the
+routed layout that ``make signoff`` leaves and the parasitics that sign-off extracted on it. It reads the abstract and the
 Liberty views back against the netlist's ports, and each SDC against the project's constraints.
 No view sources a file outside the folder.
 

@@ -9,9 +9,12 @@ one rising edge of ``axi_aclk`` falls inside the pulse. The chirp sequencer samp
 ``axi_aclk`` edge, which is about half of the streams. The ID register reads 0x474C5A02 instead
 of 0x474C5A01.
 
-Release 1.1 stays as it is in ``rtl/``, ``tb/`` and ``design.json``, so that every existing target
-still builds it. The change is ``release_1_2.patch`` against ``rtl/`` and ``tb/``, and ``eco.mk``
-applies it to a copy under ``build/eco/src``.
+At release 1.2 the change was ``release_1_2.patch`` against release 1.1's ``rtl/`` and ``tb/``,
+and ``eco.mk`` applied it to a copy under ``build/eco/src``. The main line has since taken the
+patch into ``rtl/``, ``tb/`` and ``design.json`` for release 2.0, so this folder is now the record
+of release 1.2. Its make rules and its sign-off configuration run only at release 1.2's commit,
+which ``make release RELEASE=1.2`` checks out under ``build/releases/1.2`` and builds with that
+commit's own ``make signoff``.
 
 The change
 ==========

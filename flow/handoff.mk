@@ -5,25 +5,15 @@
 # content of the layout's files, not their dates.
 
 # RELEASE
-# make handoff writes the views of the current release, 1.2: the ECO layout that make eco leaves in
-# build/eco/flow, with the parasitics of its sign-off run in build/signoff/eco, and the spare cells
-# that the ECO plan puts to use listed as used. make handoff HANDOFF_RELEASE=1.1 writes release
-# 1.1's views from the routed database in build/flow into build/handoff_1_1. The ECO plan is hashed
-# with the layout, so a missing plan stops release 1.2's views.
-HANDOFF_RELEASE ?= 1.2
-ifeq ($(HANDOFF_RELEASE),1.2)
-HANDOFF_DIR ?= build/handoff
-HANDOFF_FROM ?= build/eco/flow
-HANDOFF_SIGNOFF_RUN ?= build/signoff/eco
-HANDOFF_PLAN ?= build/eco/plan.tsv
-HANDOFF_SPARES_USED ?= $(shell awk '$$1 ~ /^spare_/ {print $$1}' $(HANDOFF_PLAN) 2> /dev/null | sort -u)
-else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_DIR ?= build/handoff_1_1
-HANDOFF_FROM ?= build/flow
-HANDOFF_PLAN ?=
-else
-$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE): 1.2 or 1.1)
+# make handoff writes the views of the release that the main line builds, 2.0, from the routed
+# database in build/flow with the parasitics of its sign-off run. Earlier releases' views come from
+# their own commits (make release RELEASE=1.2 RELEASE_GOALS='signoff handoff').
+HANDOFF_RELEASE ?= 2.0
+ifneq ($(HANDOFF_RELEASE),2.0)
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE): this commit builds release 2.0, and make release rebuilds earlier ones)
 endif
+HANDOFF_DIR ?= build/handoff
+HANDOFF_FROM ?= build/flow
 HANDOFF_ODB ?= $(HANDOFF_FROM)/6_final.odb
 HANDOFF_DEF ?= $(HANDOFF_FROM)/final.def
 HANDOFF_GDS ?= $(HANDOFF_FROM)/$(DESIGN).gds
@@ -52,7 +42,7 @@ HANDOFF_SCRIPTS := flow/handoff.tcl flow/config.tcl
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.rpt $(HANDOFF_SDC_READBACK)
 
 $(HANDOFF_STAMP): FORCE
-	$(call content_stamp,$(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_PLAN),)
+	$(call content_stamp,$(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST),)
 
 # LAYOUT SESSIONS
 # Parasitics, a timing view per corner and the abstract, each in a session of its own.

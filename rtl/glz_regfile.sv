@@ -52,7 +52,7 @@ module glz_regfile (
   input  logic               trim_load_pending
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h474C5A01;
+  localparam logic [31:0] ID_VALUE = 32'h474C5A02;
 
   localparam logic [9:0] ADDR_ID = 10'h000;
   localparam logic [9:0] ADDR_CTRL = 10'h001;

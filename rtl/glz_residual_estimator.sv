@@ -520,6 +520,7 @@ module glz_residual_estimator (
   logic        [29:0] trim_acc      [2];
   logic signed [28:0] delta         [2];
   logic        [11:0] trim          [2];
+  logic               trim_first;           // first cycle of trim_valid
 
   assign slot = phase[14];
   assign window = acc_valid | (|phase);
@@ -538,6 +539,7 @@ module glz_residual_estimator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trim_load_pending <= 1'b0;
+      trim_first <= 1'b0;
       trim_valid <= 1'b0;
       for (int t = 0; t < 2; t++) begin
         pending_value[t] <= '0;
@@ -550,7 +552,9 @@ module glz_residual_estimator (
       end else if (trim_load) begin
         trim_load_pending <= 1'b1;
       end
-      trim_valid <= phase[15] | load_now;
+      // Two cycles wide, so that exactly one rising edge of axi_aclk (clk / 2) falls inside.
+      trim_first <= phase[15] | load_now;
+      trim_valid <= phase[15] | load_now | trim_first;
       for (int t = 0; t < 2; t++) begin
         if (trim_load) begin
           pending_value[t] <= load_in[t];

@@ -123,12 +123,13 @@ module glz_tb;
 
   // REPORTING
   int errors = 0;
+  int max_errors = MAX_ERRORS;
   string test_name = "workload";
 
   function automatic void fail(string msg);
     errors++;
     $display("BENCH FAIL [%0d] %s", cyc, msg);
-    if (errors >= MAX_ERRORS) begin
+    if (errors >= max_errors) begin
       $display("BENCH FAIL too many errors, stopping");
       $finish;
     end
@@ -148,6 +149,7 @@ module glz_tb;
     longint seed;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("max_errors=%d", max_errors));
     if ($value$plusargs("seed=%d", seed)) ;
     rng_state = 64'h9E3779B97F4A7C15 ^ seed;
     arith_self_check();
@@ -164,6 +166,7 @@ module glz_tb;
       "loop": test_loop();
       "bands": test_bands();
       "vectors": test_vectors();
+      "sequencer": test_sequencer();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     bench_finish();

@@ -132,6 +132,25 @@
   endfunction
 
   // TRIMS
+  // A pulse counts once, at the edge that raises trim_valid. The trims must hold in its second
+  // cycle, and it must last exactly two cycles.
+  int pulse_cycles = 0;                     // cycles of the present trim_valid pulse so far
+  longint pulse_start;                      // edge that raised it
+  longint pulse_due;                        // last edge at which the sequencer may latch it
+  bit pulse_load;                           // an immediate load, not an update slot
+  int pulse_trims[2];
+
+  // SEQUENCER ON AXI_ACLK
+  // The chip's sequencer latches the trims at every rising edge of axi_aclk that finds trim_valid
+  // high. axi_aclk rises at the odd edges of clk, so the tick before an odd edge sees what it samples.
+  int seq_axi[2];                           // trims held by the sequencer on axi_aclk
+  int seq_latches;                          // its latches during the present pulse
+  longint seq_latch_edge;
+  int seq_slot_phase;                       // parity of the first bin's edge, -1 for a zero fill
+  int seq_pulses = 0;
+  int seq_updates = 0;                      // pulses latched exactly once, in time, with their trims
+  int seq_seen[2][2];                       // [0: slot by first bin, 1: load by rise][edge parity]
+
   function automatic void observe_trims(longint c);
     int obs[2];
     slot_t s;
@@ -140,6 +159,7 @@
     if (!rst_n) begin
       prev_trim[0] = obs[0];
       prev_trim[1] = obs[1];
+      pulse_cycles = 0;
       return;
     end
     if ($isunknown({trim_valid, trim_tx0, trim_tx1})) fail("trim outputs unknown");
@@ -152,16 +172,25 @@
       fail("immediate trim load not applied while the lane is stopped");
       load_q.pop_front();
     end
-    if (trim_valid === 1'b1) begin
+    if (trim_valid === 1'b1 && pulse_cycles == 0) begin
+      pulse_start = c;
+      pulse_due = c + 2;
+      pulse_load = 0;
+      seq_latches = 0;
+      pulse_trims[0] = obs[0];
+      pulse_trims[1] = obs[1];
       if (slot_q.size() != 0 && c >= slot_q[0].t_lo && c <= slot_q[0].t_hi) begin
         s = slot_q.pop_front();
         if (s.t_last >= 0) begin
           if (c - s.t_last > max_latency) max_latency = int'(c - s.t_last);
           if (c - s.t_last != TRIM_LATENCY)
             fail($sformatf("trim latency %0d for group %0d, expected %0d", c - s.t_last, s.grp, TRIM_LATENCY));
+          pulse_due = s.t_last + TRIM_LATENCY_BOUND;
         end
+        seq_slot_phase = (s.t_first >= 0) ? int'(s.t_first[0]) : -1;
         model_slot(s, c, obs[0], obs[1]);
       end else if (load_q.size() != 0 && c > load_q[0].t_cap && (m_state == ST_IDLE || m_state == ST_STOPPING)) begin
+        pulse_load = 1;
         model_idle_load(c, obs[0], obs[1]);
       end else begin
         fail($sformatf("unexpected trim_valid with trims %0d %0d", obs[0], obs[1]));
@@ -172,10 +201,51 @@
       end
       -> slot_ev;
     end else if (obs[0] != prev_trim[0] || obs[1] != prev_trim[1]) begin
-      fail($sformatf("trims changed without trim_valid: %0d %0d -> %0d %0d", prev_trim[0], prev_trim[1], obs[0], obs[1]));
+      if (trim_valid === 1'b1)
+        fail($sformatf("trims changed in cycle %0d of trim_valid: %0d %0d -> %0d %0d", pulse_cycles + 1,
+                       prev_trim[0], prev_trim[1], obs[0], obs[1]));
+      else
+        fail($sformatf("trims changed without trim_valid: %0d %0d -> %0d %0d", prev_trim[0], prev_trim[1], obs[0], obs[1]));
+    end
+    if (trim_valid === 1'b1) begin
+      pulse_cycles++;
+      if (c[0] == 1'b0) axi_sequencer_latch(c + 1, obs);
+    end else if (pulse_cycles != 0) begin
+      if (pulse_cycles != 2)
+        fail($sformatf("trim_valid high for %0d cycle(s) from edge %0d, expected 2", pulse_cycles, pulse_start));
+      axi_sequencer_check();
+      pulse_cycles = 0;
     end
     prev_trim[0] = obs[0];
     prev_trim[1] = obs[1];
+  endfunction
+
+  function automatic void axi_sequencer_latch(longint at_edge, int obs[2]);
+    seq_latches++;
+    seq_latch_edge = at_edge;
+    seq_axi[0] = obs[0];
+    seq_axi[1] = obs[1];
+  endfunction
+
+  function automatic void axi_sequencer_check();
+    string what;
+    what = pulse_load ? "immediate load" : "update slot";
+    seq_pulses++;
+    if (seq_latches == 0) begin
+      fail($sformatf("sequencer on axi_aclk missed the %s at edge %0d (trims %0d %0d)", what, pulse_start,
+                     pulse_trims[0], pulse_trims[1]));
+    end else if (seq_latches > 1) begin
+      fail($sformatf("sequencer on axi_aclk latched the %s at edge %0d %0d times", what, pulse_start, seq_latches));
+    end else if (seq_latch_edge > pulse_due) begin
+      fail($sformatf("sequencer on axi_aclk latched the %s at edge %0d, after edge %0d", what, seq_latch_edge, pulse_due));
+    end else if (seq_axi[0] != pulse_trims[0] || seq_axi[1] != pulse_trims[1]) begin
+      fail($sformatf("sequencer on axi_aclk latched %0d %0d, the %s at edge %0d showed %0d %0d", seq_axi[0], seq_axi[1],
+                     what, pulse_start, pulse_trims[0], pulse_trims[1]));
+    end else begin
+      seq_updates++;
+    end
+    if (pulse_load) seq_seen[1][pulse_start[0]]++;
+    else if (seq_slot_phase >= 0) seq_seen[0][seq_slot_phase]++;
   endfunction
 
   // CUBE STREAM

@@ -20,6 +20,7 @@
 
   typedef struct {
     longint t_last;                         // at_edge that took the last bin, -1 for a zero fill
+    longint t_first;                        // at_edge that took the first bin, -1 for a zero fill
     longint t_lo;
     longint t_hi;
     longint p[2];
@@ -269,10 +270,12 @@
     s.grp = m_grp;
     if (m_fill) begin
       s.t_last = -1;
+      s.t_first = -1;
       s.t_lo = at_edge;
       s.t_hi = at_edge + 3000;
     end else begin
       s.t_last = at_edge;
+      s.t_first = m_grp_start;
       s.t_lo = at_edge + 1;
       s.t_hi = at_edge + TRIM_LATENCY_BOUND;
     end
@@ -400,7 +403,7 @@
     value = 0;
     mask = '1;
     case (addr[11:2])
-      10'd0: value = 32'h474C5A01;
+      10'd0: value = 32'h474C5A02;
       10'd1: value = r_ctrl;
       10'd2: value = r_config;
       10'd3: value = r_pmin;

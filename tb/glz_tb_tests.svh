@@ -303,7 +303,7 @@
     // After a core reset shorter than three axi_aclk edges the readys may still be high for two
     // edges, so an access taken then can end with SLVERR. Repeat it once in that case.
     axi_read_raw(A_ID, 0, 0, chk);
-    if (chk.resp === OKAY && chk.data !== 32'h474C5A01) fail($sformatf("ID reads %h after a reset during an access", chk.data));
+    if (chk.resp === OKAY && chk.data !== 32'h474C5A02) fail($sformatf("ID reads %h after a reset during an access", chk.data));
     axi_read_raw(A_PMIN, 0, 0, chk);
     if (core && chk.resp === SLVERR && rst_last_low_edges < 3) begin
       wait_cycles(12);
@@ -1413,4 +1413,131 @@
     fft_gap_pct = 5;
     run_scene("scene_a");
     run_scene("scene_b");
+  endtask
+
+  // SEQUENCER
+  // The sequencer samples trim_valid on axi_aclk, so every update must be latched exactly once
+  // whichever phase of axi_aclk the stream has. A gap of one cycle before a group moves its first
+  // bin to the other phase.
+  task automatic seq_group(int gap);
+    wait_stream();
+    do_gen(GEN_SCENE);
+    push_group();
+    fft_q[fft_q.size() - 1024].gap = 4'(gap);
+  endtask
+
+  // On an idle stream the first word is taken two edges after the push, plus the gap.
+  task automatic seq_group_at(int parity);
+    seq_group(int'((cyc + 2 + longint'(parity)) % 2));
+  endtask
+
+  task automatic seq_after_last_bin(int edges);
+    int target;
+    target = m_grp_done + 1;
+    while (m_grp_done < target) @(tick_ev);
+    while (cyc < last_end_edge + edges) @(tick_ev);
+  endtask
+
+  task automatic test_sequencer();
+    int reset_at[5] = '{-1, 10, 24, 25, 26};
+    axi_result_t res;
+    watchdog_cycles = 60000;
+    cube_force = 1;
+    sc_d[0] = deg(1.5);
+    sc_d[1] = deg(-1.0);
+
+    // UPDATE SLOTS, THE FIRST BIN ON EITHER PHASE
+    lane_setup(0, 1, 0, 256, 1);
+    for (int g = 0; g < 6; g++) seq_group(1);
+    wait_idle();
+
+    // HELD GROUPS: LOOP OFF, THEN LOW POWER
+    reg_write(A_CTRL, 32'h1);
+    for (int g = 0; g < 2; g++) seq_group(1);
+    wait_idle();
+    reg_write(A_CTRL, 32'h3);
+    reg_write(A_PMIN, 32'hFFFF_FFFF);
+    for (int g = 0; g < 2; g++) seq_group(1);
+    wait_idle();
+    reg_write(A_PMIN, 32'd256);
+
+    // TRIM LOADS TAKEN IN A SLOT
+    for (int g = 0; g < 2; g++) begin
+      seq_group(1);
+      wait_model(1, 10);
+      reg_write(A_TRIM, {4'b0, 12'(3000 + 7 * g), 4'b0, 12'(200 + 5 * g)});
+    end
+    wait_idle();
+
+    // TRIM WRITES LANDING FROM BEFORE THE SLOT TO AFTER THE PULSE
+    // A write too late for a slot waits for the next one, and the trims hold in both cycles. A
+    // load still pending is taken by a group of its own first, so no write replaces another.
+    for (int k = 0; k < 8; k++) begin
+      if (load_q.size() != 0) begin
+        seq_group(1);
+        while (load_q.size() != 0) @(tick_ev);
+      end
+      seq_group(1);
+      seq_after_last_bin(15 + k);
+      axi_write_raw(A_TRIM, {4'b0, 12'(500 + k), 4'b0, 12'(3500 - k)}, 4'hF, 0, 0, 0, res);
+      if (res.resp !== OKAY) fail("TRIM write not OKAY");
+    end
+    seq_group(1);
+    wait_idle();
+
+    // IMMEDIATE LOADS, THE LANE STOPPED
+    reg_write(A_CTRL, 32'h0);
+    wait_idle();
+    wait_cycles(20);
+    for (int i = 0; i < 6; i++) begin
+      reg_write(A_TRIM, {4'b0, 12'(rng_range(0, 4095)), 4'b0, 12'(rng_range(0, 4095))});
+      wait_cycles(i % 3);
+    end
+    wait_cycles(20);
+
+    // IMMEDIATE LOADS AT THE END OF A DISABLE
+    // A disable in chirp 0 completes when the previous group's drain has finished, so the load
+    // written before it is applied at a time that follows the stream.
+    for (int k = 0; k < 4; k++) begin
+      lane_setup(0, 1, 0, 256, 1);
+      seq_group_at(k % 2);
+      seq_group(0);
+      seq_after_last_bin(60);
+      reg_write(A_TRIM, {4'b0, 12'(1000 + 9 * k), 4'b0, 12'(2000 + 3 * k)});
+      reg_write(A_CTRL, 32'h2);
+      wait_idle();
+      wait_cycles(10);
+    end
+
+    // CORE RESETS IN A GROUP, BEFORE THE PULSE, IN EACH OF ITS CYCLES AND AFTER IT
+    // The reset is asserted a quarter period after the edge reset_at[k] edges after the last bin.
+    for (int k = 0; k < 5; k++) begin
+      lane_setup(0, 1, 0, 256, 1);
+      seq_group_at(k % 2);
+      if (reset_at[k] < 0) wait_model(2, 100);
+      else seq_after_last_bin(reset_at[k] - 1);
+      fft_q.delete();
+      core_reset(3);
+      wait_cycles(8);
+    end
+
+    // AXI RESET DURING A PULSE, THEN TWO GROUPS ON EACH PHASE
+    lane_setup(0, 1, 0, 256, 1);
+    seq_group_at(0);
+    seq_after_last_bin(24);
+    axi_reset(2);
+    for (int g = 0; g < 4; g++) seq_group(1);
+    wait_idle();
+
+    // BOTH PHASES SEEN
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (seq_seen[kind][p] < 2) begin
+          fail($sformatf("only %0d %s %s", seq_seen[kind][p], kind ? "immediate loads rising at an" : "groups with the first bin at an",
+                         p ? "odd edge" : "even edge"));
+        end
+      end
+    end
+    $display("SEQUENCER %s: %0d of %0d updates latched exactly once on axi_aclk; slots with the first bin at even/odd edges %0d/%0d, immediate loads rising at even/odd edges %0d/%0d",
+             (errors == 0) ? "PASS" : "FAIL", seq_updates, seq_pulses, seq_seen[0][0], seq_seen[0][1], seq_seen[1][0], seq_seen[1][1]);
   endtask

@@ -12,6 +12,12 @@ with eight 256x64 SRAMs on an L-shaped outline.
 
 ## Status
 
+The main line is release 2.0, the low-power revision: release 1.2's function at the same outline,
+with the workload's power brought to 85.0 mW or less. Release 1.2's RTL and testbench changes now
+stand in `rtl/`, `tb/` and `design.json` (twelve bench runs), and `eco/` is release 1.2's record.
+Releases 1.0 to 1.2 are rebuilt from their own commits with `make release` (below). The figures
+below are release 1.2's until release 2.0 is signed off.
+
 Release 1.2 is **signed off**. Run R13 (`runs/r13_release_1_2_signoff.rst`) ran `make signoff`
 from a clean checkout at commit `97c6263` with `build/` empty. It rebuilt release 1.1 to GDS and
 the sign-off command ended in **SIGNOFF PASS** for it; it then applied release 1.2's metal-only
@@ -118,35 +124,34 @@ the ends under the margin. The hand-off SDCs give every port delay as a plain fi
 clock at the block's pin, one file for each mode and corner, and the SPEF files are sign-off's own.
 
 The hand-off views are built from the routed database after a sign-off run of it: `make signoff`,
-then `make handoff`, which writes release 1.2's into `build/handoff/` (release 1.1's with
-`HANDOFF_RELEASE=1.1`, into `build/handoff_1_1/`) and reads them back (abstract and
+then `make handoff`, which writes them into `build/handoff/` and reads them back (abstract and
 Liberty against the netlist's ports, each SDC figure against the timer's view of the project's
 constraints within 1 ps). They are built, not committed, and `doc/integration.rst` lists them.
 
 Release 1.2 is a metal-only change of release 1.1 (`eco/README.rst`, `runs/r12_eco_release_1_2.rst`).
-The RTL and testbench change is a patch that make applies to a copy; the patched bench's new
-sequencer test passes on it at both phases of the stream to `axi_aclk`, and fails on the 1.1 RTL
-(`make eco-bench-frozen-rtl`), as it must. `make eco` maps the change onto three spare cells and a
-tie net of the routed 1.1 database and reroutes 12 nets on Metal1 to Metal5 and Via1 to Via4;
-nothing else changes.
+At its commit the RTL and testbench change was a patch that make applied to a copy, and `make eco`
+mapped the change onto three spare cells and a tie net of the routed 1.1 database and rerouted 12
+nets on Metal1 to Metal5 and Via1 to Via4. R12 records how the change was made, and the ECO
+layout of R13 is byte for byte R12's.
 
-R12 (`runs/r12_eco_release_1_2.rst`) records how the change was made, the spares and nets it uses,
-the layers it changes and the timing before and after; the ECO layout of R13 is byte for byte
-R12's. Release 1.2's views come from `make handoff`, into `build/handoff/`, after `make signoff`
-(R13 built them at `17a46d5` with the target's earlier name, `make handoff-eco`).
+Each earlier release is rebuilt from its own commit: `make release RELEASE=1.2` (1.0, 1.1 or 1.2)
+checks that commit out as a worktree under `build/releases/` and runs its own `make signoff` there;
+`RELEASE_GOALS='signoff handoff'` adds its hand-off views. The worktree has no locked files beside
+it, so the lock check reads not applicable there. Release 1.2's commit is `a4abbce`, which has the
+layout inputs of `97c6263` and builds release 1.2's views with `make handoff`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `glazing_ddm.sv` is the top |
-| `tb/` | self-checking top-level testbench (eleven runs; twelve in the release 1.2 patch) and the trim loop bench in `tb/loop/` |
+| `tb/` | self-checking top-level testbench (twelve runs) and the trim loop bench in `tb/loop/`, both locked at release 1.2 |
 | `model/` | bit-exact Python reference model, scene generator, generators of the seed table and test vectors |
 | `tests/cases/` | test inputs that the project writes (vectors, small DEF and GDS files for the checks' failing cases) |
 | `constraints/` | SDC by mode: `glazing_ddm_func.sdc`, `glazing_ddm_shift.sdc`, and what they share |
 | `flow/` | layout stages from floorplan to GDS, the clock balance after routing, and the hand-off views |
 | `checks/` | the project's own checks (manufacturability, utilization, floorplan, outline, clocks, current density, scan shift, four-state) |
-| `eco/` | release 1.2: the RTL and testbench patch, its make rules and the metal-only change on the release 1.1 database |
+| `eco/` | record of release 1.2: the RTL and testbench patch, its make rules and the metal-only change on the release 1.1 database, which run at release 1.2's commit |
 | `signoff/` | sign-off configuration, locked limits, `pending` |
 | `tools/` | everything that names the team's synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
 | `doc/` | specification, interface, integration notes, design review |
@@ -165,10 +170,9 @@ SIGNOFF PASS signs the block off.
 | `make cells` | cell count by unit |
 | `make finish` | floorplan, power grid, placement with scan, clock tree, routing, clock balance, GDS |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run and the project checks |
-| `make handoff` | release 1.2's hand-off views in `build/handoff/`, from the ECO layout after `make signoff`; with `HANDOFF_RELEASE=1.1`, release 1.1's in `build/handoff_1_1/` |
-| `make handoff-readback-fault` | the read-back of the hand-off SDCs on a copy with one figure 2 ps off, which it must fail (same `HANDOFF_RELEASE`) |
-| `make eco` | release 1.2's metal-only layout in `build/eco/flow`, rewired on the spares of the routed release 1.1 database (`eco/README.rst`) |
-| `make eco-signoff` | `make eco`, its equivalence proofs, the sign-off of `signoff/glazing_ddm_eco.toml` and the project checks on that layout |
+| `make handoff` | the hand-off views of the routed layout in `build/handoff/`, after `make signoff` |
+| `make handoff-readback-fault` | the read-back of the hand-off SDCs on a copy with one figure 2 ps off, which it must fail |
+| `make release RELEASE=1.2` | release 1.2's commit checked out as a worktree in `build/releases/1.2`, and that commit's own `make signoff` run there (`RELEASE_GOALS` to run other targets; releases 1.0, 1.1 and 1.2) |
 | `make checks`, `make check-selftest` | the project checks, and each check against its failing input |
 | `make ci` | what CI runs (below) |
 
@@ -178,8 +182,7 @@ that every run starts empty. Stages redo when the content of their inputs change
 ## Continuous integration
 
 `.ci/run` installs what it needs and runs `make ci`: the testbench, mutants and coverage through
-`signoff run --only lock,design,bench,mutants,coverage`, release 1.2's patched bench with its
-function groups and the check that its sequencer test fails on the 1.1 RTL, the trim loop bench,
+`signoff run --only lock,design,bench,mutants,coverage`, the trim loop bench,
 the layout through global placement, the equivalence proof of that placed netlist against the RTL,
 `signoff run --early` on the placed DEF, and the floorplan check. At `883da25` it passed in 8.6
 minutes from a fresh clone with an empty `HOME` (at `30e0f91` in 6.5 minutes, at `b5492c0` in 10.6).
