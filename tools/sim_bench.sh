@@ -1,11 +1,13 @@
 #!/bin/bash
-# tools/sim_bench.sh threads=N dir=DIR top=TOP log=FILE timeout=S FILES.. +PLUSARGS..
+# tools/sim_bench.sh threads=N dir=DIR top=TOP log=FILE timeout=S [vcd=FILE] FILES.. +PLUSARGS..
 # Runs a testbench in DIR, where its includes and data files resolve, with the kit's cell and SRAM
 # models as libraries. The exit code is the simulator's; the bench's verdict is in the log.
+# vcd=FILE dumps every signal of the design, unpacked arrays included, into FILE.
 set -euo pipefail
 
 threads=4
 timeout=600
+vcd=
 files=()
 plusargs=()
 for word in "$@"; do
@@ -15,6 +17,7 @@ for word in "$@"; do
         top=*) top="${word#*=}" ;;
         log=*) log="${word#*=}" ;;
         timeout=*) timeout="${word#*=}" ;;
+        vcd=*) vcd="${word#*=}" ;;
         +*) plusargs+=("$word") ;;
         *) files+=("$word") ;;
     esac
@@ -38,9 +41,17 @@ for file in "${libraries[@]}"; do
     echo "-v $(realpath -e "$file")" >> "$list"
 done
 
+# VALUE DUMP
+dump=()
+if [ -n "$vcd" ]; then
+    vcd="$(realpath -m "$vcd")"
+    mkdir -p "$(dirname "$vcd")"
+    dump=(-vcd "$vcd" +vcd_arrays)
+fi
+
 # RUN
 cd "$dir"
-command=(poppy sim --threads "$threads" -f "$list" --top "$top" -nospecify "${plusargs[@]}")
+command=(poppy sim --threads "$threads" -f "$list" --top "$top" -nospecify "${dump[@]}" "${plusargs[@]}")
 echo "${command[*]}" > "$log"
 status=0
 timeout "$timeout" "${command[@]}" >> "$log" 2>&1 || status=$?

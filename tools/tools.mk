@@ -17,6 +17,8 @@ PNR = laypnr -no_splash
 # SIMULATION
 SIM_THREADS := 4
 SIM = poppy sim --threads $(SIM_THREADS)
+# One testbench run with a value dump of the whole design: add vcd=FILE, as tools/sim_bench.sh takes it.
+SIM_TRACE = tools/sim_bench.sh threads=$(SIM_THREADS)
 
 # OPEN TOOLS
 OPENROAD = openroad -no_splash
