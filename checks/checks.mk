@@ -129,3 +129,14 @@ check-loop: SIM_THREADS := 1
 check-loop:
 	$(call CHECK_REPORT,timeout $(CHECK_TIMEOUT) python3 tb/loop/run_loop.py --sim '$(SIM)' --jobs $(CHECK_THREADS) \
 	  --out build/loop --timeout $(CHECK_TIMEOUT),loop)
+
+# POWER BREAKDOWN
+# Sign-off's per-instance power of the workload by unit and kind, held to the figures of its power
+# check, on the copy of the routed DEF that sign-off keeps beside its database.
+POWER_RUN ?= build/signoff/glazing_ddm
+POWER_DEF ?= $(POWER_RUN)/layout/final.def
+.PHONY: power-breakdown
+power-breakdown:
+	$(call CHECK_REPORT,timeout $(CHECK_TIMEOUT) python3 checks/power_breakdown.py --run $(POWER_RUN) \
+	  --def $(POWER_DEF) --lef $(CHECK_CELL_LEF) --lef $(CHECK_SRAM_LEF) --banks 25 \
+	  --report $(CHECK_OUT)/power_breakdown.rpt --tsv $(CHECK_OUT)/power_breakdown.tsv,power_breakdown)
