@@ -204,7 +204,24 @@ def equiv_points():
     ]
 
 
+def power_breakdown():
+    def run(name, layout=None):
+        return ['python3', os.path.join(HERE, 'power_breakdown.py'), '--run', case(name),
+                '--def', layout or os.path.join(case(name), 'layout.def')]
+    return [
+        ('power breakdown clean', run('power_clean'), True, 'power_mw                 sum of every row'),
+        ('power breakdown cut-off table', run('power_cut'), False, 'line 17 is cut off'),
+        ('power breakdown SRAM rows missing', run('power_no_sram'), False, 'SRAM macros among them: 1'),
+        ('power breakdown sum off the total', run('power_sum'), False, 'power_mw: the table gives 4.8398 mW'),
+        ('power breakdown unparsed value', run('power_unparsed'), False, 'line 6: unparsed number'),
+        ('power breakdown missing run', run('no_such', case('power_clean/layout.def')), False,
+         'sign-off report not found'),
+        ('power breakdown missing DEF', run('power_clean', case('no_such.def')), False, 'DEF not found'),
+    ]
+
+
 GROUPS = {
+    'power_breakdown': power_breakdown,
     'frozen_wires': frozen_wires,
     'equiv_points': equiv_points,
     'spares': spares,
