@@ -140,3 +140,19 @@ power-breakdown:
 	$(call CHECK_REPORT,timeout $(CHECK_TIMEOUT) python3 checks/power_breakdown.py --run $(POWER_RUN) \
 	  --def $(POWER_DEF) --lef $(CHECK_CELL_LEF) --lef $(CHECK_SRAM_LEF) --banks 25 \
 	  --report $(CHECK_OUT)/power_breakdown.rpt --tsv $(CHECK_OUT)/power_breakdown.tsv,power_breakdown)
+
+# ACTIVITY BY PHASE OF THE GROUP
+# One run of the bench's workload test on the RTL with a value dump, its toggles counted by unit
+# and by class of clk cycle: chirps 1 to 3 with and without the TX1 drain, chirp 4, and no word.
+POWER_TEST ?= workload
+POWER_PHASES = $(CHECK_OUT)/power_phases
+POWER_BENCH = $(shell python3 -c "import json; b = json.load(open('design.json'))['bench']; print(b['top'], ' '.join(b['files']))")
+POWER_PERIOD = +period_ns=$(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+.PHONY: power-phases
+power-phases: SIM_THREADS := $(CHECK_THREADS)
+power-phases:
+	@mkdir -p $(POWER_PHASES)
+	$(SIM_TRACE) dir=. top=$(firstword $(POWER_BENCH)) log=$(POWER_PHASES)/$(POWER_TEST).log timeout=$(CHECK_TIMEOUT) \
+	  vcd=$(POWER_PHASES)/$(POWER_TEST).vcd $(RTL_FILES) $(wordlist 2,99,$(POWER_BENCH)) +test=$(POWER_TEST) $(POWER_PERIOD)
+	$(call CHECK_REPORT,timeout $(CHECK_TIMEOUT) python3 checks/phase_activity.py --vcd $(POWER_PHASES)/$(POWER_TEST).vcd \
+	  --bench-log $(POWER_PHASES)/$(POWER_TEST).log --banks 40 --report $(CHECK_OUT)/power_phases.rpt,power_phases)
