@@ -500,10 +500,10 @@ def main():
         name = '%s_power_mw' % part
         if isinstance(figures.get(name), (int, float)) or part == 'leakage':
             comparisons.append((name, 'sum of the %s column' % part, total[1][index]))
-    out('%-24s %-54s %10s %10s %9s' % ('figure', 'table', 'table', 'report', 'diff'))
+    out('%-24s %-60s %10s %10s %9s' % ('figure', 'table', 'table', 'report', 'diff'))
     for name, what, value in comparisons:
         difference = 1e3 * value - figures[name]
-        out('%-24s %-54s %10.4f %10.4f %+9.5f%s' % (name, what, 1e3 * value, figures[name], difference,
+        out('%-24s %-60s %10.4f %10.4f %+9.5f%s' % (name, what, 1e3 * value, figures[name], difference,
                                                     '' if abs(difference) <= tolerance else '  MISMATCH'))
         if abs(difference) > tolerance:
             problems.append('%s: the table gives %.4f mW, the report %.4f mW (tolerance %.3f mW)'
