@@ -154,6 +154,16 @@ cell area.
      - 0
      - as R12
 
+   * - R15 power of the release 1.2 layout by unit, kind and phase
+     - ``2d98162`` (R14's ECO layout of ``a4abbce``)
+     - no layout or sign-off run; R14's power check (96.97 mW) broken down by unit and kind, the workload's RTL toggles by phase of the group
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as R12
+
 R05 passed every check but record: routing and DRC (with the kit's extra rules) with no marker,
 mutants (26 of 30, 18 of 20), timing, LVS, gate-level simulation, and IR drop at 0.11% with the
 chip's TopMetal2 crossings as feed points. record failed because ``signoff.csv`` had been written
@@ -169,7 +179,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_routed_signoff.rst``,
 ``r03_clean_full_signoff.rst`` (which also covers R04), ``r06_clock_balance.rst``,
 ``r07_signoff_pass.rst``, ``r08_release_handoff.rst``, ``r09_standalone_handoff.rst``, ``r10_hold_buffers.rst``,
 ``r11_release_1_1.rst``,
-``r12_eco_release_1_2.rst``, ``r13_release_1_2_signoff.rst``, ``r14_handoff_current_release.rst``.
+``r12_eco_release_1_2.rst``, ``r13_release_1_2_signoff.rst``, ``r14_handoff_current_release.rst``,
+``r15_power_breakdown.rst``.
 
 The flow's own runs on intermediate netlists, while its stages were written, have no rows or
 records here; their changes are in the commit messages of ``flow/``.
