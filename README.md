@@ -59,7 +59,7 @@ read the same on both layouts (`runs/r13_release_1_2_signoff.rst` lists the few 
 | Mutants | 85% and 70% | 86.7% (26 of 30) and 90% (18 of 20) | met |
 | Coverage, gate-level simulation | 90% lines and branches; every run on both netlists | 99.3% lines, 98.7% branches; all runs pass on the synthesized and the routed netlist | met |
 | Four-state check | no control output unknown after reset | 0 unknown, RTL and netlist | met |
-| Power (workload) | reported | 97.0 mW, of which SRAMs 42.4 mW and clock 12.7 mW | |
+| Power (workload) | reported | 97.0 mW, of which SRAMs 42.4 mW and clock 12.7 mW (by unit and kind in `runs/r15_power_breakdown.rst`) | |
 
 The planned size came from an estimate of about 32,000 cells. Synthesis at `CORR_RX` = 1 gives
 44,127, and the specification states the corrected plan of 44,000 with the reasons. The spare
@@ -174,6 +174,8 @@ SIGNOFF PASS signs the block off.
 | `make handoff-readback-fault` | the read-back of the hand-off SDCs on a copy with one figure 2 ps off, which it must fail |
 | `make release RELEASE=1.2` | release 1.2's commit checked out as a worktree in `build/releases/1.2`, and that commit's own `make signoff` run there (`RELEASE_GOALS` to run other targets; releases 1.0, 1.1 and 1.2) |
 | `make checks`, `make check-selftest` | the project checks, and each check against its failing input |
+| `make power-breakdown` | sign-off's workload power by unit and kind, held to the power check's figures (`POWER_RUN` names the sign-off run) |
+| `make power-phases` | the workload test on the RTL with a value dump, its toggles and SRAM accesses by phase of the group |
 | `make ci` | what CI runs (below) |
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`), so
