@@ -943,6 +943,116 @@ the slow margin would be -0.81 ns on every one of them. The address and enable p
 of hold and get the same treatment. Their setup leaves more than 5 ns for logic, and the setup on
 A_DIN is negative, so the write path keeps its margin.
 
+Power plan
+==========
+
+Release 2.0 keeps release 1.2's function, outline and limits and brings the workload's power, as
+sign-off measures it (``power_mw``: the whole ``+test=workload`` run, mode func, typical corner),
+from 96.97 mW to at most 85.0 mW. The breakdown of release 1.2's power by unit and kind (run R15)
+is the starting point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part of release 1.2
+     - mW
+     - Note
+   * - six chirp-store SRAMs
+     - 35.22
+     - 5.87 each, enabled in three of four chirps
+   * - two TX1 buffer SRAMs
+     - 7.18
+     - 256 writes and 256 reads a group, as needed
+   * - flip-flops
+     - 30.32
+     - 4.5 to 5 uW for a flop clocked every cycle with steady data, about 10 uW with data
+       switching, 1.5 uW behind a closed gate
+   * - clock tree
+     - 12.73
+     - 0.27 mW of it below the three clock gates
+   * - hold, repair and port buffers
+     - 5.60
+     -
+   * - other logic
+     - 5.36
+     - 2.31 in the band combiner, 1.56 in the correlator
+   * - spare and tie cells
+     - 0.55
+     - the clock pins of the 90 spare flops
+   * - leakage (in the rows above)
+     - 0.012
+     - nothing to gain
+
+An SRAM access costs 63.4 pJ for a write and 49.6 pJ for a read, whatever the mask, and nothing
+without ``A_MEN``. The six chirp-store SRAMs are therefore worth most, then the register banks that
+are clocked every cycle while their results are used only in chirp 3, and then the logic that
+those banks feed.
+
+Savings
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 32
+
+   * - Saving
+     - Mechanism and place
+     - Estimate
+     - Cost
+   * - chirp-store slot map
+     - SRAM 3p + n holds chirp n of one receiver pair, so it is written in one chirp instead of two
+       (256 writes a group fewer for each of six SRAMs)
+     - 12 to 13 mW
+     - none in timing; the read data of a pair still come from its own three SRAMs
+   * - chirp store read and delay registers
+     - clock gates on ``delay_valid`` and on a chirp-3 word, 640 flops loaded in one cycle of four
+     - 3 to 4 mW, and it holds the combiner's inputs (operand isolation of the adder tree)
+     - one register to gate enable; the enable mux of none
+   * - band combiner stages
+     - clock gates on ``store_valid`` and ``stage_valid``, about 930 flops
+     - 4 to 6 mW with the logic they feed
+     - as above
+   * - packer FIFO entries
+     - one gate an entry, so a write clocks 128 flops instead of 1,024
+     - 3 to 4 mW
+     - 1,024 enable multiplexers fewer; a 3-bit compare before each gate
+   * - packer skid and buffer read registers
+     - gates on ``pop`` and on ``drain_pins_q``
+     - about 1 mW
+     - none
+   * - correlator operands, products and terms
+     - gates on the valid pipeline, about 790 flops loaded only in chirp 3
+     - about 3 mW
+     - the operands lose their enable multiplexer, so the product path, the worst setup path,
+       is no longer
+   * - clock tree below the new gates
+     - idle while its gate is closed
+     - 2 to 4 mW
+     - gated branches are balanced with the rest by the tree builder
+   * - repair
+     - setup repair aimed at what sign-off needs instead of 0.7 ns, and fewer hold buffers
+     - measured in the layout runs
+     - setup may fall to +0.364 ns, not below
+
+The SRAM enables now follow real accesses only. No chirp-store SRAM is enabled with an all-zero
+mask, and none is read outside chirp 3. The TX1 buffers were already enabled for their 256 writes
+and 256 reads alone.
+
+Candidates that were judged and not taken:
+
+* The ingress word registers. They load ``fft_data`` at every edge, but the workload takes a word
+  in 94% of cycles, so a gate would save well under 0.1 mW. They are the FFT port registers, and a
+  gate would move their clock arrival against the port budget.
+* ``cube_data``, for the same reason on the cube side. It already loads only when the output is
+  free.
+* The register file and the AXI side. They hold under 1.2 mW together, most of it on
+  ``axi_aclk``.
+* Leakage, at 0.012 mW for the whole block.
+
+Each saving is judged on a routed layout with sign-off's power and IR checks, and kept only if the
+figure moves. The runs and their figures are in the run records.
+
 Floorplan
 =========
 

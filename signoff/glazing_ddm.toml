@@ -43,3 +43,9 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "byte offset inside a 32-bit register; every access is a whole word, as AXI4-Lite allows"
+
+# POWER
+# Release 2.0, the low-power revision: the workload's power as the power check measures it.
+[[goal]]
+figure = "power_mw"
+max = 85.0
