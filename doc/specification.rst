@@ -202,8 +202,9 @@ Chirp store
 ===========
 
 Six SRAMs hold chirps 0 to 2. Each bin needs twelve 32-bit slots, one per receiver r (0 to 3) and
-chirp n (0 to 2). The slot map is receiver-major: slot s = 3r + n sits in SRAM m = s div 2, half h
-= s mod 2 (h = 0 is bits [31:0], h = 1 bits [63:32]).
+chirp n (0 to 2). Receivers 0 and 1 sit in SRAMs 0 to 2 and receivers 2 and 3 in SRAMs 3 to 5.
+Within a pair the map is chirp-major: SRAM 3p + n holds chirp n of receivers 2p (bits [31:0]) and
+2p + 1 (bits [63:32]).
 
 .. list-table::
    :header-rows: 1
@@ -214,27 +215,32 @@ chirp n (0 to 2). The slot map is receiver-major: slot s = 3r + n sits in SRAM m
      - Bits [63:32]
    * - 0
      - receiver 0, chirp 0
-     - receiver 0, chirp 1
-   * - 1
-     - receiver 0, chirp 2
      - receiver 1, chirp 0
-   * - 2
+   * - 1
+     - receiver 0, chirp 1
      - receiver 1, chirp 1
+   * - 2
+     - receiver 0, chirp 2
      - receiver 1, chirp 2
    * - 3
      - receiver 2, chirp 0
-     - receiver 2, chirp 1
-   * - 4
-     - receiver 2, chirp 2
      - receiver 3, chirp 0
-   * - 5
+   * - 4
+     - receiver 2, chirp 1
      - receiver 3, chirp 1
+   * - 5
+     - receiver 2, chirp 2
      - receiver 3, chirp 2
 
-Each half's ``A_DIN`` is wired to its receiver's 32 bits of the input word, with no multiplexer.
-The bit mask selects the half written in the current chirp, so four SRAMs are written in every
-cycle of chirps 0 to 2. In chirp 3 all six are read at address = bin. The read data goes straight
-into registers at the SRAM pins.
+SRAM 3p + n has ``A_DIN`` wired to bits [64p+63:64p] of the input word, with no multiplexer. It is
+enabled only for a word taken in chirp n, which it writes whole with an all-ones mask, and for a
+word taken in chirp 3, which reads it at address = bin. So each SRAM makes 256 writes and 256 reads
+a group. The read data goes straight into registers at the SRAM pins, which load only at the edge
+after a chirp-3 read.
+
+Releases 1.0 to 1.2 used a receiver-major map (slot 3r + n in SRAM (3r + n) div 2), in which every
+SRAM held halves of two chirps and was written in both. That cost 512 writes a group for each SRAM
+(see the power plan below).
 
 Band combiner
 =============
@@ -846,9 +852,57 @@ Clock gates
 -----------
 
 ``glz_clock_gate`` (ports ``clk``, ``enable``, ``test_enable``, ``gated_clk``) wraps
-``sg13g2_slgcp_1`` (GCLK, GATE, CLK, SCE). ``test_enable`` is tied to ``scan_en``. The RTL has
-exactly three gates: the correlator accumulator bank, the estimator's working registers and the
-register file's snapshot registers.
+``sg13g2_slgcp_1`` (GCLK, GATE, CLK, SCE). ``test_enable`` is tied to ``scan_en``, so every gate
+is open in mode shift. Every enable comes from registers through at most a small decode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_chirp_store.u_delay_gate``
+     - chirp-3 word delay (128)
+     - word taken in chirp 3
+   * - ``u_chirp_store.u_read_gate``
+     - SRAM read registers and chirp-3 word (512)
+     - ``delay_valid``
+   * - ``u_band_combiner.u_stage_gate``
+     - first radix-2 stage
+     - ``store_valid``
+   * - ``u_band_combiner.u_band_gate``
+     - band select outputs
+     - ``stage_valid``
+   * - ``u_output_packer.g_entry[k].u_entry_gate``
+     - FIFO entry k (128 each, 8 gates)
+     - FIFO write at entry k
+   * - ``u_output_packer.u_buffer_read_gate``
+     - TX1 buffer read register (128)
+     - ``drain_pins_q``
+   * - ``u_output_packer.u_skid_gate``
+     - skid register (129)
+     - ``pop``
+   * - ``u_leak_correlator.u_operand_gate``
+     - rounded operands
+     - ``band_valid``
+   * - ``u_leak_correlator.u_product_gate``
+     - products and squares
+     - ``valid_round``
+   * - ``u_leak_correlator.u_term_gate``
+     - summed terms
+     - ``valid_product``
+   * - ``u_leak_correlator.u_accumulate_gate``
+     - accumulator bank
+     - ``valid_term``
+   * - ``u_residual_estimator.u_work_gate``
+     - estimator working registers
+     - estimator busy
+   * - ``u_regfile.u_snapshot_gate``
+     - snapshot registers
+     - update slot
+
+Releases 1.0 to 1.2 had only the last three.
 
 Memories
 ========

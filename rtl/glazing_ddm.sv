@@ -213,6 +213,7 @@ module glazing_ddm #(
   ) u_band_combiner (
     .clk          (clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .store_chirp0 (store_chirp0),
     .store_chirp1 (store_chirp1),
     .store_chirp2 (store_chirp2),

@@ -4,6 +4,7 @@ module glz_band_combiner #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // four chirps of one bin
   input  logic [127:0]           store_chirp0,
@@ -67,6 +68,26 @@ module glz_band_combiner #(
     end
   end
 
+  // DATAPATH CLOCKS
+  // Each stage loads only in the cycle after a valid one upstream, so nothing switches in
+  // chirps 0 to 2 or in stalls.
+  logic stage_clk;
+  logic band_clk;
+
+  glz_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (store_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  glz_clock_gate u_band_gate (
+    .clk         (clk),
+    .enable      (stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (band_clk)
+  );
+
   // RECEIVERS
   for (genvar r = 0; r < 4; r++) begin : g_receiver
     logic signed [15:0] x0_i;
@@ -117,7 +138,7 @@ module glz_band_combiner #(
       logic signed [16:0] diff13_i_q;
       logic signed [16:0] diff13_q_q;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         sum02_i_q <= sum02_i;
         sum02_q_q <= sum02_q;
         diff02_i_q <= diff02_i;
@@ -142,7 +163,7 @@ module glz_band_combiner #(
       assign band_q[3] = 19'(diff02_q_q) + 19'(diff13_i_q);
 
       // band select
-      always_ff @(posedge clk) begin
+      always_ff @(posedge band_clk) begin
         band_tx0[38*r+:19] <= band_i[tx0_band];
         band_tx0[38*r+19+:19] <= band_q[tx0_band];
         band_tx1[38*r+:19] <= band_i[tx1_band];
@@ -168,7 +189,7 @@ module glz_band_combiner #(
         logic signed [18:0] value_i;
         logic signed [18:0] value_q;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk) begin
           left_i <= band[t][0] ? diff02_i : sum02_i;
           left_q <= band[t][0] ? diff02_q : sum02_q;
           right_i <= band[t][0] ? diff13_q : sum13_i;
@@ -179,12 +200,12 @@ module glz_band_combiner #(
         assign value_q = (band[t][1] ^ band[t][0]) ? 19'(left_q) - 19'(right_q) : 19'(left_q) + 19'(right_q);
 
         if (t == 0) begin : g_tx0
-          always_ff @(posedge clk) begin
+          always_ff @(posedge band_clk) begin
             band_tx0[38*r+:19] <= value_i;
             band_tx0[38*r+19+:19] <= value_q;
           end
         end else begin : g_tx1
-          always_ff @(posedge clk) begin
+          always_ff @(posedge band_clk) begin
             band_tx1[38*r+:19] <= value_i;
             band_tx1[38*r+19+:19] <= value_q;
           end

@@ -26,52 +26,14 @@ module glz_chirp_store (
 );
 
   // SLOT MAP
-  // Slot 3r+n holds receiver r of chirp n. SRAM m holds slots 2m (low half) and 2m+1 (high half),
-  // so each half always sees the same receiver and the data inputs need no multiplexer.
-  localparam logic [1:0] LOW_CHIRP [6] = '{2'd0, 2'd2, 2'd1, 2'd0, 2'd2, 2'd1};
-  localparam logic [1:0] HIGH_CHIRP [6] = '{2'd1, 2'd0, 2'd2, 2'd1, 2'd0, 2'd2};
-
+  // SRAM 3p+n holds chirp n of receivers 2p (low half) and 2p+1 (high half), so each SRAM is
+  // written in one chirp only, as whole words, and its data input needs no multiplexer.
   logic [63:0] read_data [6];
   logic [63:0] read_q [6];
   logic        reading;
-
-  assign reading = word_chirp == 2'd3;
-
-  // MEMORIES
-  for (genvar m = 0; m < 6; m++) begin : g_sram
-    localparam int LOW_RX = (2 * m) / 3;
-    localparam int HIGH_RX = (2 * m + 1) / 3;
-
-    logic        write_low;
-    logic        write_high;
-    logic        enable;
-    logic [63:0] write_data;
-    logic [63:0] write_mask;
-
-    assign write_low = word_chirp == LOW_CHIRP[m];
-    assign write_high = word_chirp == HIGH_CHIRP[m];
-    assign enable = word_valid && (reading || write_low || write_high);
-    assign write_data = {word_data[32*HIGH_RX+:32], word_data[32*LOW_RX+:32]};
-    assign write_mask = {{32{write_high}}, {32{write_low}}};
-
-    glz_sram_256x64 u_sram (
-      .clk        (clk),
-      .enable     (enable),
-      .write      (!reading),
-      .address    (word_bin),
-      .write_data (write_data),
-      .write_mask (write_mask),
-      .scan_en    (scan_en),
-      .read_data  (read_data[m])
-    );
-
-    // Read data goes straight into these registers, which are placed at the macro pins.
-    always_ff @(posedge clk) begin
-      read_q[m] <= read_data[m];
-    end
-  end
-
-  // CHIRP 3 DELAY
+  logic        read_taken;
+  logic        read_clk;
+  logic        delay_clk;
   logic [127:0] delay_data;
   logic         delay_valid;
   logic         delay_first;
@@ -79,9 +41,55 @@ module glz_chirp_store (
   logic         delay_hold;
   logic [7:0]   delay_bin;
 
-  always_ff @(posedge clk) begin
-    delay_data <= word_data;
+  assign reading = word_chirp == 2'd3;
+  assign read_taken = word_valid && reading;
+
+  // MEMORIES
+  for (genvar m = 0; m < 6; m++) begin : g_sram
+    localparam int PAIR = m / 3;
+    localparam logic [1:0] CHIRP = 2'(m % 3);
+
+    logic enable;
+
+    assign enable = word_valid && (reading || (word_chirp == CHIRP));
+
+    glz_sram_256x64 u_sram (
+      .clk        (clk),
+      .enable     (enable),
+      .write      (!reading),
+      .address    (word_bin),
+      .write_data (word_data[64*PAIR+:64]),
+      .write_mask ({64{1'b1}}),
+      .scan_en    (scan_en),
+      .read_data  (read_data[m])
+    );
+  end
+
+  // READ REGISTERS
+  // They load only at the edge after a chirp-3 read, so the combiner's inputs hold in chirps 0
+  // to 2. Read data goes straight into them, and they are placed at the macro pins.
+  glz_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (delay_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_q <= read_data;
     store_chirp3 <= delay_data;
+  end
+
+  // CHIRP 3 DELAY
+  glz_clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (read_taken),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
+    delay_data <= word_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -97,7 +105,7 @@ module glz_chirp_store (
       store_hold <= 1'b0;
       store_bin <= 8'd0;
     end else begin
-      delay_valid <= word_valid && reading;
+      delay_valid <= read_taken;
       delay_first <= word_first;
       delay_last <= word_last;
       delay_hold <= word_hold;
@@ -112,13 +120,12 @@ module glz_chirp_store (
 
   // READ MAP
   for (genvar r = 0; r < 4; r++) begin : g_receiver
-    localparam int SLOT0 = 3 * r;
-    localparam int SLOT1 = 3 * r + 1;
-    localparam int SLOT2 = 3 * r + 2;
+    localparam int FIRST = 3 * (r / 2);
+    localparam int HALF = r % 2;
 
-    assign store_chirp0[32*r+:32] = read_q[SLOT0 / 2][32*(SLOT0 % 2)+:32];
-    assign store_chirp1[32*r+:32] = read_q[SLOT1 / 2][32*(SLOT1 % 2)+:32];
-    assign store_chirp2[32*r+:32] = read_q[SLOT2 / 2][32*(SLOT2 % 2)+:32];
+    assign store_chirp0[32*r+:32] = read_q[FIRST][32*HALF+:32];
+    assign store_chirp1[32*r+:32] = read_q[FIRST + 1][32*HALF+:32];
+    assign store_chirp2[32*r+:32] = read_q[FIRST + 2][32*HALF+:32];
   end
 
 endmodule

@@ -149,18 +149,43 @@ module glz_leak_correlator #(
   logic signed [11:0] empty_re [CORR_RX][2];
   logic signed [11:0] empty_im [CORR_RX][2];
 
-  always_ff @(posedge clk) begin
-    if (band_valid) begin
-      for (int r = 0; r < CORR_RX; r++) begin
-        tx_re[r][0] <= round_operand(band_tx0[38*r+:19], 6);
-        tx_im[r][0] <= round_operand(band_tx0[38*r+19+:19], 6);
-        tx_re[r][1] <= round_operand(band_tx1[38*r+:19], 6);
-        tx_im[r][1] <= round_operand(band_tx1[38*r+19+:19], 6);
-        empty_re[r][0] <= round_operand(band_ea[38*r+:19], 2);
-        empty_im[r][0] <= round_operand(band_ea[38*r+19+:19], 2);
-        empty_re[r][1] <= round_operand(band_eb[38*r+:19], 2);
-        empty_im[r][1] <= round_operand(band_eb[38*r+19+:19], 2);
-      end
+  // Operands, products and terms each load only in the cycle after a valid one upstream, so the
+  // multipliers' inputs hold between the chirp-3 bins.
+  logic operand_clk;
+  logic product_clk;
+  logic term_clk;
+
+  glz_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (band_valid),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  glz_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (valid_round),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  glz_clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (valid_product),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    for (int r = 0; r < CORR_RX; r++) begin
+      tx_re[r][0] <= round_operand(band_tx0[38*r+:19], 6);
+      tx_im[r][0] <= round_operand(band_tx0[38*r+19+:19], 6);
+      tx_re[r][1] <= round_operand(band_tx1[38*r+:19], 6);
+      tx_im[r][1] <= round_operand(band_tx1[38*r+19+:19], 6);
+      empty_re[r][0] <= round_operand(band_ea[38*r+:19], 2);
+      empty_im[r][0] <= round_operand(band_ea[38*r+19+:19], 2);
+      empty_re[r][1] <= round_operand(band_eb[38*r+:19], 2);
+      empty_im[r][1] <= round_operand(band_eb[38*r+19+:19], 2);
     end
   end
 
@@ -173,7 +198,7 @@ module glz_leak_correlator #(
   logic        [21:0] square_re     [CORR_RX][2];
   logic        [21:0] square_im     [CORR_RX][2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     for (int r = 0; r < CORR_RX; r++) begin
       for (int e = 0; e < 2; e++) begin
         for (int t = 0; t < 2; t++) begin
@@ -217,7 +242,7 @@ module glz_leak_correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge term_clk) begin
     term_re <= sum_re;
     term_im <= sum_im;
     term_power <= sum_power;

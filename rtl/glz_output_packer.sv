@@ -69,11 +69,6 @@ module glz_output_packer #(
     );
   end
 
-  // Read data goes straight into this register, which is placed at the macro pins.
-  always_ff @(posedge clk) begin
-    buffer_read_q <= buffer_read_data;
-  end
-
   // DRAIN READS
   logic       drain_mode_q;
   logic       drain_active_q;
@@ -124,8 +119,23 @@ module glz_output_packer #(
     end
   end
 
+  // Read data goes straight into this register, which is placed at the macro pins. It loads
+  // only at the edge after a drain read.
+  logic buffer_read_clk;
+
+  glz_clock_gate u_buffer_read_gate (
+    .clk         (clk),
+    .enable      (drain_pins_q),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_read_clk)
+  );
+
+  always_ff @(posedge buffer_read_clk) begin
+    buffer_read_q <= buffer_read_data;
+  end
+
   // FIFO
-  logic [127:0]            fifo_data [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0][127:0] fifo_data;  // packed, since every entry has its own clock
   logic [FIFO_DEPTH-1:0]   fifo_end;
   logic [POINTER_BITS-1:0] write_pointer_q;
   logic [POINTER_BITS-1:0] read_pointer_q;
@@ -141,9 +151,19 @@ module glz_output_packer #(
   assign head_data = fifo_data[read_pointer_q];
   assign head_end = fifo_end[read_pointer_q];
 
-  always_ff @(posedge clk) begin
-    if (fifo_write) begin
-      fifo_data[write_pointer_q] <= fifo_write_data;
+  // One clock gate an entry, so that only the entry being written sees an edge.
+  for (genvar k = 0; k < FIFO_DEPTH; k++) begin : g_entry
+    logic entry_clk;
+
+    glz_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (fifo_write && (write_pointer_q == POINTER_BITS'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_data[k] <= fifo_write_data;
     end
   end
 
@@ -218,12 +238,20 @@ module glz_output_packer #(
     end
   end
 
-  // An empty skid register follows the FIFO head, so only its valid flag waits for cube_ready.
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_data <= head_data;
-      skid_last <= head_end && drain_mode_q;
-    end
+  // The skid register takes the FIFO head whenever a word leaves the FIFO, so only its valid flag
+  // waits for cube_ready.
+  logic skid_clk;
+
+  glz_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= head_data;
+    skid_last <= head_end && drain_mode_q;
   end
 
 endmodule
