@@ -164,6 +164,16 @@ cell area.
      - n/a
      - as R12
 
+   * - R16 first routed layout of release 2.0
+     - ``afd008d`` (FIFO still unpacked)
+     - GDS, sign-off in parts: power 61.74 mW, IR, timing, gate-level simulation, equivalence and the layout checks passed; utilization at the floorplan 48.83%
+     - +0.658
+     - 0
+     - +0.119
+     - 0
+     - not run
+     - 2,688.00 x 1,344.00 um, 40,286 synthesized cells
+
 R05 passed every check but record: routing and DRC (with the kit's extra rules) with no marker,
 mutants (26 of 30, 18 of 20), timing, LVS, gate-level simulation, and IR drop at 0.11% with the
 chip's TopMetal2 crossings as feed points. record failed because ``signoff.csv`` had been written
@@ -180,7 +190,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_routed_signoff.rst``,
 ``r07_signoff_pass.rst``, ``r08_release_handoff.rst``, ``r09_standalone_handoff.rst``, ``r10_hold_buffers.rst``,
 ``r11_release_1_1.rst``,
 ``r12_eco_release_1_2.rst``, ``r13_release_1_2_signoff.rst``, ``r14_handoff_current_release.rst``,
-``r15_power_breakdown.rst``.
+``r15_power_breakdown.rst``, ``r16_release_2_0_first_layout.rst``.
 
 The flow's own runs on intermediate netlists, while its stages were written, have no rows or
 records here; their changes are in the commit messages of ``flow/``.
