@@ -902,7 +902,7 @@ is open in mode shift. Every enable comes from registers through at most a small
      - snapshot registers
      - update slot
 
-Releases 1.0 to 1.2 had only the last three.
+There are 20 gates, 17 of them new in release 2.0. Releases 1.0 to 1.2 had only the last three.
 
 Memories
 ========
@@ -992,7 +992,8 @@ clocks are built about 0.8 ns ahead of the flops' clock (useful skew).
      -
 
 The write hold is thus near zero with the skew and is closed with 0.1 ns of hold margin in the
-router's repair, which adds a short delay on some of the 768 data and mask pins. Without the skew
+router's repair, which adds a short delay on some of the 384 chirp-store data pins (the masks are
+tied high since release 2.0). Without the skew
 the slow margin would be -0.81 ns on every one of them. The address and enable pins need 0.85 ns
 of hold and get the same treatment. Their setup leaves more than 5 ns for logic, and the setup on
 A_DIN is negative, so the write path keeps its margin.
@@ -1021,7 +1022,7 @@ is the starting point.
    * - flip-flops
      - 30.32
      - 4.5 to 5 uW for a flop clocked every cycle with steady data, about 10 uW with data
-       switching, 1.5 uW behind a closed gate
+       switching, 1.5 uW behind the accumulator gate, which is open in a quarter of the cycles
    * - clock tree
      - 12.73
      - 0.27 mW of it below the three clock gates
@@ -1078,8 +1079,8 @@ Savings
    * - correlator operands, products and terms
      - gates on the valid pipeline, about 790 flops loaded only in chirp 3
      - about 3 mW
-     - the operands lose their enable multiplexer, so the product path, the worst setup path,
-       is no longer
+     - the product path, the worst setup path of release 1.2, now launches on the operand gate's
+       branch and captures on the product gate's, so its slack depends on the skew between them
    * - clock tree below the new gates
      - idle while its gate is closed
      - 2 to 4 mW
@@ -1088,6 +1089,10 @@ Savings
      - setup repair aimed at what sign-off needs instead of 0.7 ns, and fewer hold buffers
      - measured in the layout runs
      - setup may fall to +0.364 ns, not below
+
+The savings take about 35,000 um^2 of cells out of the netlist, mostly the FIFO's write selection,
+so the utilization at the floorplan falls to 48.83% of the locked L core, below the plan's window
+of 49 to 51%. Adding cells to fill it is not an option, and the outline is locked.
 
 The SRAM enables now follow real accesses only. No chirp-store SRAM is enabled with an all-zero
 mask, and none is read outside chirp 3. The TX1 buffers were already enabled for their 256 writes
@@ -1100,8 +1105,8 @@ Candidates that were judged and not taken:
   gate would move their clock arrival against the port budget.
 * ``cube_data``, for the same reason on the cube side. It already loads only when the output is
   free.
-* The register file and the AXI side. They hold under 1.2 mW together, most of it on
-  ``axi_aclk``.
+* The register file and the AXI side. They take 1.56 mW together (0.87 mW in the register file
+  on ``clk``, 0.69 mW in the AXI slave), mostly in registers that load on accesses already.
 * Leakage, at 0.012 mW for the whole block.
 
 Each saving is judged on a routed layout with sign-off's power and IR checks, and kept only if the
@@ -1159,8 +1164,10 @@ not the other way round.
 The frozen outline's bounding box is 2,688.00 x 1,344.00 um (3,612,672 um^2). The notch runs
 from (1,792.00, 672.00) um to the upper-right corner, exactly W/3 x H/2, and both figures lie on
 the reserved 1.68 um grid. The die in the DEF, the abstract and the GDS is this L, 3,010,560 um^2.
-Its core (the core rectangle less the notch) is 2,936,036 um^2 and gives 50.03% at the floorplan
-with the present netlist.
+Its core (the core rectangle less the notch) is 2,936,036 um^2. It gave 50.03% at the floorplan
+with release 1.2's netlist, and gives 48.83% with release 2.0's, whose power savings took about
+35,000 um^2 of cells out. The outline stays locked, so release 2.0 starts below the plan's window
+of 49 to 51%.
 
 Notch keep-out
 --------------
@@ -1225,11 +1232,13 @@ Macro arrangement
 A row of three SRAMs with 10 um gaps takes 3 x 784.48 + 2 x 10 = 2,373 um. The rest of W is the
 input corridor, W - 2,373 um.
 
-* Chirp store: two rows of three SRAMs in the lower half, facing a horizontal spine. The upper row
-  (SRAMs 0, 1, 2 from the left) is in orientation N with its pins down, the lower row (SRAMs 3, 4,
-  5) in FS with its pins up. The spine holds the read registers, the write fan-out and the
-  combiners, and is the densest area. With this order the three stored chirps of a receiver sit in
-  one column or in two adjacent ones.
+* Chirp store: two rows of three SRAMs in the lower half, facing a horizontal spine. Column c
+  holds SRAM 2c in the upper row, in orientation N with its pins down, and SRAM 2c + 1 in the
+  lower row, in FS with its pins up. The spine holds the read registers, the write fan-out and the
+  combiners, and is the densest area. With this order receivers 0 and 1 (SRAMs 0 to 2) sit in the
+  first two columns. Receivers 2 and 3 have chirp 0 in SRAM 3, in the second column, and chirps 1
+  and 2 in the third, so 64 read bits cross the corridor (32 with the receiver-major map of
+  releases 1.0 to 1.2).
 * Input corridor: the gap between the second and third SRAM of the upper row, under the inner
   corner of the notch. The first two SRAMs of each row may abut. The FFT pins drop through the
   corridor into the spine, and the transmitter bands (256 bits after rounding) and the correlator
@@ -1507,8 +1516,8 @@ The limit is 3% per rail, 36 mV at 1.2 V, judged at the crossings of the block's
 with the chip's TopMetal2 straps, taken at 75.6 um pitch. The block is one level, so the whole
 budget is its own.
 
-* SRAMs (typical Liberty energies, 63.4 pJ a write, 49.6 pJ a read): a group makes 3,584 writes
-  and 2,048 reads, 329 nJ in 7.45 us, so 44 mW.
+* SRAMs (typical Liberty energies, 63.4 pJ a write, 49.6 pJ a read): a group makes 2,048 writes
+  and 2,048 reads since release 2.0 (3,584 writes before), 232 nJ in 7.45 us, so 31 mW (44 mW).
 * Logic (estimate, about 8,000 flops and 24,000 other cells at typical activity): 25 mW.
 * Together about 70 mW, 58 mA, an average of 21 mA/mm^2 over the L and about twice that in the
   spine.

@@ -2,7 +2,7 @@ R16 First routed layout of release 2.0
 ======================================
 
 Release 2.0 changes the chirp store's slot map, so that each SRAM is written in one chirp of four
-instead of two, and adds thirteen clock gates on the register banks that load every cycle but are
+instead of two, and adds 17 clock gates on the register banks that load every cycle but are
 used only in chirp 3 (the power plan in the specification, from the breakdown of R15). This run
 took that RTL through the unchanged layout flow and judged it with sign-off's power, IR and timing
 checks, before any change of the flow.
