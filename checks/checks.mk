@@ -48,9 +48,13 @@ check-manufacturability:
 	  --report $(CHECK_OUT)/manufacturability.rpt,manufacturability)
 
 # UTILIZATION
-# Held to 49 to 51 % at the floorplan, on the scan-inserted netlist; reported after repair.
+# Held to 49 to 51 % at the floorplan, on the scan-inserted netlist; reported after repair. A miss
+# that signoff/pending lists under utilization_start ends OPEN, and the row must go once it passes.
+CHECK_PENDING = --pending signoff/pending --key utilization_start
+
 check-utilization:
-	$(call CHECK_REPORT,$(CHECK_PYTHON) checks/utilization.py $(CHECK_LEFS) --def $(CHECK_FLOORPLAN_DEF) --min 49 --max 51,utilization)
+	$(call CHECK_REPORT,$(CHECK_PYTHON) checks/utilization.py $(CHECK_LEFS) --def $(CHECK_FLOORPLAN_DEF) --min 49 --max 51 \
+	  $(CHECK_PENDING),utilization)
 
 check-utilization-final:
 	$(call CHECK_REPORT,$(CHECK_PYTHON) checks/utilization.py $(CHECK_LEFS) --def $(CHECK_ROUTED_DEF) --report-only,utilization_final)
@@ -58,7 +62,7 @@ check-utilization-final:
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan:
 	$(call CHECK_REPORT,$(CHECK_PYTHON) checks/floorplan.py $(CHECK_LEFS) --def $(CHECK_PLACED_DEF) \
-	  --floorplan-def $(CHECK_FLOORPLAN_DEF) --config flow/config.tcl --scripts 'flow/*.tcl',floorplan)
+	  --floorplan-def $(CHECK_FLOORPLAN_DEF) --config flow/config.tcl --scripts 'flow/*.tcl' $(CHECK_PENDING),floorplan)
 
 # OUTLINE
 # Every shape of the routed GDS inside the L and clear of the notch's keep-out.

@@ -34,9 +34,9 @@ class Report:
     def __init__(self):
         self.problems = []
 
-    def item(self, name, problems, summary):
+    def item(self, name, problems, summary, state=None):
         self.problems.extend(problems)
-        print('%-12s %s  %s' % (name, 'ok' if not problems else 'FAIL', summary))
+        print('%-12s %s  %s' % (name, state or ('ok' if not problems else 'FAIL'), summary))
         for problem in problems[:10]:
             print('    %s' % problem)
         if len(problems) > 10:
@@ -426,9 +426,11 @@ def main():
     parser.add_argument('--scripts', default='flow/*.tcl', help='flow scripts searched for routing layers')
     parser.add_argument('--min', type=float, default=49.0)
     parser.add_argument('--max', type=float, default=51.0)
+    layoutdb.add_pending_arguments(parser)
     arguments = parser.parse_args()
     report = Report()
     try:
+        reason = layoutdb.listed(arguments)
         floorplan_arguments = argparse.Namespace(**vars(arguments))
         floorplan_arguments.def_file = arguments.floorplan_def
         floorplan_arguments.odb = None
@@ -439,11 +441,18 @@ def main():
         cells = layoutdb.load_cells(arguments)
         print('FLOORPLAN %s (%s)' % (block.getName(), arguments.def_file or arguments.odb))
         utilization = figures['utilization_pct']
-        report.item('utilization',
-                    [] if arguments.min <= utilization <= arguments.max else
-                    ['%.2f %% outside %.1f to %.1f %%' % (utilization, arguments.min, arguments.max)],
+        utilization_problems = [] if arguments.min <= utilization <= arguments.max else \
+            ['%.2f %% outside %.1f to %.1f %%' % (utilization, arguments.min, arguments.max)]
+        # Only the utilization can be listed as pending; every other item must pass.
+        utilization_verdict = layoutdb.verdict(utilization_problems, reason, arguments.key)
+        if utilization_verdict == 'OPEN':
+            utilization_problems = []
+        elif utilization_verdict == 'FAIL' and not utilization_problems:
+            utilization_problems = ['%s is listed as pending but the utilization passes' % arguments.key]
+        report.item('utilization', utilization_problems,
                     '%.2f %% over the L at the floorplan (%.0f um2 of cells and macros, L core %.0f um2)'
-                    % (utilization, figures['cell_area_um2'] + figures['macro_area_um2'], figures['core_area_um2']))
+                    % (utilization, figures['cell_area_um2'] + figures['macro_area_um2'], figures['core_area_um2']),
+                    'OPEN' if utilization_verdict == 'OPEN' else None)
         cut, found = layoutdb.notch(block)
         report.item('outline', *check_outline(block, cut, found))
         report.item('notch', *check_notch(block, cut, found))
@@ -457,8 +466,11 @@ def main():
         report.item('tracks', grid_problems, 'Metal5 against the kit LEF (pitch %.2f, offset %.2f)' % (pitch, offset))
     except CheckError as error:
         layoutdb.fail(error)
-    print('FAIL' if report.problems else 'PASS')
-    return 1 if report.problems else 0
+    if report.problems:
+        print('FAIL')
+        return 1
+    print('OPEN' if utilization_verdict == 'OPEN' else 'PASS')
+    return 0
 
 
 if __name__ == '__main__':

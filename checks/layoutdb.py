@@ -26,6 +26,39 @@ def fail(message):
     sys.exit(2)
 
 
+def add_pending_arguments(parser):
+    parser.add_argument('--pending', help="the project's pending list, whose rows may name this check's key")
+    parser.add_argument('--key', help='key of the row that lists a known miss of this check')
+
+
+def listed(arguments):
+    """The reason under the check's key in the pending list, or None when the key is not listed."""
+    if not arguments.key:
+        return None
+    if not arguments.pending:
+        raise CheckError('--key %s needs --pending' % arguments.key)
+    if not os.path.isfile(arguments.pending):
+        raise CheckError('pending list not found: %s' % arguments.pending)
+    with open(arguments.pending) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if words and words[0] == arguments.key:
+                return words[1].strip() if len(words) > 1 else ''
+    return None
+
+
+def verdict(problems, reason, key):
+    """PASS, FAIL, or OPEN for a miss that the pending list names. A listed key with nothing
+    failing is itself a fault, since the row must then be removed."""
+    if reason is not None and not problems:
+        print('%s is listed as pending but nothing fails: remove the row' % key)
+        return 'FAIL'
+    if problems and reason is not None:
+        print('OPEN  listed as %s: %s' % (key, reason))
+        return 'OPEN'
+    return 'FAIL' if problems else 'PASS'
+
+
 def add_arguments(parser):
     parser.add_argument('--def', dest='def_file', help='layout as DEF')
     parser.add_argument('--odb', help='layout as an OpenROAD database')

@@ -18,7 +18,8 @@ def case(name):
 
 
 # CASES
-# Each entry: name, command, whether it must pass, and a line the report must hold.
+# Each entry: name, command, whether it must pass (or 'open': end OPEN on a listed miss), and a
+# line the report must hold.
 def manufacturability():
     run = lambda name: openroad_python('manufacturability.py', '--def', case(name), '--clock', 'clk')
     return [
@@ -35,10 +36,19 @@ def manufacturability():
 
 def utilization():
     run = lambda name: openroad_python('utilization.py', '--def', case(name))
+    listed = ['--pending', case('pending_utilization'), '--key', 'utilization_start']
     return [
         ('utilization at 50 %', run('util_half.def'), True, 'utilization_pct 50.00'),
         ('utilization at 55 %', run('util_over.def'), False, 'utilization_pct 55.00'),
         ('utilization without a notch', run('mfg_grid.def') + ['--notch', '1,2,3'], False, '--notch wants'),
+        ('utilization at 55 % listed as pending', run('util_over.def') + listed, 'open', 'OPEN  listed'),
+        ('utilization at 50 % listed as pending', run('util_half.def') + listed, False, 'remove the row'),
+        ('utilization at 55 % under another key', run('util_over.def') + ['--pending', case('pending_utilization'),
+                                                                           '--key', 'other_key'], False,
+         'utilization_pct 55.00'),
+        ('utilization with a missing pending list', run('util_over.def') + ['--pending', case('no_such_pending'),
+                                                                             '--key', 'utilization_start'],
+         False, 'pending list not found'),
     ]
 
 
@@ -48,9 +58,13 @@ def floorplan():
                                '--config', case(config), '--scripts', case(config))
     faults = run('floorplan_faults.def', 'util_over.def', 'flow_config_faults.tcl')
     release10 = run('floorplan_release10.def', 'util_half.def', 'flow_config_clean.tcl')
+    listed = ['--pending', case('pending_utilization'), '--key', 'utilization_start']
+    listed_run = run('floorplan_clean.def', 'util_over.def', 'flow_config_clean.tcl') + listed
     return [
         ('floorplan clean', run('floorplan_clean.def', 'util_half.def', 'flow_config_clean.tcl'), True, 'PASS'),
         ('floorplan utilization', faults, False, '55.00 % outside'),
+        ('floorplan utilization listed, other faults', faults + listed, False, 'instance stray lies in the notch'),
+        ('floorplan utilization listed as pending', listed_run, 'open', 'OPEN  listed'),
         ('floorplan notch', faults, False, 'instance stray lies in the notch'),
         ('floorplan keep-out', faults, False, 'cell crowding within 10 um'),
         ('floorplan macro orientation', faults, False, 'store_lower2 in the lower chirp store row is R0'),
@@ -264,14 +278,17 @@ def main():
                 with open(os.path.join(arguments.log, name.replace(' ', '_') + '.log'), 'w') as handle:
                     handle.write(' '.join(command) + '\n' + output)
             lines = output.splitlines()
-            if must_pass:
+            if must_pass == 'open':
+                good = code == 0 and lines and lines[-1].strip() == 'OPEN'
+            elif must_pass:
                 good = code == 0 and lines and lines[-1].strip() == 'PASS'
             else:
                 good = code not in (0, None) and 'PASS' not in [line.strip() for line in lines]
             if good and expected is not None:
                 good = any(line.startswith(expected) or expected in line for line in lines)
             verdict = 'ok' if good else 'WRONG'
-            print('%-5s %-45s exit %s, %s' % (verdict, name, code, 'must pass' if must_pass else 'must fail'))
+            outcome = 'must end open' if must_pass == 'open' else 'must pass' if must_pass else 'must fail'
+            print('%-5s %-45s exit %s, %s' % (verdict, name, code, outcome))
             if not good:
                 print('      ' + '\n      '.join(lines[-12:]))
             passed += good

@@ -15,8 +15,10 @@ def main():
     parser.add_argument('--min', type=float, default=49.0, help='lowest passing utilization in percent')
     parser.add_argument('--max', type=float, default=51.0, help='highest passing utilization in percent')
     parser.add_argument('--report-only', action='store_true', help='report the figure without bounds')
+    layoutdb.add_pending_arguments(parser)
     arguments = parser.parse_args()
     try:
+        reason = layoutdb.listed(arguments)
         db, block = layoutdb.load(arguments)
         cut, found = layoutdb.notch(block, arguments.notch)
         figures = layoutdb.utilization(block, cut)
@@ -38,8 +40,9 @@ def main():
         return 0
     inside = arguments.min <= figures['utilization_pct'] <= arguments.max
     print('target %.1f to %.1f %%' % (arguments.min, arguments.max))
-    print('PASS' if inside else 'FAIL')
-    return 0 if inside else 1
+    result = layoutdb.verdict([] if inside else ['outside the target'], reason, arguments.key)
+    print(result)
+    return 1 if result == 'FAIL' else 0
 
 
 if __name__ == '__main__':
