@@ -60,6 +60,45 @@ FIFO (1,024 flops at 1.8 uW each, all behind their gates), then the ingress word
    drop/VSS 0.07925 % (at most 3), 0.951 mV at clkbuf_leaf_0_clk (810.96, 434.31)
    figures: power_mw=61.744
 
+All savings went into one layout, so each is judged by the parts of the breakdown that it
+touches (``make power-breakdown`` on R14's run for release 1.2, the R15 record, and on ``p1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Saving
+     - What it touches
+     - Release 1.2 (mW)
+     - R16 (mW)
+   * - chirp-store slot map
+     - six chirp-store SRAMs
+     - 35.22
+     - 25.07
+   * - read and delay gates
+     - chirp-store flops
+     - 5.09
+     - 2.19
+   * - combiner gates
+     - band combiner, every kind
+     - 12.15
+     - 4.43
+   * - FIFO entry, skid and buffer read gates
+     - output packer flops
+     - 7.85
+     - 3.98
+   * - correlator gates
+     - leak correlator, every kind
+     - 9.13
+     - 5.27
+   * - all gates together
+     - clock tree cells of the whole block
+     - 12.73
+     - 6.73
+
+Every saving moved its part, so all are kept. The two TX1 buffer SRAMs, which the plan left as
+they were, read 6.33 mW against 7.18 mW. Their data pins take the rounded TX1 band, which now
+holds outside chirp 3; the pin figures were not split out to confirm that this is the cause. The ingress, which was not changed, reads 3.03 mW against 2.78 mW.
+
 Timing and the other checks
 ---------------------------
 
