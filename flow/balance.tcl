@@ -145,6 +145,7 @@ if {[llength $balance_cells] == 0} {
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/5_1_balance.spef
 read_spef $results/5_1_balance.spef
+read_port_budgets
 puts [format "BALANCE final gap late %.3f early %.3f ns" {*}[arrival_gaps]]
 report_stage balance
 check_spares balance

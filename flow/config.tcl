@@ -87,6 +87,17 @@ proc load_stage {odb {tree_built 0}} {
   set_dont_use $dont_use_cells
 }
 
+# The port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read. Each stage reads them before its wires are known, so they are read again
+# whenever the parasitics change. On the release 1.1 layout the register picked on the bare tree was
+# 0.10 ns after the routed mean at the fast corner, and the routed hold repair saw the FFT ports
+# that much kinder than sign-off.
+proc read_port_budgets {} {
+  global sdc_file
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+}
+
 proc set_cell_padding {} {
   set padded {}
   set flops [lmap cell [get_lib_cells -filter "is_sequential==1" */*] {get_name $cell}]

@@ -183,9 +183,8 @@ puts "CTS [llength $moved] of [llength $tree_cells] tree cells moved clear of Me
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_port_budgets
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

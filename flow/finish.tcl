@@ -6,6 +6,7 @@ define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/final.spef
 read_spef $results/final.spef
+read_port_budgets
 report_stage final
 report_clock_skew > $reports/final_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt

@@ -46,6 +46,7 @@ set_global_routing_layer_adjustment TopMetal1 0.1
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+read_port_budgets
 report_stage global_route
 
 # REPAIR ON GLOBAL ROUTES
@@ -61,6 +62,7 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 estimate_parasitics -global_routing
+read_port_budgets
 report_stage global_route_repaired
 
 # DETAILED ROUTE
@@ -83,6 +85,7 @@ exec env EXTRACT_DEF=$results/5_route_detailed.def EXTRACT_SPEF=$results/5_route
   {*}$::env(FLOW_EXTRACTOR) -exit [file join [file dirname [info script]] extract.tcl] \
   > $results/logs/5_route_extract.log 2>@1
 read_spef $results/5_route_detailed.spef
+read_port_budgets
 report_stage detailed_route
 global_route -start_incremental
 repair_slew $routed_slew_margin
