@@ -131,7 +131,7 @@ if {[llength $balance_cells] == 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $reports/balance_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+  route_detailed $reports/balance_drc.rpt
   check_antennas -report_file $reports/balance_antenna.rpt
   filler_placement $fill_cells
   global_connect

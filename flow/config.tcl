@@ -98,6 +98,32 @@ proc read_port_budgets {} {
   set_propagated_clock [all_clocks]
 }
 
+# The router counts a marker where each FFT pin meets the notch, which it treats as an obstruction
+# and no wire mends. Sign-off's routing check and the DRC deck find nothing there.
+proc open_violations {report} {
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match *srcs:* $line] && ![regexp {srcs: net:fft_\S+ obstruction:\s*$} $line]} { incr count }
+  }
+  close $file
+  return $count
+}
+
+# A route that stops with violations goes on from its own wires when it is called again. After
+# the hold buffers, one route over the chirp store SRAMs stopped with 310 and the next with 470.
+proc route_detailed {report} {
+  set route_args [list -output_drc $report -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1]
+  detailed_route {*}$route_args
+  for {set call 1} {[open_violations $report] > 0 && $call < 4} {incr call} {
+    puts "ROUTE [open_violations $report] violations left, routing again"
+    detailed_route {*}$route_args
+  }
+  if {[open_violations $report] > 0} {
+    error "[open_violations $report] routing violations left after $call routes, listed in $report"
+  }
+}
+
 proc set_cell_padding {} {
   set padded {}
   set flops [lmap cell [get_lib_cells -filter "is_sequential==1" */*] {get_name $cell}]

@@ -66,7 +66,7 @@ read_port_budgets
 report_stage global_route_repaired
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+route_detailed $reports/route_drc.rpt
 
 # REPAIR ON EXTRACTED WIRES
 # Extracted wires differ from the global-route estimate, by up to 0.25 ns of SRAM write hold,
@@ -101,7 +101,7 @@ if {[llength [info procs repair_hold_misses]] > 0} {
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+route_detailed $reports/route_drc.rpt
 
 # STRAY WIRES
 # This route can take a net that the repair changed far outside its global route. The slew
@@ -137,7 +137,7 @@ if {[llength $stray_nets] > 0} {
   global_route -start_incremental
   foreach net $stray_nets { odb::dbWire_destroy [$net getWire] }
   global_route -end_incremental
-  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+  route_detailed $reports/route_drc.rpt
 }
 puts "ROUTE [llength $stray_nets] stray wires routed again: $stray_before um before,\
   [wire_microns $stray_nets] um after, [llength [strays [um 20]]] left outside their guides"
@@ -156,7 +156,7 @@ repair_slew $routed_slew_margin
 detailed_placement
 global_route -end_incremental
 puts "ROUTE [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] slew buffers on the final wires"
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+route_detailed $reports/route_drc.rpt
 check_antennas -report_file $reports/antenna.rpt
 
 # FILL
