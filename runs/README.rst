@@ -174,6 +174,16 @@ cell area.
      - not run
      - 2,688.00 x 1,344.00 um, 40,286 synthesized cells
 
+   * - R18 port budgets on routed wires; setup repair margin 0.45 ns
+     - ``08c5dae`` with ``0a2c46a`` and ``662ba8f``
+     - GDS twice, sign-off timing, power and IR: 61.76 mW, FFT input hold +0.125 ns; the lower margin gave 61.85 mW and was not kept
+     - +0.658
+     - 0
+     - +0.111
+     - 0
+     - not run
+     - as R16
+
 R05 passed every check but record: routing and DRC (with the kit's extra rules) with no marker,
 mutants (26 of 30, 18 of 20), timing, LVS, gate-level simulation, and IR drop at 0.11% with the
 chip's TopMetal2 crossings as feed points. record failed because ``signoff.csv`` had been written
@@ -190,7 +200,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_routed_signoff.rst``,
 ``r07_signoff_pass.rst``, ``r08_release_handoff.rst``, ``r09_standalone_handoff.rst``, ``r10_hold_buffers.rst``,
 ``r11_release_1_1.rst``,
 ``r12_eco_release_1_2.rst``, ``r13_release_1_2_signoff.rst``, ``r14_handoff_current_release.rst``,
-``r15_power_breakdown.rst``, ``r16_release_2_0_first_layout.rst``.
+``r15_power_breakdown.rst``, ``r16_release_2_0_first_layout.rst``, ``r18_port_budgets_and_repair_margin.rst``.
 
 The flow's own runs on intermediate netlists, while its stages were written, have no rows or
 records here; their changes are in the commit messages of ``flow/``.
