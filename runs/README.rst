@@ -174,6 +174,16 @@ cell area.
      - not run
      - 2,688.00 x 1,344.00 um, 40,286 synthesized cells
 
+   * - R17 release 1.2 rebuilt with ``make release RELEASE=1.2``
+     - ``2e164e0`` (worktree at ``a4abbce``)
+     - GDS of release 1.1 and of its ECO, both whole sign-offs: SIGNOFF PASS each (lock not applicable); every project check passed; both DEFs byte for byte R14's
+     - +0.657
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - as R12
+
    * - R18 port budgets on routed wires; setup repair margin 0.45 ns
      - ``08c5dae`` with ``0a2c46a`` and ``662ba8f``
      - GDS twice, sign-off timing, power and IR: 61.76 mW, FFT input hold +0.125 ns; the lower margin gave 61.85 mW and was not kept
@@ -200,7 +210,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_routed_signoff.rst``,
 ``r07_signoff_pass.rst``, ``r08_release_handoff.rst``, ``r09_standalone_handoff.rst``, ``r10_hold_buffers.rst``,
 ``r11_release_1_1.rst``,
 ``r12_eco_release_1_2.rst``, ``r13_release_1_2_signoff.rst``, ``r14_handoff_current_release.rst``,
-``r15_power_breakdown.rst``, ``r16_release_2_0_first_layout.rst``, ``r18_port_budgets_and_repair_margin.rst``.
+``r15_power_breakdown.rst``, ``r16_release_2_0_first_layout.rst``, ``r17_release_1_2_rebuilt.rst``,
+``r18_port_budgets_and_repair_margin.rst``.
 
 The flow's own runs on intermediate netlists, while its stages were written, have no rows or
 records here; their changes are in the commit messages of ``flow/``.
