@@ -227,8 +227,8 @@ model self-check is ``python3 model/glz_model.py --selftest``.
      - Every enable is a register of the valid pipeline, through at most a 3-bit compare. The
        tree builder balances the gated branches with the rest, and sign-off times every gate's
        enable as an endpoint at every corner.
-     - sign-off slack (R16: setup +0.658 ns; the 20 gate enables at least +2.29 ns setup and
-       +0.46 ns hold over the three corners)
+     - sign-off slack (R19: setup +0.658 ns; the 20 gate enables at least +2.40 ns setup and
+       +0.46 ns hold over the three corners, from sign-off's timing of each end)
    * - P-4
      - Isolation on the correlator product. AND gates on the multiplier inputs would add a gate to
        the worst path, and operands that switch in chirps 0 to 2 would toggle the multipliers
@@ -245,8 +245,8 @@ model self-check is ``python3 model/glz_model.py --selftest``.
      - serious
      - No port register is gated: the ingress word registers, ``fft_ready``, ``cube_*``, the trims
        and the AXI registers stay on the free tree.
-     - sign-off's clocks check (R16: ``clk`` port registers within 0.118 ns of the mean at the
-       slow corner and 0.076 ns at the fast one, limit 0.5 ns)
+     - sign-off's clocks check (R19: ``clk`` port registers within 0.120 ns of the mean at the
+       slow corner and 0.072 ns at the fast one, limit 0.5 ns)
    * - P-6
      - SRAM enable timing. Each chirp-store ``A_MEN`` now decodes ``word_chirp == n`` and the read
        registers load only at the edge after a chirp-3 read, so a wrong decode or a late enable
@@ -254,15 +254,15 @@ model self-check is ``python3 model/glz_model.py --selftest``.
      - moderate
      - The enable, address and data still come straight from the ungated ingress registers, and
        the read registers' gate takes ``delay_valid``, the same register that marks the read.
-     - sign-off slack on the SRAM pins and gate-level simulation of all twelve runs on both
-       netlists (R16)
+     - sign-off slack on the SRAM pins (R19: worst hold +0.111 ns, at an ``A_DIN`` pin) and
+       gate-level simulation of all twelve runs on both netlists (R16, R19)
    * - P-7
      - With one gated clock per FIFO entry, the unpacked FIFO array became a memory with eight
        write clocks, which the mutant prover cannot model, so no survivor could be proved or set
        aside and the first mutant run caught 22 of 30.
      - moderate
      - The FIFO is declared as a packed array.
-     - ``signoff run --only mutants`` (26 of 30 and 19 of 20, release 1.2's survivors)
+     - ``signoff run --only mutants`` and R19 (26 of 30 and 19 of 20, release 1.2's survivors)
    * - P-8
      - Figures in the plan were stale: the IR budget counted 3,584 SRAM writes a group (2,048
        now), the write hold 768 data and mask pins (384 data pins, masks tied), the register file

@@ -3,10 +3,9 @@ Integration notes
 =================
 
 ``glazing_ddm`` is placed once on the chip, between the range FFT and the radar-cube memory. These
-notes give what the chip must provide and what it receives. Figures come from the whole sign-off
-run R11 of release 1.1 and its project checks (``runs/``). Runs R13 and R14 each signed off
-release 1.1 and release 1.2 in one clean build and read the same figures on both, since release 1.2 moves no cell
-and touches no clock or supply net. ``make handoff`` reads release 1.2's layout.
+notes give what the chip must provide and what it receives. Figures are release 2.0's, from the
+whole sign-off run R19 and its project checks (``runs/``), unless a section names another
+release.
 
 Clocks
 ======
@@ -24,22 +23,24 @@ offset of its own. The insertion delays from the pins to the registers are:
    * - Clock
      - Slow corner
      - Fast corner
-   * - ``clk``, 5,525 flops
-     - 1.721 (1.593 to 1.881)
-     - 0.810 (0.705 to 0.941)
+   * - ``clk``, 5,526 flops
+     - 1.731 (1.643 to 1.848)
+     - 0.761 (0.708 to 0.866)
    * - ``clk``, 8 SRAM clock pins
-     - 0.777 (0.500 to 0.962)
-     - 0.415 (0.266 to 0.512)
+     - 0.829 (0.613 to 0.912)
+     - 0.391 (0.284 to 0.451)
    * - ``axi_aclk``, 169 flops
-     - 1.711 (1.707 to 1.720)
-     - 0.728 (0.725 to 0.732)
+     - 1.641 (1.635 to 1.648)
+     - 0.707 (0.704 to 0.710)
 
 These are the clock check's figures on the flow's extracted wires with the 5% derates. The mean
-arrivals of the two clocks are 0.009 ns apart at the slow corner and 0.081 ns at the fast corner
-(the specification allows 0.1 ns). The SRAMs are clocked on an early branch on purpose.
+arrivals of the two clocks are 0.090 ns apart at the slow corner and 0.054 ns at the fast corner
+(the specification allows 0.1 ns). The SRAMs are clocked on an early branch on purpose. Of the
+``clk`` flops, those behind the 20 clock gates hang on the gates' branches, which the tree builder
+balances with the rest.
 
 Port budgets count from the mean arrival of the registers on port paths, as sign-off measures it:
-1.818 ns (slow) and 0.854 ns (fast) for ``clk``, 1.649 ns and 0.687 ns for ``axi_aclk``. The
+1.740 ns (slow) and 0.761 ns (fast) for ``clk``, 1.583 ns and 0.668 ns for ``axi_aclk``. The
 Liberty views below carry these delays in their arcs, so the chip needs no latency of its own for
 the block.
 
@@ -96,11 +97,11 @@ above it. The block's own drop, fed at the TopMetal2 crossings, is:
      - Block drop
      - Left to the chip's grid
    * - ``VDD``
-     - 1.26 mV (0.105%)
-     - 2.895% (34.7 mV)
+     - 1.52 mV (0.127%)
+     - 2.873% (34.5 mV)
    * - ``VSS``
-     - 1.32 mV (0.110%)
-     - 2.890% (34.7 mV)
+     - 0.95 mV (0.079%)
+     - 2.921% (35.0 mV)
 
 Spare cells
 ===========
@@ -111,7 +112,7 @@ logic rows, with 135 tie cells that hold their inputs. Each cluster has two scan
 each of ``sg13g2_mux2_1`` and ``sg13g2_buf_2``. 86 spare flops hang on the ``clk`` tree and 4 on the
 ``axi_aclk`` tree, and every spare flop is stitched into a scan chain, so a change that uses one
 changes neither a tree nor a chain. Every register of the estimator, the register file and the
-AXI slave has a cluster within 245 um (300 um allowed). The spares drive nothing and are no part
+AXI slave has a cluster within 254 um (300 um allowed). The spares drive nothing and are no part
 of the function. ``glazing_ddm_spares.tsv`` lists each by name, master and position.
 
 Sequencer
@@ -129,6 +130,55 @@ Sequencer
 * The sequencer must latch ``trim_tx0`` and ``trim_tx1`` in the cycle where ``trim_valid`` is high
   and apply them from the group after the one in which it latched them. The loop's gain and
   stability are derived for exactly this delay.
+
+Release 2.0
+===========
+
+Release 2.0 is an all-layer revision of release 1.2 that lowers the block's power. For the chip:
+
+* The function, the register map and the ID (0x474C5A02) are release 1.2's, the two-cycle
+  ``trim_valid`` included. The ID names the register map, not the mask set.
+* The pins, the pin order, the port budgets and the outline are unchanged.
+* Every mask changes. The placement, the clock trees and all routing are new, and the base layers
+  differ from release 1.2's, so a metal-only change drawn for release 1.2 does not apply to it.
+* The clock trees carry 20 clock gates, each opened by ``scan_en``. The insertion delays and port
+  references above are release 2.0's.
+* The 450 spare cells keep release 1.1's 45 clusters and coverage rule. Most of them sit at new
+  positions, and the spare table gives each.
+
+Power and supply figures, from sign-off's power and IR checks on the workload at the typical
+corner (1.2 V, 25 C):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (R19)
+     - Release 1.2 (R13)
+   * - workload power
+     - 61.76 mW
+     - 96.97 mW
+   * - mean current in ``VDD`` and out of ``VSS``
+     - 51.5 mA
+     - 80.8 mA
+   * - SRAMs
+     - 31.40 mW
+     - 42.40 mW
+   * - clock network
+     - 6.79 mW
+     - 12.74 mW
+   * - static drop, ``VDD``
+     - 1.52 mV (0.127%)
+     - 1.26 mV (0.105%)
+   * - static drop, ``VSS``
+     - 0.95 mV (0.079%)
+     - 1.32 mV (0.110%)
+   * - worst grid current density
+     - 16.5% of the kit's limit
+     - 23.5%
+
+The drop is the block's own, with the grid fed at the crossings of the chip's TopMetal2 straps.
+The chip's grid keeps the rest of the 3% of each rail.
 
 Release 1.2
 ===========
@@ -225,7 +275,7 @@ the block's pin:
   one for hold.
 
 The arrivals differ by corner, so each corner has its own SDC, and a chip flow must read each with
-the views of its corner. A single SDC would be 0.99 ns off for ``clk`` at the fast corner if it
+the views of its corner. A single SDC would be 1.03 ns off for ``clk`` at the fast corner if it
 held the slow figures. The references and their arrivals (ns) are:
 
 .. list-table::
@@ -237,23 +287,23 @@ held the slow figures. The references and their arrivals (ns) are:
      - ``axi_aclk`` reference
      - Early, late
    * - slow
-     - ``u_output_packer.fifo_data[5][93]``
-     - 1.6710, 1.8469
-     - ``u_axi_slave.w_data[7]``
-     - 1.5764, 1.7423
+     - ``u_residual_estimator.divisor[1][7]``
+     - 1.6529, 1.8269
+     - ``u_axi_slave.aw_address[2]``
+     - 1.5039, 1.6623
    * - typ
-     - ``u_output_packer.fifo_data[5][91]``
-     - 1.1025, 1.2186
-     - ``u_axi_slave.aw_address[6]``
-     - 0.9776, 1.0805
+     - ``u_residual_estimator.divisor[0][9]``
+     - 1.0587, 1.1702
+     - ``u_axi_slave.axi_awready``
+     - 0.9450, 1.0445
    * - fast
-     - ``u_residual_estimator.product[24]``
-     - 0.7752, 0.8568
-     - ``u_axi_slave.w_strobe[3]``
-     - 0.6461, 0.7142
+     - ``u_residual_estimator.partial_high[17]``
+     - 0.7226, 0.7987
+     - ``u_axi_slave.req``
+     - 0.6345, 0.7013
 
-The FFT inputs, for example, have a budget of 3.3 ns and so a ``-max`` of 5.1469 ns at slow,
-4.5186 ns at typ and 4.1568 ns at fast. The resets keep their plain delays in ``func``, since they
+The FFT inputs, for example, have a budget of 3.3 ns and so a ``-max`` of 5.1269 ns at slow,
+4.4702 ns at typ and 4.0987 ns at fast (release 1.2: 5.1469, 4.5186 and 4.1568 ns). The resets keep their plain delays in ``func``, since they
 are timed from the clock edge at their pins. In ``shift`` they count from the reference too.
 
 The arrivals are sign-off's, with each clock pin driven by ``sg13g2_buf_4`` as the common
@@ -277,9 +327,8 @@ LEF's via resistances, and writes the result three times with the capacitance un
 and fast files differ only in their ``*C_UNIT`` line. On the release 1.1 layout their wire
 capacitance is 552.34 pF, 493.16 pF and 433.98 pF.
 
-``make handoff`` copies them from sign-off's folder of the release, ``build/signoff/eco`` (release
-1.2) or ``build/signoff/glazing_ddm`` (release 1.1), and only from a run whose inputs include the
-DEF of the views. Every sign-off run empties that folder first, and
+``make handoff`` copies them from sign-off's folder, ``build/signoff/glazing_ddm``, and only from a
+run whose inputs include the DEF of the views. Every sign-off run empties that folder first, and
 partial runs such as ``make bench`` and ``make early`` leave no extraction in it. ``make handoff``
 then fails, and names the two ways on: ``make signoff`` on the layout, or
 ``make handoff HANDOFF_PARASITICS=own``, which extracts with the router and scales as sign-off

@@ -72,6 +72,15 @@ Figures
 The hold buffers take 0.16 mW in all. The router's ``rebuffer`` cells take 3.25 mW (5,205 cells);
 they were not examined further, since the power stands 23 mW under the goal.
 
+Further flow changes were tried in a separate clone on release 1.2's RTL, with sign-off's power,
+IR, timing and layout checks: clock tree leaves of ``sg13g2_buf_2`` aimed at a 0.16 ns slew, the
+clock balance after routing at both corners with plain buffers, trunk wires taken off the lower
+layers again, and a setup margin of 0.5 ns. Together they read 94.05 mW against 96.27 mW there,
+almost all of it in the clock tree (10.21 mW against 12.18 mW). They were not brought into
+release 2.0, whose candidate was already built and stands 23 mW under the goal, and they have not
+been run with its clock gates. The same runs found that the flow's ``repair_timing`` with power
+recovery took back every step.
+
 Runs: clones of ``08c5dae`` with ``0a2c46a`` and ``662ba8f`` applied, the second with
 ``setup_margin`` at 0.45 ns. The first is the flow of the release 2.0 candidate. DRC, LVS and the
 function checks were not run on these layouts.
