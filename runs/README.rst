@@ -194,6 +194,16 @@ cell area.
      - not run
      - as R16
 
+   * - R19 release 2.0 signed off from a fresh clone
+     - ``d76ace3``
+     - GDS, whole sign-off: SIGNOFF PASS (30 passed, lock included); release run passed; eleven project checks passed and two OPEN on ``utilization_start``; views built and read back
+     - +0.658
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 2,688.00 x 1,344.00 um, 773,234 um^2 cells after routing
+
 R05 passed every check but record: routing and DRC (with the kit's extra rules) with no marker,
 mutants (26 of 30, 18 of 20), timing, LVS, gate-level simulation, and IR drop at 0.11% with the
 chip's TopMetal2 crossings as feed points. record failed because ``signoff.csv`` had been written
@@ -211,7 +221,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_routed_signoff.rst``,
 ``r11_release_1_1.rst``,
 ``r12_eco_release_1_2.rst``, ``r13_release_1_2_signoff.rst``, ``r14_handoff_current_release.rst``,
 ``r15_power_breakdown.rst``, ``r16_release_2_0_first_layout.rst``, ``r17_release_1_2_rebuilt.rst``,
-``r18_port_budgets_and_repair_margin.rst``.
+``r18_port_budgets_and_repair_margin.rst``, ``r19_release_2_0_signoff.rst``.
 
 The flow's own runs on intermediate netlists, while its stages were written, have no rows or
 records here; their changes are in the commit messages of ``flow/``.

@@ -12,92 +12,97 @@ with eight 256x64 SRAMs on an L-shaped outline.
 
 ## Status
 
-The main line is release 2.0, the low-power revision: release 1.2's function at the same outline,
-with the workload's power brought to 85.0 mW or less. Release 1.2's RTL and testbench changes now
-stand in `rtl/`, `tb/` and `design.json` (twelve bench runs), and `eco/` is release 1.2's record.
-Releases 1.0 to 1.2 are rebuilt from their own commits with `make release` (below). The figures
-below are release 1.2's until release 2.0 is signed off.
+Release 2.0, the low-power revision, is the main line: release 1.2's function, pins, budgets and
+outline, with the workload's power brought from 96.97 mW to **61.76 mW** against a goal of at most
+85.0 mW. The chirp store writes each SRAM in one chirp instead of two, and 17 new clock gates load
+the register banks that serve only chirp 3 (`doc/specification.rst`, Power plan). The FFT inputs'
+hold, +0.039 ns in release 1.2, is +0.125 ns: the flow now picks the port budgets' reference
+register on routed wires, as sign-off does, so its hold repair sees the figures that sign-off sees
+(`runs/r18_port_budgets_and_repair_margin.rst`). No setup margin was spent for power.
 
-Release 1.2 is **signed off**. Run R13 (`runs/r13_release_1_2_signoff.rst`) ran `make signoff`
-from a clean checkout at commit `97c6263` with `build/` empty. It rebuilt release 1.1 to GDS and
-the sign-off command ended in **SIGNOFF PASS** for it; it then applied release 1.2's metal-only
-change to that routed database, and the sign-off command ended in **SIGNOFF PASS** for the ECO
-layout as well, its frozen table (base layers, placement, ports, pins, pin order, outline, clock
-tree) included. `signoff/pending` is empty, and every project check passed on both layouts. The
-release run passed on the ECO layout, and the hand-off views of both releases were built from that
-build and read back. Run R14 (`runs/r14_handoff_current_release.rst`) repeated the whole clean
-`make signoff` at `a4abbce`, which changes only the hand-off's make rules and documents, with the
-same verdicts and figures; its release run passed, and `make handoff` built release 1.2's views
-and `make handoff HANDOFF_RELEASE=1.1` release 1.1's, both read back.
+Run R19 (`runs/r19_release_2_0_signoff.rst`) ran `make signoff` from a fresh clone at `d76ace3`
+with `build/` empty and the locked bench and limits beside it: the sign-off command ended
+in **SIGNOFF PASS** (30 passed, lock, goals and record included), and the power goal reads
+61.76 mW against its bound of 85.0 mW. Of the thirteen project checks, eleven passed and the two
+utilization checks ended OPEN on the listed row below. The hand-off views were built from that
+build and read back, with the pin table byte for byte release 1.2's.
+`signoff run --release` on the same build passed (SIGNOFF PASS, 30 passed), so release 2.0 is
+**signed off** by the sign-off command, with the one project item below left open.
 
-Release 1.1 draws the notch exactly at the specification's outline with a keep-out along its
-edges, and carries spare cells for metal-only changes. Release 1.2 uses three of them to make
-`trim_valid` two `clk` cycles wide, so that a sequencer on `axi_aclk` samples it at either phase,
-and sets the ID to 0x474C5A02. The figures below are the release 1.1 layout's, from R11, and R13
-read the same on both layouts (`runs/r13_release_1_2_signoff.rst` lists the few that differ).
+One item is open: the utilization at the floorplan is 48.83% of the locked L core, below the
+plan's window of 49 to 51%, because release 2.0's netlist is smaller and the outline may not move.
+`signoff/pending` lists it as `utilization_start`, and the two utilization checks end OPEN on it
+rather than PASS. The sign-off command does not judge this figure.
+
+Releases 1.0 to 1.2 stay signed off and are rebuilt from their own commits with `make release`.
+Run R17 (`runs/r17_release_1_2_rebuilt.rst`) rebuilt release 1.2 that way at `a4abbce`.
 
 ## Targets and results
 
-| Target | Limit | Measured (R11 at `13cd1d8`; R13 at `97c6263` and R14 at `a4abbce` the same) | Status |
-|---|---|---|---|
-| Core clock, slow corner with OCV | 7.2727 ns, 0.22 ns uncertainty, 5% derates | setup slack +0.657 ns (func), +1.004 ns (shift) | met |
-| Hold, every corner | 0.05 ns uncertainty | +0.039 ns (fast), +0.344 ns (slow) | met |
-| AXI4-Lite clock | clk / 2, synchronous, mean arrivals within 0.1 ns | clk - axi_aclk +0.009 ns (slow), +0.081 ns (fast) | met |
-| Scan shift | 50 MHz, full scan | both clocks at 20 ns in mode shift; eight chains (789 or 790 clk flops in chains 0 to 6, 169 axi_aclk flops in chain 7, the spare flops included), each shifted by simulation | met |
-| Port budgets | FFT 3.3, cube 3.6, trims 4.0, AXI 5.8, shift 6.0 ns | port registers within 0.230 ns of the mean arrival (sign-off's clocks check) | met |
-| Throughput | 1024 cycles a group | 1024 (`FIGURE group_cycles`) | met |
-| Trim latency | at most 27 cycles | 25 in every run | met |
-| Trim loop | converges for every LOOP_GAIN | gains 0 to 15 within one step of the ideal trim, RTL estimator (`make check-loop`) | met |
-| Utilization at the start | 50% | 50.03% over the L core at the floorplan, 52.66% after routing | met |
-| Frozen outline | 3,612,672 um^2, the L with the notch from (1,792.00, 672.00) um | 2,688.00 x 1,344.00 um bounding box; die, abstract and GDS give the L exactly; nothing within 0.90 um of the notch's edges but the FFT pins (outline check) | met |
-| Size | 66,000 cells (1.5 x the planned 44,000) | 44,127 after synthesis; 52,539 placed, of which 450 spare cells and 135 tie cells are no part of the function | met |
-| Spare cells | about 1% of the logic, a cluster near every register of the estimator, register file and AXI slave | 450 cells (1.02%) in 45 clusters, within 245 um of every such register (300 um allowed), unused and as placed after every stage | met |
-| Static IR drop | 3% per rail | VDD 0.105%, VSS 0.110%, fed at the TopMetal2 crossings | met |
-| Grid current density | the kit's DC limits | worst 23.5% of the limit (Metal1 rail), vias at most 3.9% of 0.4 mA a cut (VSS Via1 to Via3) | met |
-| Manufacturability report | zero | 0 reserved-track shapes, 0 TopMetal2 shapes, 0 trunk wire below Metal4, 0 unpadded cells (of 19,592) | met |
-| Routing, antennas, DRC, LVS | no marker, no waiver | router 0, antenna check clean, DRC 0 (the kit's rules and the extra ones), LVS clean | met |
-| Mutants | 85% and 70% | 86.7% (26 of 30) and 90% (18 of 20) | met |
-| Coverage, gate-level simulation | 90% lines and branches; every run on both netlists | 99.3% lines, 98.7% branches; all runs pass on the synthesized and the routed netlist | met |
-| Four-state check | no control output unknown after reset | 0 unknown, RTL and netlist | met |
-| Power (workload) | reported | 97.0 mW, of which SRAMs 42.4 mW and clock 12.7 mW (by unit and kind in `runs/r15_power_breakdown.rst`) | |
+| Target | Limit | Release 2.0 (R19 at `d76ace3`) | Release 1.2 (R13, R14) | Status |
+|---|---|---|---|---|
+| Power (workload, typical corner) | at most 85.0 mW | 61.76 mW: SRAMs 31.40, clock 6.79, flops 15.94, other cells 7.62, leakage 0.012 | 96.97 mW | met |
+| Core clock, slow corner with OCV | 7.2727 ns, 0.22 ns uncertainty, 5% derates; setup at least +0.364 ns | setup slack +0.658 ns (func), +1.636 ns (shift) | +0.657 ns, +1.004 ns | met |
+| Hold, every corner | 0.05 ns uncertainty; at least +0.08 ns at the fast corner | +0.111 ns (fast), +0.351 ns (slow); FFT inputs +0.125 ns | +0.039 ns, +0.344 ns | met |
+| AXI4-Lite clock | clk / 2, synchronous, mean arrivals within 0.1 ns | clk - axi_aclk +0.090 ns (slow), +0.054 ns (fast) | +0.009 ns, +0.081 ns | met |
+| Scan shift | 50 MHz, full scan | both clocks at 20 ns in mode shift; eight chains (789 or 790 clk flops in chains 0 to 6, 169 axi_aclk flops in chain 7, the spare flops included), each shifted by simulation; every clock gate open while `scan_en` is 1 | the same | met |
+| Port budgets | FFT 3.3, cube 3.6, trims 4.0, AXI 5.8, shift 6.0 ns | port registers within 0.120 ns of the mean arrival (sign-off's clocks check) | 0.230 ns | met |
+| Throughput | 1024 cycles a group | 1024 (`FIGURE group_cycles`) | 1024 | met |
+| Trim latency | at most 27 cycles | 25 in every run | 25 | met |
+| Trim loop | converges for every LOOP_GAIN | gains 0 to 15 within one step of the ideal trim (`make check-loop`) | the same | met |
+| Utilization at the start | 50% (the floorplan check holds 49 to 51%) | 48.83% over the L core at the floorplan, 51.73% after routing | 50.03%, 52.66% | open |
+| Frozen outline | 3,612,672 um^2, the L with the notch from (1,792.00, 672.00) um | 2,688.00 x 1,344.00 um bounding box; die, abstract and GDS give the L exactly; nothing within 0.90 um of the notch's edges but the FFT pins | the same | met |
+| Size | 66,000 cells (1.5 x the planned 44,000) | 40,276 after synthesis; 49,485 placed, of which 450 spare cells and 135 tie cells are no part of the function | 44,127 | met |
+| Spare cells | about 1% of the logic, a cluster near every register of the estimator, register file and AXI slave | 450 cells (1.12%) in 45 clusters, within 254 um of every such register (300 um allowed) | 1.02%, 245 um | met |
+| Static IR drop | 3% per rail | VDD 0.127%, VSS 0.079%, fed at the TopMetal2 crossings | 0.105%, 0.110% | met |
+| Grid current density | the kit's DC limits | worst 16.5% of the limit (Metal1 rail), vias at most 3.9% of 0.4 mA a cut | 23.5%, 3.9% | met |
+| Manufacturability report | zero | 0 reserved-track shapes, 0 TopMetal2 shapes, 0 trunk wire below Metal4, 0 unpadded cells (of 18,477) | 0 | met |
+| Routing, antennas, DRC, LVS | no marker, no waiver | sign-off's routing check 0 (the router's own notch markers are below), antenna check clean, DRC 0 (the kit's rules and the extra ones), LVS clean | 0 | met |
+| Mutants | 85% and 70% | 86.7% (26 of 30) and 95% (19 of 20) | 86.7%, 90% | met |
+| Coverage, gate-level simulation | 90% lines and branches; every run on both netlists | 99.3% lines, 98.6% branches; all twelve runs pass on the synthesized and the routed netlist | 99.3%, 98.7% | met |
+| Four-state check | no control output unknown after reset | 0 unknown, RTL and netlist | 0 | met |
 
-The planned size came from an estimate of about 32,000 cells. Synthesis at `CORR_RX` = 1 gives
-44,127, and the specification states the corrected plan of 44,000 with the reasons. The spare
-cells and their tie cells are added in the layout for metal-only changes; they are not counted
+The planned size came from an estimate of about 32,000 cells. Synthesis at `CORR_RX` = 1 gave
+44,127 in release 1.2, and the specification states the corrected plan of 44,000 with the
+reasons; release 2.0's clock gates take the FIFO's write selection out and give 40,276. The spare
+cells and their tie cells are added in the layout for metal-only changes and are not counted
 against the planned size.
 
 ## Open items and known weaknesses
 
-Nothing is open in `signoff/pending`. These points were found by the checks, by probes or by reasoning, and stay as they are:
+`signoff/pending` lists one project row, `utilization_start` (above). These points were found by
+the checks, by probes or by reasoning, and stay as they are:
 
-- Hold at the fast corner is +0.039 ns, against +0.104 ns in release 1.0. The worst ends are the
-  FFT input ports into `u_ingress.word_data`, whose budgets count from the register nearest the
-  mean clock arrival; the ingress registers hang on a leaf 0.21 ns later than that register. The
-  router's timer resolves the same constraint to another register, so the routed hold repair sees
-  these ports about 0.09 ns kinder than sign-off does (`runs/r10_hold_buffers.rst`). Release 1.0's
-  margin came from padding 298 ends that already met the repair's margin, which the repair no
-  longer does.
-- Six mutants survive, above both thresholds, and no test at the ports can see them:
-  - the reset values of three crossing flops (`ack_read_data` bit 26, `req_write`, and the first
-    stage of the acknowledge synchronizer), which reach no port while its valid is high, or change
-    only in a cycle in which nothing reads them;
-  - the synchronous copy of the core reset held released, which changes only `axi_rdata` while
-    `RVALID` is low, or lets a write answered with SLVERR take effect, which the interface allows;
-  - an SRAM enabled with an all-zero write mask, which changes no stored word, only power;
-  - the POWER_TX0 high word latched on every read, which is always 0 at `CORR_RX` = 1.
+- Five mutants survive, above both thresholds, and no test at the ports can see them: the reset
+  values of three crossing flops (`ack_read_data` bit 26, `req_write`, and the first stage of the
+  acknowledge synchronizer), which reach no port while its valid is high or change only in a cycle
+  in which nothing reads them; the synchronous copy of the core reset held released, which changes
+  only `axi_rdata` while `RVALID` is low, or lets a write answered with SLVERR take effect, which
+  the interface allows; and the POWER_TX0 high word latched on every read, which is always 0 at
+  `CORR_RX` = 1. Release 1.2's sixth survivor, an SRAM enabled with an all-zero mask, is gone with
+  the masks, which are now tied high.
+- The new chirp-store map sends 64 read bits of SRAM 3 across the input corridor, where release
+  1.2 sent 32. The layout routes with no overflow on real tracks.
+- The router's `rebuffer` cells take 3.25 mW (5,205 cells) and were not examined further, since
+  the power stands 23 mW under its goal (`runs/r18_port_budgets_and_repair_margin.rst`).
+- Sign-off gave release 1.2's eight SRAMs 42.40 mW, and R15's count of the workload's accesses at
+  the kit's Liberty energies gives 41.70 mW of their clock energy alone. The difference was not
+  traced to the figure of any pin.
 - The trim loop bench needs 227,372 groups at LOOP_GAIN = 15 against a budget of 253,652, so the
   top gain keeps 10% of margin.
 - The kit states its DC current limits for 11 years at 105 C and gives no derating to the 125 C
-  slow corner. The grid stays below 25% of every limit.
+  slow corner. The grid stays below 17% of every limit.
 - The router counts 132 markers between the FFT pins and the notch, which it treats as an
   obstruction that the pins touch. Sign-off's routing check and the DRC deck find nothing there.
-- The router's own DRC check on the routed database (run R14) gives two more markers, which the
-  router leaves out of its count: Metal1 spacing between the VSS rail under the notch and the
-  Metal1 strip obstruction that closes the notch's edge to wires. The strip stands 0.18 um above
-  the rail (the minimum spacing), and the technology LEF's spacing table asks 0.22 um beside a rail
-  that wide over that long a run. The strip is an obstruction and is not drawn in the GDS, and no
-  wire fits in the gap; the DRC deck finds nothing there. The router also writes 6.7 um of wire on
-  three nets with non-default rules as taper near pins.
+- The router's own DRC check on the release 1.2 database (run R14) gave two more markers, which
+  the router leaves out of its count: Metal1 spacing between the VSS rail under the notch and the
+  Metal1 strip obstruction that closes the notch's edge to wires (0.18 um, where the technology
+  LEF's spacing table asks 0.22 um beside a rail that wide over that long a run). The strip is an
+  obstruction and is not drawn in the GDS, and no wire fits in the gap; the DRC deck finds nothing
+  there. The router also writes 6.7 um of wire on three nets with non-default rules as taper near
+  pins. Neither was looked at again on release 2.0's layout.
+- The manufacturability check's self-test on a cut-off DEF ends in an abort of the reader (exit
+  -6) rather than its own error message. It still counts as a failure.
 - The hand-off SDCs' port figures are written and read back by the same resolution code; the
   read-back also checks them against the timer's own arrivals and capture edges, which is not a
   fully independent implementation.
@@ -108,31 +113,28 @@ Nothing is open in `signoff/pending`. These points were found by the checks, by 
 
 ## Releases
 
-The repository keeps no tags. Each release is given by the commit of its layout inputs, the run
-that signed it off, and the hand-off.
+The repository keeps no tags. Each release is given by the commit that builds it, the run that
+signed it off, and the hand-off.
 
-| Release | Layout inputs | Signed off by | Release run and hand-off |
-|---|---|---|---|
-| 1.0 | `bca2787` | R07, `make signoff` from a clean checkout at `bca2787`: SIGNOFF PASS | R08 at `9f32784` on the R07 layout: `signoff run --release` passed; views built and read back |
-| 1.1 | `13cd1d8` | R11, `make signoff` from a clean checkout at `13cd1d8`: SIGNOFF PASS | R11 on the same layout: `signoff run --release` passed at `13cd1d8`; views built and read back at `a31f800` |
-| 1.2 | `97c6263` (the 1.1 layout of `13cd1d8` and the ECO of `a6ba718`) | R13, `make signoff` from a clean checkout at `97c6263`: SIGNOFF PASS for release 1.1 and for the ECO layout (31 passed, frozen and record included); every project check passed on both | R13 on the same build: `signoff run signoff/glazing_ddm_eco.toml --release` passed; views built with `make handoff-eco` and read back at `17a46d5`; R14 at `a4abbce`: release run passed again, views built with `make handoff` and read back |
+| Release | Commit | Signed off by | Release run and hand-off | Rebuilt with | Open |
+|---|---|---|---|---|---|
+| 1.0 | `bca2787` | R07, `make signoff` from a clean checkout: SIGNOFF PASS | R08 at `9f32784` on the R07 layout: `signoff run --release` passed; views built and read back | `make release RELEASE=1.0` | nothing |
+| 1.1 | `13cd1d8` | R11, `make signoff` from a clean checkout: SIGNOFF PASS | R11: release run passed; views built and read back at `a31f800` | `make release RELEASE=1.1` | nothing |
+| 1.2 | `a4abbce` (layout inputs of `97c6263`: the 1.1 layout and the ECO of `a6ba718`) | R13 at `97c6263` and R14 at `a4abbce`: SIGNOFF PASS for release 1.1 and for the ECO layout; every project check passed | R13 and R14: release run passed; views built and read back (R14 with `make handoff`) | `make release RELEASE=1.2` (R17: SIGNOFF PASS for both layouts, lock not applicable) | nothing |
+| 2.0 | `d76ace3` | R19, `make signoff` from a fresh clone: SIGNOFF PASS (30 passed); eleven project checks passed, two OPEN on `utilization_start` | R19 on the same build: `signoff run --release` passed (30 passed); views built with `make handoff` and read back, and the read-back fault caught | `make signoff` on the main line | `utilization_start` (48.83% at the floorplan) |
 
 Release 1.1 changes no RTL. It draws the die as the exact L with a 0.90 um keep-out inside the
 notch's edges and the FFT pins on them, adds 450 spare cells with their tie cells, aims setup
 repair at 0.7 ns, and repairs hold and slew after routing on sign-off's extraction, padding only
-the ends under the margin. The hand-off SDCs give every port delay as a plain figure against the
-clock at the block's pin, one file for each mode and corner, and the SPEF files are sign-off's own.
+the ends under the margin. Release 1.2 is a metal-only change of release 1.1 on three spare
+cells (`eco/README.rst`, `runs/r12_eco_release_1_2.rst`), which makes `trim_valid` two `clk` cycles
+wide and sets the ID to 0x474C5A02. Release 2.0 is an all-layer revision: every mask changes, and
+the function, pins, pin order, budgets and ID stay those of release 1.2 (`doc/integration.rst`).
 
 The hand-off views are built from the routed database after a sign-off run of it: `make signoff`,
 then `make handoff`, which writes them into `build/handoff/` and reads them back (abstract and
 Liberty against the netlist's ports, each SDC figure against the timer's view of the project's
 constraints within 1 ps). They are built, not committed, and `doc/integration.rst` lists them.
-
-Release 1.2 is a metal-only change of release 1.1 (`eco/README.rst`, `runs/r12_eco_release_1_2.rst`).
-At its commit the RTL and testbench change was a patch that make applied to a copy, and `make eco`
-mapped the change onto three spare cells and a tie net of the routed 1.1 database and rerouted 12
-nets on Metal1 to Metal5 and Via1 to Via4. R12 records how the change was made, and the ECO
-layout of R13 is byte for byte R12's.
 
 Each earlier release is rebuilt from its own commit: `make release RELEASE=1.2` (1.0, 1.1 or 1.2)
 checks that commit out as a worktree under `build/releases/` and runs its own `make signoff` there;
@@ -186,5 +188,7 @@ that every run starts empty. Stages redo when the content of their inputs change
 `.ci/run` installs what it needs and runs `make ci`: the testbench, mutants and coverage through
 `signoff run --only lock,design,bench,mutants,coverage`, the trim loop bench,
 the layout through global placement, the equivalence proof of that placed netlist against the RTL,
-`signoff run --early` on the placed DEF, and the floorplan check. At `883da25` it passed in 8.6
-minutes from a fresh clone with an empty `HOME` (at `30e0f91` in 6.5 minutes, at `b5492c0` in 10.6).
+`signoff run --early` on the placed DEF, and the floorplan check, in which the listed utilization
+miss ends OPEN. At `08c5dae`, with release 2.0's RTL, it passed in 7.0 minutes from a fresh clone
+with an empty `HOME` (at `2e164e0`, the first commit of the main line with release 1.2 folded in,
+in 7.9 minutes).
