@@ -1110,7 +1110,10 @@ Candidates that were judged and not taken:
 * Leakage, at 0.012 mW for the whole block.
 
 Each saving is judged on a routed layout with sign-off's power and IR checks, and kept only if the
-figure moves. The runs and their figures are in the run records.
+figure moves. The runs and their figures are in the run records. Every saving of the slot map and
+the gates moved its part of the table and was kept (R16), and the block signs off at 61.76 mW
+(R19). Setup repair aimed at 0.45 ns instead of 0.7 ns moved nothing (R18), so no setup margin is
+spent and repair still aims at 0.7 ns.
 
 Floorplan
 =========
