@@ -189,6 +189,6 @@ that every run starts empty. Stages redo when the content of their inputs change
 `signoff run --only lock,design,bench,mutants,coverage`, the trim loop bench,
 the layout through global placement, the equivalence proof of that placed netlist against the RTL,
 `signoff run --early` on the placed DEF, and the floorplan check, in which the listed utilization
-miss ends OPEN. At `08c5dae`, with release 2.0's RTL, it passed in 7.0 minutes from a fresh clone
-with an empty `HOME` (at `2e164e0`, the first commit of the main line with release 1.2 folded in,
-in 7.9 minutes).
+miss ends OPEN. At `0ec8c80`, the commit of R19's record, it passed in 6.2 minutes from a fresh
+clone with an empty `HOME` (at `08c5dae` in 7.0 minutes, and at `2e164e0`, the first commit of the
+main line with release 1.2 folded in, in 7.9 minutes). Later commits change only documents.
