@@ -11,12 +11,11 @@ Run: ``make release RELEASE=1.2`` in ``/work/main`` at ``2e164e0``, with ``build
 changes. It started at 15:35 and ended at 18:35 with status 0, sharing the machine with the
 release 2.0 layout and sign-off runs.
 
-The worktree has no ``../shared/lock`` beside it, so each sign-off run read the lock check as not
+The worktree has no locked files beside it, so each sign-off run read the lock check as not
 applicable:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF PASS glazing_ddm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF PASS glazing_ddm_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 
