@@ -224,3 +224,50 @@ proc check_spares {stage} {
   }
   puts "[string toupper $stage] $checked spare cells as placed"
 }
+
+# CELL LEDGER
+# After each step that may add cells, the block's cells are counted by the name prefix that the
+# step gives them (rebuffer, hold, wire and the rest; synthesized cells have their own names) with
+# their area and the worst slacks, into reports/cells/NN_STEP.txt. flow/cell_ledger.py reads the
+# files in order and gives each step's additions.
+set ::ledger_index 0
+proc record_cells {stage step} {
+  global reports
+  file mkdir $reports/cells
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER"} { continue }
+    set name [$inst getName]
+    if {[string match spare_* $name]} {
+      set kind spare
+    } elseif {[regexp {^([A-Za-z]+(?:_[A-Za-z]+)*)_?[0-9]+$} $name -> prefix]} {
+      set kind $prefix
+    } elseif {[regexp {^(clkbuf|clkload|axi_root_delay|tie_split)} $name -> prefix]} {
+      set kind $prefix
+    } elseif {[string match *_clock $name]} {
+      set kind sram_clock
+    } else {
+      set kind synthesis
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    dict update counts $kind entry {
+      if {![info exists entry]} { set entry {0 0.0} }
+      lassign $entry count total
+      set entry [list [incr count] [expr {$total + $area}]]
+    }
+  }
+  set file [format "%s/cells/%s_%02d_%s.txt" $reports $stage $::ledger_index $step]
+  incr ::ledger_index
+  set out [open $file w]
+  puts $out "step $stage $step"
+  puts $out [format "setup_wns %.3f" [sta::worst_slack -max]]
+  puts $out [format "hold_wns %.3f" [sta::worst_slack -min]]
+  foreach kind [lsort [dict keys $counts]] {
+    lassign [dict get $counts $kind] count area
+    puts $out [format "cells %s %d %.1f" $kind $count $area]
+  }
+  close $out
+}

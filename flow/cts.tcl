@@ -34,6 +34,7 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers -sink_clus
 set_dont_touch [spare_flops]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+record_cells 4_cts tree
 
 set core_sinks [clock_sinks clk]
 set axi_sinks [clock_sinks axi_aclk]
@@ -185,8 +186,11 @@ puts "CTS [llength $moved] of [llength $tree_cells] tree cells moved clear of Me
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_port_budgets
+record_cells 4_cts tree_balanced
 repair_timing -setup -setup_margin $setup_margin
+record_cells 4_cts repair_setup
 repair_timing -hold -hold_margin $hold_margin
+record_cells 4_cts repair_hold
 detailed_placement
 check_placement -verbose
 

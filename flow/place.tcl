@@ -288,11 +288,16 @@ close $report
 # resized; only the tree builder sees them free.
 set_dont_touch [spare_flops]
 estimate_parasitics -placement
+record_cells 3_place scan_and_spares
 buffer_ports
+record_cells 3_place buffer_ports
 repair_slew $slew_margin
+record_cells 3_place repair_design
 detailed_placement
 estimate_parasitics -placement
+record_cells 3_place legalized
 repair_timing -setup -setup_margin $setup_margin
+record_cells 3_place repair_setup
 detailed_placement
 check_placement -verbose
 

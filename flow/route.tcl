@@ -48,6 +48,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 read_port_budgets
 report_stage global_route
+record_cells 5_route global_route
 
 # REPAIR ON GLOBAL ROUTES
 # Wire parasitics from the global routes move the SRAM write hold most, and long wires out of
@@ -55,9 +56,13 @@ report_stage global_route
 # before the wires are fixed.
 global_route -start_incremental
 repair_slew $slew_margin
+record_cells 5_route gr_repair_design
 repair_timing -setup -setup_margin $setup_margin
+record_cells 5_route gr_repair_setup
 repair_timing -hold -hold_margin $hold_margin
+record_cells 5_route gr_repair_hold
 repair_antennas $antenna_cell -ratio_margin 30
+record_cells 5_route gr_antennas
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -87,8 +92,10 @@ exec env EXTRACT_DEF=$results/5_route_detailed.def EXTRACT_SPEF=$results/5_route
 read_spef $results/5_route_detailed.spef
 read_port_budgets
 report_stage detailed_route
+record_cells 5_route detailed_route
 global_route -start_incremental
 repair_slew $routed_slew_margin
+record_cells 5_route routed_repair_design
 
 # Only the ends under the margin get cells here. The router's own repair also pads ends that meet
 # the margin narrowly, which put 370 buffers on ends that already met it, so its hook is taken
@@ -98,6 +105,7 @@ if {[llength [info procs repair_hold_misses]] > 0} {
 } else {
   repair_timing -hold -hold_margin $routed_hold_margin
 }
+record_cells 5_route routed_repair_hold
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -153,6 +161,7 @@ read_spef $results/5_route_final.spef
 set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_slew $routed_slew_margin
+record_cells 5_route final_repair_design
 detailed_placement
 global_route -end_incremental
 puts "ROUTE [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] slew buffers on the final wires"
