@@ -32,8 +32,8 @@ foreach inst [$block getInsts] {
 # OUTLINE
 # The outline was frozen at RTL freeze: a 2,688.00 x 1,344.00 um die less the FFT's corner of
 # W/3 x H/2 from (1,792.00, 672.00) um. Both figures lie on the reserved 1.68 um grid.
-set die_width 2688.0
-set die_height 1344.0
+set die_width 2654.4
+set die_height 1327.2
 set notch_x [expr {2.0 * $die_width / 3.0}]
 set notch_y [expr {$die_height / 2.0}]
 
