@@ -3,6 +3,7 @@ import glob
 import os
 import re
 import sys
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -13,7 +14,6 @@ from layoutdb import CheckError
 
 SRAM_COUNT = 8
 HALO = 10.0
-OUTLINE_TOLERANCE = 4.0   # one row or a few sites of snapping
 KEEP_OUT = 0.90           # along the notch's inner edges, half of NW.b1
 OVERHANG_X = 0.30         # NWell and pSD past a cell's sides
 OVERHANG_Y = 0.39         # NWell past a cell's top
@@ -53,10 +53,25 @@ def overlaps(first, second):
 
 # OUTLINE AND NOTCH
 
-def planned_notch(block):
-    """The specification's notch: the die's upper-right W/3 x H/2."""
+def planned_notch(block, cut):
+    """The specification's notch, the die's upper-right W/3 x H/2."""
+    # W/3 or H/2 need not be a whole number of database units, so an edge drawn less than one
+    # unit from the exact one stands for it. Any other edge is held to the exact one, rounded down.
     die = block.getDieArea()
-    return (die.xMin() + (2 * die.dx()) // 3, die.yMin() + die.dy() // 2, die.xMax(), die.yMax())
+    exact_x = die.xMin() + Fraction(2 * die.dx(), 3)
+    exact_y = die.yMin() + Fraction(die.dy(), 2)
+    x = cut[0] if abs(cut[0] - exact_x) < 1 else int(exact_x)
+    y = cut[1] if abs(cut[1] - exact_y) < 1 else int(exact_y)
+    return (x, y, die.xMax(), die.yMax())
+
+
+def distinct(first, second):
+    """Two lengths in um, with as many decimals as it takes to tell them apart."""
+    for decimals in (2, 3, 4):
+        texts = ('%.*f' % (decimals, first), '%.*f' % (decimals, second))
+        if texts[0] != texts[1]:
+            break
+    return texts
 
 
 def check_outline(block, cut, found):
@@ -67,15 +82,13 @@ def check_outline(block, cut, found):
     problems = []
     if found != 'die outline':
         problems.append('the die is a rectangle and the L only a placement blockage')
-    if abs(width - 2 * height) > OUTLINE_TOLERANCE:
-        problems.append('die %.2f x %.2f um is not 2:1' % (width, height))
-    # One-sided: the notch may exceed W/3 x H/2 by the keep-out, never fall short of it.
-    for name, size, planned in (('width', notch_width, width / 3), ('height', notch_height, height / 2)):
-        if size < planned - 0.0005:
-            problems.append('notch %s %.2f um is less than the planned %.2f um' % (name, size, planned))
-        elif size > planned + KEEP_OUT + 0.0005:
-            problems.append('notch %s %.2f um exceeds the planned %.2f um by more than the %.2f um keep-out'
-                            % (name, size, planned, KEEP_OUT))
+    if die.dx() != 2 * die.dy():
+        problems.append('die %.2f x %.2f um is not exactly 2:1' % (width, height))
+    planned = planned_notch(block, cut)
+    if cut[0] != planned[0]:
+        problems.append('notch width %s um is not the planned %s um' % distinct(notch_width, width / 3))
+    if cut[1] != planned[1]:
+        problems.append('notch height %s um is not the planned %s um' % distinct(notch_height, height / 2))
     if cut[2] != die.xMax() or cut[3] != die.yMax():
         problems.append('notch does not reach the upper-right corner of the die')
     return problems, 'die %.2f x %.2f um, notch %.2f x %.2f um (%s)' % (width, height, notch_width, notch_height, found)
@@ -101,7 +114,7 @@ def check_notch(block, cut, found):
                 problems.append('no %s routing obstruction covers the notch' % layer)
 
     # Held to the planned notch, and to the keep-out inside its edges
-    planned = planned_notch(block)
+    planned = planned_notch(block, cut)
     keep_out = layoutdb.dbu(block, KEEP_OUT)
     zone = (planned[0] - keep_out, planned[1] - keep_out, planned[2], planned[3])
     reach_x, reach_y = layoutdb.dbu(block, OVERHANG_X), layoutdb.dbu(block, OVERHANG_Y)

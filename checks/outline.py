@@ -72,6 +72,8 @@ def main():
     notch = db.Box(box.left + 2 * width // 3, box.bottom + height // 2, box.right, box.top)
     l_shape = db.Region(box) - db.Region(notch)
     problems = []
+    if width != 2 * height:
+        problems.append('die %.2f x %.2f um is not exactly 2:1' % (width * layout.dbu, height * layout.dbu))
     if (die ^ l_shape).area() != 0:
         problems.append('die outline %s is not the L less the notch %s' % (list(die.each())[0], notch))
     keep = to_dbu(arguments.keep_out)

@@ -74,9 +74,12 @@ def floorplan():
         ('floorplan routing layers', faults, False, 'signal routing ends on TopMetal2'),
         ('floorplan track grid', faults, False, 'Metal5 pitch 0.480 um'),
         ('floorplan release 1.0 die', release10, False, 'the die is a rectangle'),
-        ('floorplan release 1.0 notch', release10, False, 'notch height 671.16 um is less than the planned 672.00 um'),
+        ('floorplan release 1.0 notch', release10, False, 'notch height 671.16 um is not the planned 672.00 um'),
+        ('floorplan release 1.0 notch width', release10, False, 'notch width 896.16 um is not the planned 896.00 um'),
         ('floorplan release 1.0 row', release10, False, "row row_notch: its cells' wells reach past the notch edge"),
         ('floorplan release 1.0 cell', release10, False, 'instance notch_edge: its wells reach past the notch edge'),
+        ('floorplan die off 2:1', run('floorplan_wide.def', 'util_half.def', 'flow_config_clean.tcl'), False,
+         'die 2655.84 x 1327.20 um is not exactly 2:1'),
         ('floorplan missing settings', run('floorplan_clean.def', 'util_half.def', 'no_such.tcl'), False,
          'flow settings not found'),
     ]
@@ -93,6 +96,7 @@ def outline():
         ('outline release 1.0 well', release10, False, '31/0: 1 shapes past the notch edges'),
         ('outline release 1.0 wire', release10, False, '10/0: 1 shapes past the notch edges'),
         ('outline release 1.0 rail', release10, False, '8/0: 1 shapes in the keep-out'),
+        ('outline die off 2:1', run('outline_wide.gds'), False, 'die 2655.84 x 1327.20 um is not exactly 2:1'),
         ('outline missing GDS', run('no_such.gds'), False, 'GDS not found'),
         ('outline missing layer map', run('outline_clean.gds', case('no_such.map')), False, 'layer map not found'),
     ]

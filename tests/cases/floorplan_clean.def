@@ -4,13 +4,13 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN floorplan_case ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 0 1344000 ) ( 1792000 1344000 ) ( 1792000 672000 ) ( 2688000 672000 ) ( 2688000 0 ) ;
+DIEAREA ( 0 0 ) ( 0 1327200 ) ( 1769600 1327200 ) ( 1769600 663600 ) ( 2654400 663600 ) ( 2654400 0 ) ;
 ROW row0 CoreSite 10080 11340 N DO 5376 BY 1 STEP 480 0 ;
 ROW row1 CoreSite 10080 15120 FS DO 5376 BY 1 STEP 480 0 ;
 ROW row2 CoreSite 10080 18900 N DO 5376 BY 1 STEP 480 0 ;
 ROW row3 CoreSite 10080 22680 FS DO 5376 BY 1 STEP 480 0 ;
 ROW row4 CoreSite 10080 26460 N DO 5376 BY 1 STEP 480 0 ;
-TRACKS Y 0 DO 3200 STEP 420 LAYER Metal5 ;
+TRACKS Y 0 DO 3160 STEP 420 LAYER Metal5 ;
 COMPONENTS 19 ;
 - store_lower0 RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 10080 130000 ) FS ;
 - store_upper0 RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 10080 300000 ) N ;
@@ -33,8 +33,8 @@ COMPONENTS 19 ;
 - scan_buffer sg13g2_buf_1 + PLACED ( 640000 11340 ) N ;
 END COMPONENTS
 PINS 27 ;
-- fft_data[0] + NET fft_data[0] + DIRECTION INPUT + USE SIGNAL + LAYER Metal3 ( -500 -100 ) ( 500 100 ) + PLACED ( 1791500 700000 ) N ;
-- fft_valid + NET fft_valid + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -100 -500 ) ( 100 500 ) + PLACED ( 1800000 671500 ) N ;
+- fft_data[0] + NET fft_data[0] + DIRECTION INPUT + USE SIGNAL + LAYER Metal3 ( -500 -100 ) ( 500 100 ) + PLACED ( 1769100 700000 ) N ;
+- fft_valid + NET fft_valid + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -100 -500 ) ( 100 500 ) + PLACED ( 1800000 663100 ) N ;
 - cube_data[0] + NET cube_data[0] + DIRECTION OUTPUT + USE SIGNAL + LAYER Metal3 ( -500 -100 ) ( 500 100 ) + PLACED ( 500 900000 ) N ;
 - clk + NET clk + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -100 -500 ) ( 100 500 ) + PLACED ( 100000 500 ) N ;
 - axi_aclk + NET axi_aclk + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -100 -500 ) ( 100 500 ) + PLACED ( 101920 500 ) N ;
@@ -62,13 +62,13 @@ PINS 27 ;
 - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL + LAYER Metal2 ( -100 -500 ) ( 100 500 ) + PLACED ( 144160 500 ) N ;
 END PINS
 BLOCKAGES 7 ;
-- PLACEMENT RECT ( 1791100 671100 ) ( 2688000 1344000 ) ;
-- LAYER Metal1 RECT ( 1791100 671100 ) ( 2688000 1344000 ) ;
-- LAYER Metal2 RECT ( 1791100 671100 ) ( 2688000 1344000 ) ;
-- LAYER Metal3 RECT ( 1791100 671100 ) ( 2688000 1344000 ) ;
-- LAYER Metal4 RECT ( 1791100 671100 ) ( 2688000 1344000 ) ;
-- LAYER Metal5 RECT ( 1791100 671100 ) ( 2688000 1344000 ) ;
-- LAYER TopMetal1 RECT ( 1791100 671100 ) ( 2688000 1344000 ) ;
+- PLACEMENT RECT ( 1768700 662700 ) ( 2654400 1327200 ) ;
+- LAYER Metal1 RECT ( 1768700 662700 ) ( 2654400 1327200 ) ;
+- LAYER Metal2 RECT ( 1768700 662700 ) ( 2654400 1327200 ) ;
+- LAYER Metal3 RECT ( 1768700 662700 ) ( 2654400 1327200 ) ;
+- LAYER Metal4 RECT ( 1768700 662700 ) ( 2654400 1327200 ) ;
+- LAYER Metal5 RECT ( 1768700 662700 ) ( 2654400 1327200 ) ;
+- LAYER TopMetal1 RECT ( 1768700 662700 ) ( 2654400 1327200 ) ;
 END BLOCKAGES
 NETS 30 ;
 - clk ( PIN clk ) ( clock_buffer A ) ;

@@ -1,24 +1,27 @@
-UM = 1000
-DIE_W, DIE_H = 2688000, 1344000
-NOTCH_X, NOTCH_Y = 1792000, 672000
+DIE = (2654400, 1327200)
+# Three sites (1.44 um) too wide for 2:1, with the L drawn right for its own bounding box
+WIDE_DIE = (2655840, 1327200)
 # Release 1.0 drew a rectangular die and snapped the notch corner to the site and row grids.
+RELEASE10_DIE = (2688000, 1344000)
 OLD_NOTCH_X, OLD_NOTCH_Y = 1791840, 672840
 SRAM = 'RM_IHPSG13_1P_256x64_c2_bm_bist'
 
 
-def layout(faults, release10=False):
+def layout(faults, release10=False, die=DIE):
+    width, height = die
+    corner_x, corner_y = 2 * width // 3, height // 2
     lines = ['# Written by make_floorplan_cases.py', 'VERSION 5.8 ;', 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;',
              'DESIGN floorplan_case ;', 'UNITS DISTANCE MICRONS 1000 ;',
-             'DIEAREA ( 0 0 ) ( %d %d ) ;' % (DIE_W, DIE_H) if release10 else
+             'DIEAREA ( 0 0 ) ( %d %d ) ;' % (width, height) if release10 else
              'DIEAREA ( 0 0 ) ( 0 %d ) ( %d %d ) ( %d %d ) ( %d %d ) ( %d 0 ) ;'
-             % (DIE_H, NOTCH_X, DIE_H, NOTCH_X, NOTCH_Y, DIE_W, NOTCH_Y, DIE_W)]
+             % (height, corner_x, height, corner_x, corner_y, width, corner_y, width)]
     for index in range(5):
         lines.append('ROW row%d CoreSite 10080 %d %s DO 5376 BY 1 STEP 480 0 ;'
                      % (index, 11340 + index * 3780, 'N' if index % 2 == 0 else 'FS'))
     if release10:
         lines.append('ROW row_notch CoreSite 10080 669060 N DO %d BY 1 STEP 480 0 ;' % ((OLD_NOTCH_X - 10080) // 480))
     step = 480 if faults else 420
-    lines.append('TRACKS Y 0 DO %d STEP %d LAYER Metal5 ;' % (DIE_H // step, step))
+    lines.append('TRACKS Y 0 DO %d STEP %d LAYER Metal5 ;' % (height // step, step))
 
     components = []
     lower_orient = ['FS', 'FS', 'N' if faults else 'FS']
@@ -45,7 +48,7 @@ def layout(faults, release10=False):
         shape = '( -100 -500 ) ( 100 500 )' if vertical else '( -500 -100 ) ( 500 100 )'
         pins.append('- %s + NET %s + DIRECTION %s + USE SIGNAL + LAYER %s %s + PLACED ( %d %d ) N ;'
                     % (name, name, direction, layer, shape, x, y))
-    notch_x, notch_y = (OLD_NOTCH_X, OLD_NOTCH_Y) if release10 else (NOTCH_X, NOTCH_Y)
+    notch_x, notch_y = (OLD_NOTCH_X, OLD_NOTCH_Y) if release10 else (corner_x, corner_y)
     pin('fft_data[0]', 'INPUT', 'Metal3', notch_x - 500, 700000, False)
     pin('fft_valid', 'INPUT', 'Metal2', 1800000, notch_y - 500, True)
     if faults:
@@ -63,9 +66,9 @@ def layout(faults, release10=False):
 
     lines.append('BLOCKAGES 7 ;')
     keepout, space = (0, 240) if release10 else (900, -900)
-    lines.append('- PLACEMENT RECT ( %d %d ) ( %d %d ) ;' % (notch_x - keepout, notch_y - keepout, DIE_W, DIE_H))
+    lines.append('- PLACEMENT RECT ( %d %d ) ( %d %d ) ;' % (notch_x - keepout, notch_y - keepout, width, height))
     for layer in ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'TopMetal1']:
-        lines.append('- LAYER %s RECT ( %d %d ) ( %d %d ) ;' % (layer, notch_x + space, notch_y + space, DIE_W, DIE_H))
+        lines.append('- LAYER %s RECT ( %d %d ) ( %d %d ) ;' % (layer, notch_x + space, notch_y + space, width, height))
     lines.append('END BLOCKAGES')
 
     nets = []
@@ -104,4 +107,6 @@ with open('floorplan_clean.def', 'w') as handle:
 with open('floorplan_faults.def', 'w') as handle:
     handle.write(layout(True))
 with open('floorplan_release10.def', 'w') as handle:
-    handle.write(layout(False, release10=True))
+    handle.write(layout(False, release10=True, die=RELEASE10_DIE))
+with open('floorplan_wide.def', 'w') as handle:
+    handle.write(layout(False, die=WIDE_DIE))
