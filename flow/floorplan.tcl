@@ -30,8 +30,9 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The outline was frozen at RTL freeze: a 2,688.00 x 1,344.00 um die less the FFT's corner of
-# W/3 x H/2 from (1,792.00, 672.00) um. Both figures lie on the reserved 1.68 um grid.
+# Frozen for release 2.1 on its netlist at the floorplan: the height is the multiple of 3.36 um
+# whose L core gives the utilization nearest 50%, and the width is exactly twice the height. The
+# die is 2,654.40 x 1,327.20 um less the FFT's corner of W/3 x H/2 from (1,769.60, 663.60) um.
 set die_width 2654.4
 set die_height 1327.2
 set notch_x [expr {2.0 * $die_width / 3.0}]
@@ -42,13 +43,19 @@ set notch_y [expr {$die_height / 2.0}]
 # boundary, so rows end that much further in, snapped inward to the site and row grids.
 set margin_x 10.08
 set margin_y 11.34
+proc l_core_area {width height} {
+  global margin_x margin_y site_width row_height
+  set core_width [expr {floor(($width - 2 * $margin_x) / $site_width + 1e-6) * $site_width}]
+  set core_height [expr {floor(($height - 2 * $margin_y) / $row_height + 1e-6) * $row_height}]
+  return [expr {$core_width * $core_height - ($margin_x + $core_width - 2.0 * $width / 3.0) * ($margin_y + $core_height - $height / 2.0)}]
+}
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + floor(($die_width - 2 * $margin_x) / $site_width + 1e-6) * $site_width}]
 set core_y1 [expr {$core_y0 + floor(($die_height - 2 * $margin_y) / $row_height + 1e-6) * $row_height}]
 set row_end_x [expr {$core_x0 + floor(($notch_x - $notch_keepout - $cell_overhang_x - $core_x0) / $site_width + 1e-6) * $site_width}]
 set row_top_y [expr {$core_y0 + floor(($notch_y - $notch_keepout - $cell_overhang_y - $core_y0) / $row_height + 1e-6) * $row_height}]
-set l_core [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - ($core_x1 - $notch_x) * ($core_y1 - $notch_y)}]
+set l_core [l_core_area $die_width $die_height]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height] \
@@ -56,6 +63,19 @@ initialize_floorplan -site CoreSite \
     $row_end_x $core_y1 $core_x0 $core_y1]
 
 set utilization [expr {($cell_area + $macro_area) / $l_core}]
+
+# The outline rule applied to this netlist. It only reports: a height other than the frozen one
+# means the netlist has moved since the outline was frozen.
+set rule_height 0
+set rule_distance 1.0
+for {set steps 300} {$steps <= 500} {incr steps} {
+  set height [expr {3.36 * $steps}]
+  set distance [expr {abs(($cell_area + $macro_area) / [l_core_area [expr {2 * $height}] $height] - 0.5)}]
+  if {$distance < $rule_distance} {
+    set rule_height $height
+    set rule_distance $distance
+  }
+}
 set out [open $reports/floorplan.txt w]
 puts $out [format "die_um %.2f x %.2f" $die_width $die_height]
 puts $out [format "die_area_um2 %.0f" [expr {$die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y)}]]
@@ -66,9 +86,12 @@ puts $out [format "cell_area_um2 %.0f" $cell_area]
 puts $out [format "macro_area_um2 %.0f" $macro_area]
 puts $out [format "l_core_area_um2 %.0f" $l_core]
 puts $out [format "utilization %.4f" $utilization]
+puts $out [format "rule_die_um %.2f x %.2f" [expr {2 * $rule_height}] $rule_height]
 close $out
 puts [format "FLOORPLAN die %.2f x %.2f um, L core %.0f um2, utilization %.2f %%" \
   $die_width $die_height $l_core [expr {100 * $utilization}]]
+puts [format "FLOORPLAN outline rule on this netlist: %.2f x %.2f um%s" [expr {2 * $rule_height}] $rule_height \
+  [expr {abs($rule_height - $die_height) < 1e-6 ? ", the frozen outline" : ", not the frozen outline"}]]
 
 # TRACKS
 # Cells' grid on Metal1 to Metal5: 0.48 um in x, 0.42 um in y from the die's corner.
