@@ -124,6 +124,17 @@ proc route_detailed {report} {
   }
 }
 
+# Hold repair adds cells only at the ends under the margin, where the router's hook allows it. The
+# plain repair also pads ends that already meet the margin narrowly: 370 buffers on release 1.1's
+# routed layout, and 127 at global route on release 2.1's baseline.
+proc repair_hold {margin} {
+  if {[llength [info procs repair_hold_misses]] > 0} {
+    repair_hold_misses $margin
+  } else {
+    repair_timing -hold -hold_margin $margin
+  }
+}
+
 proc set_cell_padding {} {
   set padded {}
   set flops [lmap cell [get_lib_cells -filter "is_sequential==1" */*] {get_name $cell}]

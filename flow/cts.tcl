@@ -189,7 +189,7 @@ read_port_budgets
 record_cells 4_cts tree_balanced
 repair_timing -setup -setup_margin $setup_margin
 record_cells 4_cts repair_setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 record_cells 4_cts repair_hold
 detailed_placement
 check_placement -verbose

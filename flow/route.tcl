@@ -52,14 +52,16 @@ record_cells 5_route global_route
 
 # REPAIR ON GLOBAL ROUTES
 # Wire parasitics from the global routes move the SRAM write hold most, and long wires out of
-# the SRAM read registers exceed the slew limit, so slew, timing and hold are repaired again
-# before the wires are fixed.
+# the SRAM read registers exceed the slew limit, so slew and hold are repaired again before the
+# wires are fixed. Setup is repaired only where it fails: the global-route estimate reads setup
+# about 0.35 ns worse than the extracted wires, and repair to the full margin here added 464 cells
+# (4,500 um^2) on release 2.1's baseline that the routed layout did not need.
 global_route -start_incremental
 repair_slew $slew_margin
 record_cells 5_route gr_repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin 0
 record_cells 5_route gr_repair_setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 record_cells 5_route gr_repair_hold
 repair_antennas $antenna_cell -ratio_margin 30
 record_cells 5_route gr_antennas
@@ -96,15 +98,7 @@ record_cells 5_route detailed_route
 global_route -start_incremental
 repair_slew $routed_slew_margin
 record_cells 5_route routed_repair_design
-
-# Only the ends under the margin get cells here. The router's own repair also pads ends that meet
-# the margin narrowly, which put 370 buffers on ends that already met it, so its hook is taken
-# where there is one.
-if {[llength [info procs repair_hold_misses]] > 0} {
-  repair_hold_misses $routed_hold_margin
-} else {
-  repair_timing -hold -hold_margin $routed_hold_margin
-}
+repair_hold $routed_hold_margin
 record_cells 5_route routed_repair_hold
 detailed_placement
 check_placement -verbose
