@@ -176,8 +176,12 @@ puts [format "PLACE %d spare cells in %d clusters (%.2f %% of %d logic cells), %
   [llength $spares] [llength $clusters] [expr {100.0 * [llength $spares] / $logic_cells}] $logic_cells [llength $held]]
 
 # SCAN CHAINS
-# Chains 0 to 6 take the clk flops and chain 7 the axi_aclk flops. Flops are ordered along a
-# serpentine over bands of the die and cut into chains of equal length. A chain never ends
+# Chains 0 to 6 take the clk flops and chain 7 the axi_aclk flops. Flops are ordered tile by
+# tile and, within a tile, grouped by the clock branch that drives them (a clock gate or the
+# clock port), then cut into chains of equal length. A third of the links between two branches
+# needed hold buffers for the skew between them, against one link in three hundred within a
+# branch; tiles keep the links short, where one group per branch over the whole die had made the
+# scan wires 60% longer. A chain never ends
 # on the first stage of a synchronizer (a flop whose D comes from the other clock, a port
 # or a tie cell): such a tail trades places with the last flop before it that is none.
 # Spare flops are chained like the others, and their tied D keeps them off the tails too, so
@@ -200,14 +204,35 @@ proc first_stage {inst clock} {
   return 0
 }
 
-proc serpentine {insts band} {
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {true} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq "NULL"} { return [[lindex [$net getBTerms] 0] getName] }
+    if {![string match sg13g2_buf* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Tiles follow each other along a serpentine, branches follow each other within a tile, and each
+# branch's flops within a tile follow a serpentine of their own.
+proc branch_order {insts band tile} {
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
+    set tile_row [expr {$y / $tile}]
+    set tile_column [expr {$x / $tile}]
     set row [expr {$y / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    lappend keyed [list $tile_row [expr {$tile_row % 2 ? -$tile_column : $tile_column}] [clock_branch $inst] \
+      $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
-  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  foreach index {4 3 2 1 0} {
+    set keyed [lsort -index $index [expr {$index == 2 ? "-ascii" : "-integer"}] $keyed]
+  }
+  return [lmap item $keyed {lindex $item 5}]
 }
 
 set core_flops {}
@@ -224,7 +249,8 @@ foreach inst [$block getInsts] {
 if {$unclocked > 0} { error "$unclocked scan flops on no single known clock" }
 
 set band [um 60]
-set ordered [serpentine $core_flops $band]
+set scan_tile [um 240]
+set ordered [branch_order $core_flops $band $scan_tile]
 set chains {}
 set chain_count 7
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -232,7 +258,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set last [expr {($chain + 1) * [llength $ordered] / $chain_count - 1}]
   lappend chains [list clk [lrange $ordered $first $last]]
 }
-lappend chains [list axi_aclk [serpentine $axi_flops $band]]
+lappend chains [list axi_aclk [branch_order $axi_flops $band $scan_tile]]
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set report [open $reports/scan_chains.txt w]
