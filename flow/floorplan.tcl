@@ -169,10 +169,13 @@ set sram_width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
 
 # Chirp store: column c holds SRAM 2c in the upper row (N, pins down) and 2c+1 in the lower
-# row (FS, pins up), both facing the spine. A 140 um channel between the first two columns
-# carries the vertical wires that would otherwise all cross the SRAMs on TopMetal1, and the
-# corridor between the second and third lies under the notch's inner corner.
-set column_gap 140.0
+# row (FS, pins up), both facing the spine. A channel between the first two columns carries the
+# vertical wires that would otherwise all cross the SRAMs on TopMetal1, and the corridor between
+# the second and third lies under the notch's inner corner. The corridor takes what the die's
+# width leaves. With a 140 um channel on release 2.1's die both were 140 um wide, and the
+# corridor's routed Metal2 to Metal4 were 12% fuller than the channel's, so the channel gives up
+# 8 um to the corridor.
+set column_gap 132.0
 set column_x [list $core_x0 \
   [expr {ceil(($core_x0 + $sram_width + $column_gap) / $site_width) * $site_width}] \
   [expr {floor(($core_x1 - $sram_width) / $site_width) * $site_width}]]
