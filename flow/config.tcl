@@ -13,6 +13,7 @@ file mkdir $reports
 
 set netlist $::env(FLOW_NETLIST)
 set sdc_file $::env(FLOW_SDC)
+set shift_sdc [expr {[info exists ::env(FLOW_SHIFT_SDC)] ? $::env(FLOW_SHIFT_SDC) : {}}]
 
 # KIT
 # Views are the flow platform's copy of the kit, which sign-off reads too: its technology LEF
@@ -76,15 +77,36 @@ proc load_design_views {} {
 
 proc um {value} { return [expr {int(round($value * [[ord::get_db_block] getDefUnits]))}] }
 
+# The functional constraints are read as mode func, so that the shift mode can join them later.
+set shift_mode 0
 proc load_stage {odb {tree_built 0}} {
   global sdc_file rc_settings dont_use_cells
   load_design_views
   read_db $odb
   set ::clock_tree_built $tree_built
-  read_sdc $sdc_file
+  read_sdc -mode func $sdc_file
   if {$tree_built} { set_propagated_clock [all_clocks] }
   source $rc_settings
   set_dont_use $dont_use_cells
+}
+
+# SHIFT MODE
+# Once the tree is built, the repairs time the shift mode beside the functional one. In shift mode
+# rst_n and axi_aresetn reach the registers' logic straight from the pins through the reset
+# synchronizers' bypass, with 5.6 ns from the pin, a budget that the functional mode never sets.
+# Untimed by the flow, these paths came out between +0.17 and +0.52 ns at sign-off on release 2.1's
+# trial layouts, against +1.64 ns on release 2.0's die. Its scenes must exist before any
+# parasitics are estimated or read, or they get none.
+proc add_shift_mode {} {
+  global shift_sdc slow_libs fast_libs
+  if {$shift_sdc eq {}} { error "FLOW_SHIFT_SDC names no shift-mode constraints" }
+  read_sdc -mode shift $shift_sdc
+  define_scene shift_slow -mode shift -liberty $slow_libs
+  define_scene shift_fast -mode shift -liberty $fast_libs
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
+  set ::shift_mode 1
 }
 
 # The port budgets count from the register nearest the mean clock arrival, which the constraints
@@ -93,9 +115,15 @@ proc load_stage {odb {tree_built 0}} {
 # 0.10 ns after the routed mean at the fast corner, and the routed hold repair saw the FFT ports
 # that much kinder than sign-off.
 proc read_port_budgets {} {
-  global sdc_file
-  read_sdc $sdc_file
+  global sdc_file shift_sdc
+  read_sdc -mode func $sdc_file
   set_propagated_clock [all_clocks]
+  if {$::shift_mode} {
+    read_sdc -mode shift $shift_sdc
+    set_mode shift
+    set_propagated_clock [all_clocks]
+    set_mode func
+  }
 }
 
 # The router counts a marker where each FFT pin meets the notch, which it treats as an obstruction

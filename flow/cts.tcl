@@ -184,6 +184,7 @@ puts "CTS [llength $moved] of [llength $tree_cells] tree cells moved clear of Me
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
+add_shift_mode
 estimate_parasitics -placement
 read_port_budgets
 record_cells 4_cts tree_balanced

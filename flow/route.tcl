@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] config.tcl]
 load_stage $results/4_cts.odb 1
+add_shift_mode
 set_cell_padding
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 
