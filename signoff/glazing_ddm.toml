@@ -49,3 +49,10 @@ reason = "byte offset inside a 32-bit register; every access is a whole word, as
 [[goal]]
 figure = "power_mw"
 max = 85.0
+
+# OUTLINE
+# Release 2.1's die: the 2,654.40 x 1,327.20 um bounding box of the L, sized for 50% utilization at
+# the floorplan on release 2.0's netlist. The locked goal on the same figure stays as the ceiling.
+[[goal]]
+figure = "die_area_um2"
+max = 3522920
