@@ -161,6 +161,98 @@ detailed_placement
 global_route -end_incremental
 puts "ROUTE [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] slew buffers on the final wires"
 route_detailed $reports/route_drc.rpt
+
+# TRUNK PIN ACCESS
+# A trunk net may leave Metal4 only within 1.0 um of a pin. Where the clock gates of the packer
+# stand close together, their trunks' Metal4 wires can take the track above a neighbour's pin,
+# and the router then reaches that pin over 1.2 um of Metal3. Such a net is routed again together
+# with the trunk nets that pass within 2 um of its pins.
+proc pin_windows {net reach} {
+  set windows {}
+  set boxes [lmap term [$net getITerms] {$term getBBox}]
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] { lappend boxes [$bpin getBBox] }
+  }
+  foreach box $boxes {
+    lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  return $windows
+}
+
+proc trunk_access_misses {nets reach} {
+  set lowest [[[[ord::get_db] getTech] findLayer Metal4] getRoutingLevel]
+  set missed {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} { continue }
+    set windows [pin_windows $net $reach]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set layer [$via getBottomLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {[$layer getRoutingLevel] >= $lowest} { continue }
+      set inside 0
+      foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1 && [$shape yMax] <= $y1} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        lappend missed $net
+        break
+      }
+    }
+  }
+  return $missed
+}
+
+proc trunk_neighbours {nets trunks reach} {
+  set windows [concat {*}[lmap net $nets {pin_windows $net $reach}]]
+  set found {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net $trunks {
+    if {$net in $nets || [$net getWire] eq "NULL"} { continue }
+    $shapes begin [$net getWire]
+    set near 0
+    while {!$near && [$shapes next $shape]} {
+      if {[$shape isVia]} { continue }
+      foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} { lappend found $net }
+  }
+  return $found
+}
+
+set missed [trunk_access_misses $trunks [um 1.0]]
+for {set round 1} {[llength $missed] > 0 && $round <= 3} {incr round} {
+  set again [concat $missed [trunk_neighbours $missed $trunks [um 2.0]]]
+  puts "ROUTE trunk pin access missed on [lmap net $missed {$net getName}]; routing [llength $again] nets again"
+  global_route -start_incremental
+  foreach net $again { odb::dbWire_destroy [$net getWire] }
+  global_route -end_incremental
+  route_detailed $reports/route_drc.rpt
+  set missed [trunk_access_misses $trunks [um 1.0]]
+}
+if {[llength $missed] > 0} {
+  error "trunk nets leave Metal4 away from their pins: [lmap net $missed {$net getName}]"
+}
+puts "ROUTE [llength $trunks] trunk nets within 1.0 um of their pins below Metal4"
 check_antennas -report_file $reports/antenna.rpt
 
 # FILL
