@@ -5,7 +5,8 @@ Design review
 The plan was reviewed twice before design work, by reading it against the requirements and
 working concrete cases through it. Release 2.0's power plan was reviewed the same way, from the
 requirements and the specification alone, after its first routed layout (R16); rows P-1 to P-8
-keep what that review found and the risks that the plan itself names. The table keeps every fault
+keep what that review found and the risks that the plan itself names. Rows O-1 to O-9 keep the
+risks of release 2.1's new outline and the faults found in its plan before the outline was frozen. The table keeps every fault
 found, with the fix now in the specification and the test or run that covers it. Testbench runs are named by their plusarg. The
 model self-check is ``python3 model/glz_model.py --selftest``.
 
@@ -271,3 +272,72 @@ model self-check is ``python3 model/glz_model.py --selftest``.
      - minor
      - Corrected in the specification. Each error was on the safe side.
      - power breakdown of R15 and R16
+   * - O-1
+     - The die's 33.6 um of lost width would all fall on the input corridor under the notch's
+       corner, 174 um before and 140 um after, which carries 64 read bits of SRAM 3, the FFT
+       pins' wires down into the spine and the transmitter bands up to the correlators.
+     - moderate
+     - The channel between the first two SRAM columns gives 8 um, so the corridor is 148.16 um and
+       the channel 132.32 um. On the 140 um corridor the routed Metal2 to Metal4 were 12% fuller
+       than the channel's; now the two are within 2%.
+     - R20 (track usage of the corridor, channel and spine), routing check of R21
+   * - O-2
+     - The chirp store must still fit under the lower notch edge, now at 663.60 um, with the
+       bottom strip and the spine at their row counts.
+     - minor
+     - The SRAM rows keep their row counts and stand 178 um below the notch edge. The floorplan
+       script stops if the upper row comes within 10 um of it, and the floorplan check fails an
+       SRAM of the chirp store above half the height.
+     - floorplan stage, ``make check-floorplan`` (macros item)
+   * - O-3
+     - Pin rows on shorter edges: the cube row on the left edge, and the AXI, control, clock and
+       trim rows on the bottom edge, must still fit between the corners, the notch and the buffer
+       SRAMs, each at its pitch.
+     - minor
+     - Every row is placed from the new outline by query, with the pin order, edges, layers and
+       pitches of release 2.0; only positions move.
+     - ``make check-floorplan`` (pins item), hand-off read-back and pin table of R21
+   * - O-4
+     - A change of the netlist after the outline is frozen moves the utilization at the
+       floorplan, and the window of 49 to 51% leaves only about 28,000 um^2 of cells either way.
+     - moderate
+     - The netlist is settled first. Every buffering change of R20 is on the layout side, so the
+       floorplan sees release 2.0's netlist (1,433,650 um^2 with scan twins and SRAMs). The
+       outline is a frozen figure in the floorplan script, and the floorplan report gives what
+       the rule would give on the netlist at hand.
+     - floorplan report (``rule_die_um``), ``make check-utilization``
+   * - O-5
+     - The floorplan check allowed the die 4 um off 2:1 and a notch up to the keep-out larger than
+       W/3 x H/2, and the GDS outline check never looked at the ratio.
+     - moderate
+     - Both checks now hold the die to exactly 2:1 and the notch to exactly W/3 x H/2, to the
+       database unit.
+     - ``make check-selftest``: a die 1.44 um off 2:1 fails each check
+   * - O-6
+     - ``make release`` knew only releases 1.0 to 1.2, and ``make handoff`` would have labelled
+       release 2.1's views as 2.0.
+     - moderate
+     - ``make release RELEASE=2.0`` rebuilds release 2.0 at ``d76ace3``; the hand-off's release is
+       2.1, and ``HANDOFF_RELEASE=2.0`` points to that route.
+     - R22, ``make handoff`` of R21
+   * - O-7
+     - Judging a buffering change against release 2.0's layout would mix the die's own effect on
+       wire length, repair cells and utilization with the change's.
+     - moderate
+     - A baseline of release 2.0's flow on the trial outline, and each change judged against it,
+       one cause at a time.
+     - R20
+   * - O-8
+     - The IR check's feed points are generated from the routed DEF and lay on release 2.0's die
+       (``VDD`` at x = 2,669.68 um, outside the new die).
+     - serious
+     - ``make power-sources`` regenerates them on each routed layout, ``make signoff`` depends on
+       it, and the file is committed with the sign-off record.
+     - IR check of R21
+   * - O-9
+     - The flow timed only the functional mode. In shift mode the resets reach the registers'
+       logic through the synchronizers' bypass with 5.6 ns from the pin, and the shift setup
+       came out anywhere between +0.17 and +0.52 ns on the new die (+1.64 ns on the old one).
+     - moderate
+     - From the clock tree on, the repairs time both modes.
+     - R20 (C2: +1.90 ns in shift), slack check of R21

@@ -844,8 +844,10 @@ Scan
 
 Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 6 hold ``clk``
 flops and chain 7 the ``axi_aclk`` flops, so no chain crosses a domain. The chains are stitched by
-location after the first global placement, and none ends on the first stage of a synchronizer.
-The spare flops are stitched in with the others.
+location after the first global placement: a serpentine over tiles of 240 um, and within each tile
+the flops of one clock branch (a clock gate's or the free tree) together, so that few links cross
+the skew between branches. None ends on the first stage of a synchronizer. The spare flops are
+stitched in with the others.
 ``scan_out`` is tied to 0 in the RTL. The SRAM enables are forced off while ``scan_en`` is 1.
 
 Clock gates
@@ -1115,6 +1117,14 @@ the gates moved its part of the table and was kept (R16), and the block signs of
 (R19). Setup repair aimed at 0.45 ns instead of 0.7 ns moved nothing (R18), so no setup margin is
 spent and repair still aims at 0.7 ns.
 
+Release 2.1 takes out the layout's buffering that no check needs (R20). Setup is repaired at global
+route only where it fails, since that estimate reads 0.35 ns worse than the routed wires. Hold is
+repaired only at the ends under the margin. The scan chains keep the flops of one clock branch
+together within 240 um tiles, because a third of the links between two branches needed hold
+cells. From the clock tree on, the repairs also time the shift mode. The routed block has 1,233
+fewer cells, 13,105 um^2 less cell area and 0.21 mW less power than release 2.0's flow gave on the
+same outline, with no setup margin spent.
+
 Floorplan
 =========
 
@@ -1133,11 +1143,16 @@ top and bottom. A first guess at the die follows from the L alone,
 
    H = sqrt((3/5) (A_cells + 745,444 um^2) / 0.5),   W = 2H,
 
-and H was then taken as the multiple of 1.68 um whose L core gives the utilization nearest 50%.
-H on the 1.68 um grid puts the block's top edge on the reserved Metal5 grid, and W = 2H is then a
-multiple of the 0.48 um site. The die followed from this formula at the first synthesis after the
-synthesis target was set (R01) and was frozen at RTL freeze. The arrangement adapts to the die,
-not the other way round.
+and H is then taken as the multiple of 3.36 um whose L core gives the utilization nearest 50%,
+with W exactly 2H. H/2, the notch's lower edge, and the block's top edge then lie on the reserved
+1.68 um Metal5 grid, and W is a multiple of the 0.48 um site. The outline is frozen once the
+netlist is settled, as a figure in the floorplan script, and does not follow later netlists; the
+floorplan report gives what the rule would give for the netlist at hand. The arrangement adapts
+to the die, not the other way round.
+
+Releases 1.0 to 2.0 used the die frozen at RTL freeze, with H taken on the 1.68 um grid. Release
+2.0's power savings took about 35,000 um^2 of cells out, which put that die at 48.83%, so release
+2.1 applies the rule again to release 2.0's netlist.
 
 .. list-table::
    :header-rows: 1
@@ -1158,19 +1173,27 @@ not the other way round.
      - 2,634 um
      - 1,317 um
      - 260 um
-   * - frozen value
+   * - releases 1.0 to 2.0
      - 0.724 mm^2
      - 2,688.00 um
      - 1,344.00 um
-     - 315 um
+     - 174 um
+   * - release 2.1
+     - 0.688 mm^2
+     - 2,654.40 um
+     - 1,327.20 um
+     - 148 um
 
-The frozen outline's bounding box is 2,688.00 x 1,344.00 um (3,612,672 um^2). The notch runs
-from (1,792.00, 672.00) um to the upper-right corner, exactly W/3 x H/2, and both figures lie on
-the reserved 1.68 um grid. The die in the DEF, the abstract and the GDS is this L, 3,010,560 um^2.
-Its core (the core rectangle less the notch) is 2,936,036 um^2. It gave 50.03% at the floorplan
-with release 1.2's netlist, and gives 48.83% with release 2.0's, whose power savings took about
-35,000 um^2 of cells out. The outline stays locked, so release 2.0 starts below the plan's window
-of 49 to 51%.
+The cell area is taken at the floorplan with every flop counted as its scan twin. The corridor of
+releases 1.0 to 2.0 is the one drawn, with a 140 um channel beside it (see below).
+
+Release 2.1's outline has a bounding box of 2,654.40 x 1,327.20 um (3,522,919.68 um^2). The
+notch runs from (1,769.60, 663.60) um to the upper-right corner, exactly W/3 x H/2. The die in the
+DEF, the abstract and the GDS is this L, 2,935,766.40 um^2. Its core (the core rectangle less the
+notch) is 2,865,135 um^2. Release 2.0's netlist puts 1,433,650 um^2 of cells and SRAMs on it, which
+is 50.04% at the floorplan. The neighbouring heights give 50.31% (1,323.84 um) and 49.77%
+(1,330.56 um). The window of 49 to 51% leaves about 28,000 um^2 of cells either way before the
+outline would have to be sized again.
 
 Notch keep-out
 --------------
@@ -1214,26 +1237,33 @@ The FFT's wells may be on another net than ours, so NW.b1 sets the keep-out at 0
 it:
 
 * The kit's cells draw NWell and pSD past their boundary, by 0.30 um at the sides and 0.39 um at
-  the top. The rows that reach the keep-out therefore end at x <= 1,792.00 - 0.90 - 0.30 =
-  1,790.80 um, snapped inward to the site grid at 1,790.40 um. Rows that run under the notch end
-  with their top at y <= 672.00 - 0.90 - 0.39 = 670.71 um, snapped inward to the row grid at
-  669.06 um. The core is therefore an L with its inner corner at (1,790.40, 669.06) um.
-* Placement and every routing layer are blocked from (1,791.10, 671.10) um to the upper-right
+  the top. The rows that reach the keep-out therefore end at x <= 1,769.60 - 0.90 - 0.30 =
+  1,768.40 um, snapped inward to the site grid at 1,768.32 um. Rows that run under the notch end
+  with their top at y <= 663.60 - 0.90 - 0.39 = 662.31 um, snapped inward to the row grid at
+  661.50 um. The core is therefore an L with its inner corner at (1,768.32, 661.50) um.
+* Placement and every routing layer are blocked from (1,768.70, 662.70) um to the upper-right
   corner. On Metal3 along the upright edge and on Metal2 along the lower edge the blockage opens
   around each FFT pin, 0.21 um to either side, so that only the pin's own wire enters.
-* The FFT pins are 2.0 um long and end exactly on the edges, at x = 1,792.00 um (Metal3) and
-  y = 672.00 um (Metal2).
+* The FFT pins are 2.0 um long and end exactly on the edges, at x = 1,769.60 um (Metal3) and
+  y = 663.60 um (Metal2).
 
-The floorplan check holds the placed design to this. Its outline tolerance is one-sided: the
-notch may exceed W/3 x H/2 by the keep-out, never fall short of it, and a row, cell or well past
-the notch's edges fails. The outline check reads every layer of the routed GDS and fails on any
-shape past the L or in the keep-out, other than a pin and its own wire.
+The floorplan check holds the placed design to this. The die's width must be exactly twice its
+height and the notch exactly W/3 x H/2, to the database unit, and a row, cell or well past the
+notch's edges or in the keep-out fails. The outline check reads every layer of the routed GDS and
+fails on a die that is not exactly 2:1 and on any shape past the L or in the keep-out, other than
+a pin and its own wire. Each fails on a die three sites (1.44 um) off 2:1 in its self-test.
 
 Macro arrangement
 -----------------
 
-A row of three SRAMs with 10 um gaps takes 3 x 784.48 + 2 x 10 = 2,373 um. The rest of W is the
-input corridor, W - 2,373 um.
+A row of three SRAMs takes 3 x 784.48 = 2,353.44 um. The first column stands at the core's left
+edge and the third at its right edge. Between the first two runs a channel for the vertical wires
+that would otherwise cross the SRAMs, and the rest of the core's width is the input corridor
+between the second and third. On release 2.1's die the core is 2,634.24 um wide, the channel
+132.32 um and the corridor 148.16 um. Releases 1.0 to 2.0 had a 140 um channel and a 174 um
+corridor. The die's 33.6 um of lost width would all have fallen on the corridor. On release 2.1's
+first layout, with a 140 um channel and a 140 um corridor, the corridor's routed Metal2 to Metal4
+were 12% fuller than the channel's (R20), so the channel gives 8 um to the corridor.
 
 * Chirp store: two rows of three SRAMs in the lower half, facing a horizontal spine. Column c
   holds SRAM 2c in the upper row, in orientation N with its pins down, and SRAM 2c + 1 in the
