@@ -3,8 +3,8 @@ Integration notes
 =================
 
 ``glazing_ddm`` is placed once on the chip, between the range FFT and the radar-cube memory. These
-notes give what the chip must provide and what it receives. Figures are release 2.0's, from the
-whole sign-off run R19 and its project checks (``runs/``), unless a section names another
+notes give what the chip must provide and what it receives. Figures are release 2.1's, from the
+whole sign-off run R21 and its project checks (``runs/``), unless a section names another
 release.
 
 Clocks
@@ -24,23 +24,23 @@ offset of its own. The insertion delays from the pins to the registers are:
      - Slow corner
      - Fast corner
    * - ``clk``, 5,526 flops
-     - 1.731 (1.643 to 1.848)
-     - 0.761 (0.708 to 0.866)
+     - 2.038 (1.921 to 2.143)
+     - 0.886 (0.826 to 0.966)
    * - ``clk``, 8 SRAM clock pins
-     - 0.829 (0.613 to 0.912)
-     - 0.391 (0.284 to 0.451)
+     - 1.052 (0.873 to 1.210)
+     - 0.471 (0.377 to 0.538)
    * - ``axi_aclk``, 169 flops
-     - 1.641 (1.635 to 1.648)
-     - 0.707 (0.704 to 0.710)
+     - 1.977 (1.972 to 1.983)
+     - 0.847 (0.845 to 0.850)
 
 These are the clock check's figures on the flow's extracted wires with the 5% derates. The mean
-arrivals of the two clocks are 0.090 ns apart at the slow corner and 0.054 ns at the fast corner
+arrivals of the two clocks are 0.061 ns apart at the slow corner and 0.039 ns at the fast corner
 (the specification allows 0.1 ns). The SRAMs are clocked on an early branch on purpose. Of the
 ``clk`` flops, those behind the 20 clock gates hang on the gates' branches, which the tree builder
 balances with the rest.
 
 Port budgets count from the mean arrival of the registers on port paths, as sign-off measures it:
-1.740 ns (slow) and 0.761 ns (fast) for ``clk``, 1.583 ns and 0.668 ns for ``axi_aclk``. The
+2.051 ns (slow) and 0.866 ns (fast) for ``clk``, 1.908 ns and 0.798 ns for ``axi_aclk``. The
 Liberty views below carry these delays in their arcs, so the chip needs no latency of its own for
 the block.
 
@@ -63,17 +63,17 @@ Resets, test and scan
 Placement and power
 ===================
 
-* The outline is an L, 2,688.00 x 1,344.00 um, less the upper-right notch of 896.00 x 672.00 um
-  from (1,792.00, 672.00) um, which belongs to the range FFT. The DEF's die, the abstract and the
+* The outline is an L, 2,654.40 x 1,327.20 um, less the upper-right notch of 884.80 x 663.60 um
+  from (1,769.60, 663.60) um, which belongs to the range FFT. The DEF's die, the abstract and the
   GDS outline give this L exactly.
 * Every shape of the block, on every layer, stays at least 0.90 um inside the notch's two inner
   edges, the FFT pins excepted. This is half of the widest spacing that applies across the edge
   (NWell to NWell of another net, 1.80 um), so an FFT that keeps 0.90 um on its side abuts with no
-  spacing error. The rows there end at x = 1,790.40 um and below y = 669.06 um, and the cells'
+  spacing error. The rows there end at x = 1,768.32 um and below y = 661.50 um, and the cells'
   wells stop at least 0.40 um short of the keep-out.
 * The FFT pins are 2.0 um long and end exactly on the edges: ``fft_data[63:0]``, ``fft_valid``
-  and ``fft_first`` on Metal3 at x = 1,792.00 um, ``fft_data[127:64]``, ``fft_last`` and
-  ``fft_ready`` on Metal2 at y = 672.00 um. Inside the keep-out only each pin's own wire comes
+  and ``fft_first`` on Metal3 at x = 1,769.60 um, ``fft_data[127:64]``, ``fft_last`` and
+  ``fft_ready`` on Metal2 at y = 663.60 um. Inside the keep-out only each pin's own wire comes
   near it.
 * The block's origin must lie on a multiple of 1.68 um in y. Every fourth Metal5 track, at
   y = 1.68 m um from the block's lower edge (m an integer), is reserved across the block for the
@@ -97,11 +97,11 @@ above it. The block's own drop, fed at the TopMetal2 crossings, is:
      - Block drop
      - Left to the chip's grid
    * - ``VDD``
-     - 1.52 mV (0.127%)
-     - 2.873% (34.5 mV)
+     - 0.91 mV (0.076%)
+     - 2.924% (35.1 mV)
    * - ``VSS``
-     - 0.95 mV (0.079%)
-     - 2.921% (35.0 mV)
+     - 1.08 mV (0.090%)
+     - 2.910% (34.9 mV)
 
 Spare cells
 ===========
@@ -112,7 +112,7 @@ logic rows, with 135 tie cells that hold their inputs. Each cluster has two scan
 each of ``sg13g2_mux2_1`` and ``sg13g2_buf_2``. 86 spare flops hang on the ``clk`` tree and 4 on the
 ``axi_aclk`` tree, and every spare flop is stitched into a scan chain, so a change that uses one
 changes neither a tree nor a chain. Every register of the estimator, the register file and the
-AXI slave has a cluster within 254 um (300 um allowed). The spares drive nothing and are no part
+AXI slave has a cluster within 252 um (300 um allowed). The spares drive nothing and are no part
 of the function. ``glazing_ddm_spares.tsv`` lists each by name, master and position.
 
 Sequencer
@@ -131,6 +131,101 @@ Sequencer
   and apply them from the group after the one in which it latched them. The loop's gain and
   stability are derived for exactly this delay.
 
+Release 2.1
+===========
+
+Release 2.1 is an all-layer revision of release 2.0 on a smaller outline. For the chip:
+
+* The function, the register map, the ID (0x474C5A02), the port budgets and the pin order are
+  release 2.0's. Each pin keeps its edge, layer, width and place in its row.
+* The outline shrinks from 2,688.00 x 1,344.00 um to 2,654.40 x 1,327.20 um, still W = 2H, and the
+  die's area from 3,010,560 to 2,935,766.40 um^2. The FFT gets a corner of 884.80 x 663.60 um from
+  (1,769.60, 663.60) um, where release 2.0 left it 896.00 x 672.00 um from (1,792.00, 672.00) um.
+  The chip's floorplan must follow: the FFT's abutting edges move 22.40 um left and 8.40 um down
+  relative to the block's origin, and the block's right and top edges 33.60 um and 16.80 um in.
+* Every pin position changes. The rows, by the pin's centre:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Pins
+       - Edge and layer
+       - Position (um)
+       - Pitch (um)
+     * - ``fft_data[63:0]``, ``fft_valid``, ``fft_first``
+       - notch, upright edge, Metal3
+       - x = 1,768.60, y = 672.84 to 836.64
+       - 2.52
+     * - ``fft_data[127:64]``, ``fft_last``, ``fft_ready``
+       - notch, lower edge, Metal2
+       - y = 662.60, x = 1,777.92 to 1,965.12
+       - 2.88
+     * - ``cube_ready``, ``cube_valid``, ``cube_last``, ``cube_data``
+       - left, Metal3
+       - x = 0.50, y = 820.68 to 1,039.08
+       - 1.68
+     * - AXI4-Lite
+       - bottom, Metal2
+       - y = 0.50, x = 110.40 to 312.00
+       - 1.92
+     * - ``axi_aclk``, ``clk``
+       - bottom, Metal4
+       - y = 0.50, x = 869.28 and 874.08
+       - 4.80
+     * - resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+       - bottom, Metal2
+       - y = 0.50, x = 878.88 to 915.36
+       - 1.92
+     * - ``trim_tx0``, ``trim_tx1``, ``trim_valid``
+       - bottom, Metal2
+       - y = 0.50, x = 1,673.76 to 1,719.84
+       - 1.92
+
+  Against release 2.0, the AXI4-Lite pins stay where they were. The cube pins move 11.76 um
+  down, the FFT pins 22.40 um left (22.08 um on the lower edge) and 8.40 um down with the notch,
+  the trim pins 22.08 um left, and the clock, reset, test and scan pins 8.16 um left with the
+  narrower SRAM channel. The pin order in the hand-off gives each pin's position and width.
+* Every mask changes. The placement, the clock trees, the scan order and all routing are new, so
+  a metal-only change drawn for release 2.0 does not apply to it. The scan chains keep their
+  lengths and their clock domains, and the scan chain table gives each chain's first and last
+  flop.
+* The ``clk`` tree's insertion delay is 0.31 ns longer at the slow corner than in release 2.0
+  (2.038 ns against 1.731 ns), and the port budgets' references move with it (above). The chip
+  aligns the clock edges at the block's pins as before.
+* The grid's TopMetal1 straps keep their pitch from the block's origin, so the chip's TopMetal2
+  straps cross them as before.
+
+Power and supply figures, from sign-off's power and IR checks on the workload at the typical
+corner (1.2 V, 25 C):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (R21)
+     - Release 2.0 (R19)
+   * - workload power
+     - 61.87 mW
+     - 61.76 mW
+   * - mean current in ``VDD`` and out of ``VSS``
+     - 51.6 mA
+     - 51.5 mA
+   * - SRAMs
+     - 31.40 mW
+     - 31.40 mW
+   * - clock network
+     - 6.69 mW
+     - 6.79 mW
+   * - static drop, ``VDD``
+     - 0.91 mV (0.076%)
+     - 1.52 mV (0.127%)
+   * - static drop, ``VSS``
+     - 1.08 mV (0.090%)
+     - 0.95 mV (0.079%)
+   * - worst grid current density
+     - 17.3% of the kit's limit
+     - 16.5%
+
 Release 2.0
 ===========
 
@@ -141,8 +236,8 @@ Release 2.0 is an all-layer revision of release 1.2 that lowers the block's powe
 * The pins, the pin order, the port budgets and the outline are unchanged.
 * Every mask changes. The placement, the clock trees and all routing are new, and the base layers
   differ from release 1.2's, so a metal-only change drawn for release 1.2 does not apply to it.
-* The clock trees carry 20 clock gates, each opened by ``scan_en``. The insertion delays and port
-  references above are release 2.0's.
+* The clock trees carry 20 clock gates, each opened by ``scan_en``. Its insertion delay at the
+  slow corner was 1.731 ns for the ``clk`` flops.
 * The 450 spare cells keep release 1.1's 45 clusters and coverage rule. Most of them sit at new
   positions, and the spare table gives each.
 

@@ -1184,8 +1184,10 @@ Releases 1.0 to 2.0 used the die frozen at RTL freeze, with H taken on the 1.68 
      - 1,327.20 um
      - 148 um
 
-The cell area is taken at the floorplan with every flop counted as its scan twin. The corridor of
-releases 1.0 to 2.0 is the one drawn, with a 140 um channel beside it (see below).
+The cell area is taken at the floorplan with every flop counted as its scan twin. The plan's rows
+give the corridor as W - 2,373 um, before a channel was drawn between the first two SRAM columns.
+The releases' rows give the corridor as drawn, beside a channel of 140 um (releases 1.0 to 2.0)
+or 132.32 um (release 2.1), as the macro arrangement below explains.
 
 Release 2.1's outline has a bounding box of 2,654.40 x 1,327.20 um (3,522,919.68 um^2). The
 notch runs from (1,769.60, 663.60) um to the upper-right corner, exactly W/3 x H/2. The die in the

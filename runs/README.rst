@@ -203,6 +203,33 @@ cell area.
      - 0
      - 0
      - 2,688.00 x 1,344.00 um, 773,234 um^2 cells after routing
+   * - R20 release 2.1 baseline on the trial outline, and the buffering changes
+     - ``9be213e`` (baseline), clones up to ``a79f24e`` (C2)
+     - GDS; power and slack from sign-off on each layout
+     - +0.661 (C2)
+     - 0
+     - +0.114 (C2)
+     - 0
+     - n/a
+     - 2,654.40 x 1,327.20 um; baseline 779,374 um^2 cells after routing, C2 766,268 um^2
+   * - R21 release 2.1 signed off from a fresh clone
+     - ``56784d1``
+     - GDS, whole sign-off: SIGNOFF PASS (30 passed, lock included); release run passed; all thirteen project checks passed; views built and read back
+     - +0.661
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 2,654.40 x 1,327.20 um, 766,268 um^2 cells after routing
+   * - R22 release 2.0 rebuilt with ``make release RELEASE=2.0``
+     - ``d76ace3`` (from ``18a8e67``)
+     - GDS, whole sign-off: SIGNOFF PASS (29 passed, lock not applicable); layout byte for byte R19's
+     - +0.658
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 2,688.00 x 1,344.00 um, 773,234 um^2 cells after routing
 
 R05 passed every check but record: routing and DRC (with the kit's extra rules) with no marker,
 mutants (26 of 30, 18 of 20), timing, LVS, gate-level simulation, and IR drop at 0.11% with the
@@ -221,7 +248,9 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_routed_signoff.rst``,
 ``r11_release_1_1.rst``,
 ``r12_eco_release_1_2.rst``, ``r13_release_1_2_signoff.rst``, ``r14_handoff_current_release.rst``,
 ``r15_power_breakdown.rst``, ``r16_release_2_0_first_layout.rst``, ``r17_release_1_2_rebuilt.rst``,
-``r18_port_budgets_and_repair_margin.rst``, ``r19_release_2_0_signoff.rst``.
+``r18_port_budgets_and_repair_margin.rst``, ``r19_release_2_0_signoff.rst``,
+``r20_release_2_1_outline_and_buffering.rst``, ``r21_release_2_1_signoff.rst``,
+``r22_release_2_0_rebuilt.rst``.
 
 The flow's own runs on intermediate netlists, while its stages were written, have no rows or
 records here; their changes are in the commit messages of ``flow/``.

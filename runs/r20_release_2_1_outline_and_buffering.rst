@@ -94,7 +94,7 @@ Changes and figures
    :widths: 16 11 16 9 8 9 9 9 8
 
    * - Run
-     - Placed cells
+     - Placed cells, area (um^2)
      - Routed cells, area (um^2)
      - Routed util.
      - Hold cells
@@ -103,7 +103,7 @@ Changes and figures
      - Setup shift (ns)
      - Hold (ns)
    * - baseline
-     - 46,976
+     - 46,976, 736,915
      - 50,021, 779,374
      - 53.22%
      - 1,134
@@ -112,7 +112,7 @@ Changes and figures
      - +0.444
      - +0.124
    * - E1
-     - 47,278
+     - 47,278, 740,950
      - not routed
      -
      -
@@ -121,7 +121,7 @@ Changes and figures
      -
      -
    * - E2
-     - 46,976
+     - 46,976, 736,915
      - 49,926, 778,468
      - 53.19%
      - 1,041
@@ -130,7 +130,7 @@ Changes and figures
      - +0.406
      - +0.124
    * - E3
-     - 46,976
+     - 46,976, 736,915
      - 49,566, 774,967
      - 53.07%
      - 1,136
@@ -139,7 +139,7 @@ Changes and figures
      - +0.170
      - +0.121
    * - E5
-     - 47,088
+     - 47,088, 737,523
      - 49,097, 771,508
      - 52.95%
      - 408
@@ -148,7 +148,7 @@ Changes and figures
      - +0.379
      - +0.096
    * - C1
-     - 47,063
+     - 47,063, 737,076
      - 48,791, 767,370
      - 52.80%
      - 281
@@ -157,7 +157,7 @@ Changes and figures
      - +0.402
      - +0.097
    * - E6
-     - 46,977
+     - 46,977, 736,958
      - 48,829, 765,929
      - 52.75%
      - 360
@@ -166,7 +166,7 @@ Changes and figures
      - +0.322
      - +0.115
    * - E7
-     - 47,036
+     - 47,036, 737,136
      - 49,096, 771,365
      - 52.94%
      - 546
@@ -175,7 +175,7 @@ Changes and figures
      - +0.516
      - +0.088
    * - C2
-     - 46,977
+     - 46,977, 736,958
      - 48,788, 766,268
      - 52.76%
      - 370
@@ -184,8 +184,9 @@ Changes and figures
      - +1.904
      - +0.114
 
-Setup is the worst of setup and recovery at the slow corner with OCV, hold the worst at the fast
-corner. The functional setup of every run is set by the recovery of the reset synchronizers from
+Placed figures are taken after the setup repair of the placement stage, routed ones from the
+utilization check on the final DEF. Setup is the worst of setup and recovery at the slow corner
+with OCV, hold the worst at the fast corner. The functional setup of every run is set by the recovery of the reset synchronizers from
 ``rst_n`` (+0.66 ns), which no repair changes.
 
 * E2 and E3 took out what no check needed. The setup repair at global route chased an estimate
