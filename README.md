@@ -192,6 +192,8 @@ SIGNOFF PASS signs the block off.
 | `make release RELEASE=2.0` | release 2.0's commit checked out as a worktree in `build/releases/2.0`, and that commit's own `make signoff` run there (`RELEASE_GOALS` to run other targets; releases 1.0, 1.1, 1.2 and 2.0) |
 | `make checks`, `make check-selftest` | the project checks, and each check against its failing input |
 | `make power-breakdown` | sign-off's workload power by unit and kind, held to the power check's figures (`POWER_RUN` names the sign-off run) |
+| `python3 flow/cell_ledger.py build/flow/reports` | the cells and area that each layout step added, by name prefix, with the slacks after it |
+| `python3 flow/region_usage.py TECH_LEF DEF NAME=X0,Y0,X1,Y1` | routed track usage by layer over named regions of a DEF |
 | `make power-phases` | the workload test on the RTL with a value dump, its toggles and SRAM accesses by phase of the group |
 | `make ci` | what CI runs (below) |
 
