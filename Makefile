@@ -98,7 +98,9 @@ power-sources: $(POWER_SOURCES)
 build/flow/stamps/power_sources.hash: build/flow/final.def FORCE
 	$(call content_stamp,flow/power_sources.py build/flow/final.def,)
 
-$(POWER_SOURCES): build/flow/stamps/power_sources.hash
+# The file is committed, so a checkout can leave it older than the layout with a newer date: it is
+# written on every call and only its content counts.
+$(POWER_SOURCES): build/flow/stamps/power_sources.hash FORCE
 	python3 flow/power_sources.py build/flow/final.def $@
 
 # The whole sign-off on the routed layout, then the project checks, which read its current files.
