@@ -205,6 +205,6 @@ that every run starts empty. Stages redo when the content of their inputs change
 `.ci/run` installs what it needs and runs `make ci`: the testbench, mutants and coverage through
 `signoff run --only lock,design,bench,mutants,coverage`, the trim loop bench,
 the layout through global placement, the equivalence proof of that placed netlist against the RTL,
-`signoff run --early` on the placed DEF, and the floorplan check. At `56784d1`, the commit of
-R21's record, it passed in 16 minutes from a fresh clone with an empty `HOME`, on a machine shared
-with R21's own run (at `0ec8c80` in 6.2 minutes).
+`signoff run --early` on the placed DEF, and the floorplan check. At `6e86ccc` it passed in 5.3
+minutes from a fresh clone with an empty `HOME`, and at `56784d1`, the commit of R21's record, in
+16 minutes on a machine shared with R21's own run. Later commits change only documents.
