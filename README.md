@@ -92,7 +92,9 @@ stay as they are:
   the flops by 0.99 ns. Every timing and clock check passes on it; the cause in the tree was not
   traced.
 - The scan chains' order by clock branch lengthens the scan wires from 147 to 204 mm (total
-  routed wire 3.40 m against 3.33 m in release 2.0). The power still fell.
+  routed wire 3.40 m against 3.33 m in release 2.0). The power still fell against release 2.0's
+  flow on the same outline (R20), though release 2.1 reads 0.11 mW above release 2.0 on its own
+  die.
 - The flow times both modes from the clock tree on, but without sign-off's 5% derates; its setup
   margin of 0.7 ns covers them.
 - Sign-off gave release 1.2's eight SRAMs 42.40 mW, and R15's count of the workload's accesses at
