@@ -17,8 +17,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.2727, "target_ns": 7.2727},
-    {"port": "axi_aclk", "period_ns": 14.5454, "target_ns": 14.5454}
+    {"port": "clk", "period_ns": 6.6667, "target_ns": 6.6667},
+    {"port": "axi_aclk", "period_ns": 13.3334, "target_ns": 13.3334}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "axi_aresetn", "active": "low", "sync": false}],

@@ -1,6 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 7.2727 [get_ports clk]
-create_clock -name axi_aclk -period 14.5454 [get_ports axi_aclk]
+create_clock -name clk -period 6.6667 [get_ports clk]
+create_clock -name axi_aclk -period 13.3334 [get_ports axi_aclk]
 
 # MODE
 # Functional mode: scan shift is off and every reset synchronizer is in use, not bypassed.

@@ -56,3 +56,19 @@ max = 85.0
 [[goal]]
 figure = "die_area_um2"
 max = 3522920
+
+# SPEED GRADE
+# Release 3.0, the 150 MHz grade: clk at 6.6667 ns with setup at least 5% of the period at the slow
+# corner with OCV, and hold at least 0.08 ns at the fast corner. The locked limits allow any period up
+# to 7.2727 ns, so these goals are what holds the grade.
+[[goal]]
+figure = "period_ns"
+max = 6.6667
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.333
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.08

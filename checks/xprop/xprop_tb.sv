@@ -3,7 +3,7 @@
 
 module xprop_tb;
 
-  localparam real CLK_HALF = 7.2727 / 2;
+  localparam real CLK_HALF = 6.6667 / 2;
   localparam int CHECKED_CYCLES = 300;
 
   // DESIGN PORTS
