@@ -47,71 +47,89 @@ puts [format "CTS tree latency clk %.3f axi_aclk %.3f sram %.3f ns" \
   $core_latency [mean_arrival $axi_sinks] [mean_arrival $sram_pins]]
 
 # SRAM EARLY BRANCH
-# The SRAMs are clocked about 0.8 ns ahead of the flops, which eases the read path and the
-# write hold. Each SRAM clock pin gets a buffer of its own, fed from a trunk net (one that
-# reaches no register) with room under the fanout limit of eight. The buffer starts on the
-# first such net above the old leaf and climbs the tree while its SRAM is later than aimed
-# and the climb still gains.
-proc tree_parent {net} {
-  foreach term [$net getITerms] {
-    if {![$term isOutputSignal]} { continue }
-    set driver [$term getInst]
-    if {![string match sg13g2_buf* [[$driver getMaster] getName]]} { return NULL }
-    return [[$driver findITerm A] getNet]
-  }
-  return NULL
-}
-
-proc branch_point {net} {
-  set net [tree_parent $net]
-  while {$net ne "NULL"} {
-    set loads 0
-    set registers 0
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} { continue }
-      incr loads
-      set master [[$term getInst] getMaster]
-      if {[$master isBlock] || [string match sg13g2_sdfrbp* [$master getName]]} { incr registers }
-    }
-    if {$registers == 0 && $loads < 8} { return $net }
-    set net [tree_parent $net]
-  }
-  return NULL
-}
-
-set sram_lead 0.8
+# The SRAMs are clocked 0.8 to 1.0 ns ahead of the flops' mean arrival, aiming at 0.9 ns: the
+# write hold on A_DIN needs 0.8 ns, the read path gains what is more, and the packer's write
+# setup, the shortest path that the lead costs, keeps more than 0.5 ns (specification, timing
+# margins at the SRAMs). They get a branch of their own off the root buffer's output: one buffer for each
+# row of SRAMs (the chirp store's six, the packer's two) at the middle of the row's clock pins,
+# and one buffer beside each SRAM's clock pin. No wire of the branch loads a net of the
+# register tree.
+# In release 2.1 each SRAM's buffer climbed the register tree to the first trunk net with room,
+# and four of them came to rest on the tree's only first-level net, whose buffer the tree
+# builder had sized as a buf_8 for three loads. With the wires to four SRAMs across the die that
+# stage took 0.43 ns with a 0.43 ns slew on the routed layout, against 0.23 ns in release 2.0,
+# and every flop's insertion delay grew with it (2.04 ns against 1.73 ns at sign-off).
+set sram_lead 0.9
 set sram_aim [expr {$core_latency - $sram_lead}]
-set branch_inputs {}
-foreach pin $sram_pins {
-  set net [branch_point [$pin getNet]]
-  if {$net eq "NULL"} { error "no trunk net above [[$pin getInst] getName] has room" }
-  $pin disconnect
-  $pin connect $net
-  set name [regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _]
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [sta::db_to_sta_pin $pin]] \
-    -buffer_name ${name}_clock -net_name ${name}_clock]
-  lappend branch_inputs $pin [[sta::sta_to_db_inst $buffer] findITerm A]
-}
-estimate_parasitics -placement
-foreach {pin input} $branch_inputs {
-  while {[arrival $pin] > $sram_aim + 0.1} {
-    set net [branch_point [$input getNet]]
-    if {$net eq "NULL"} { break }
-    set before [arrival $pin]
-    set old [$input getNet]
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
-    # A far SRAM can come later from a net nearer the root, over the longer wire.
-    if {[arrival $pin] >= $before} {
-      $input disconnect
-      $input connect $old
-      estimate_parasitics -placement
-      break
-    }
+set root_net NULL
+foreach term [[[$block findBTerm clk] getNet] getITerms] {
+  if {[$term isInputSignal] && [string match sg13g2_buf* [[[$term getInst] getMaster] getName]]} {
+    set root_net [[[$term getInst] findITerm X] getNet]
   }
+}
+if {$root_net eq "NULL"} { error "no root buffer on the clk port" }
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape" }
+  return [list $x $y]
+}
+
+set rows [dict create]
+foreach pin $sram_pins {
+  dict lappend rows [lindex [split [[$pin getInst] getName] .] 0] $pin
+}
+set row_buffers {}
+dict for {row pins} $rows {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [pin_xy $pin] x y
+    lappend xs $x
+    lappend ys $y
+    $pin disconnect
+    $pin connect $root_net
+  }
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap pin $pins {sta::db_to_sta_pin $pin}] \
+    -buffer_name clkbuf_sram_$row -net_name clknet_sram_$row]
+  set buffer [sta::sta_to_db_inst $buffer]
+  $buffer setLocation [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}] \
+    [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
+  $buffer setPlacementStatus PLACED
+  lappend row_buffers $buffer $pins
+  foreach pin $pins {
+    set name [regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _]
+    set sram_buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [sta::db_to_sta_pin $pin]] \
+      -buffer_name ${name}_clock -net_name ${name}_clock]
+    set sram_buffer [sta::sta_to_db_inst $sram_buffer]
+    $sram_buffer setLocation {*}[pin_xy $pin]
+    $sram_buffer setPlacementStatus PLACED
+  }
+}
+# The new cells stand where their pins are and are legalized before the tree cells are moved off
+# the Metal4 straps below, which moves them by whole sites. One left at its pin's position came
+# back over a strap when the rows were legalized, and its trunk reached it over 1.1 um of Metal3.
+detailed_placement
+estimate_parasitics -placement
+
+# Each row's buffer takes the size that lands its SRAMs nearest the aim; the smaller sizes
+# delay the row.
+foreach {buffer pins} $row_buffers {
+  set best {}
+  foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set miss [expr {abs([mean_arrival $pins] - $sram_aim)}]
+    if {$best eq {} || $miss < [lindex $best 1]} { set best [list $size $miss] }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  estimate_parasitics -placement
+  puts [format "CTS SRAM row %s: %s, arrival %.3f ns" [$buffer getName] [lindex $best 0] [mean_arrival $pins]]
 }
 puts [format "CTS SRAM clock arrival %.3f ns, aim %.3f ns" [mean_arrival $sram_pins] $sram_aim]
+if {abs([mean_arrival $sram_pins] - $sram_aim) > 0.1} {
+  puts "CTS WARNING the SRAM clocks land more than 0.1 ns from their aim"
+}
 
 # AXI ROOT DELAY
 # The axi_aclk tree is delayed at its root to the clk tree's latency, so the crossing paths
@@ -139,7 +157,7 @@ puts [format "CTS latency after balance: clk %.3f axi_aclk %.3f ns (%d root cell
 # A tree cell whose pins lie under a Metal4 strap reaches Metal4 only after a jog on Metal3,
 # so every cell on a trunk net moves sideways out from under the strap, and stays there
 # while the rows are legalized. The clock gates drive trunk nets too, so they are moved
-# with the tree cells.
+# with the tree cells, and so are the SRAMs' own clock buffers, whose inputs are on trunk nets.
 set straps {}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   foreach wire [$net getSWires] {
@@ -152,7 +170,7 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 }
 set tree_cells {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(clkbuf|axi_root_delay)} [$inst getName]] || [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+  if {[regexp {^(clkbuf|axi_root_delay)|_u_macro_clock[0-9]*$} [$inst getName]] || [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
     lappend tree_cells $inst
   }
 }
