@@ -45,13 +45,10 @@ proc worst_gap {gaps} {
 
 # ROUTED ARRIVALS
 # The clock trees were matched on estimated wires, and routing adds more delay to the larger clk
-# tree. The gap is measured on wires extracted at the slow corner.
+# tree. The gap is measured at the slow corner on wires extracted as sign-off extracts them.
 set core_pins [register_clock_pins clk]
 set axi_pins [register_clock_pins axi_aclk]
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/5_1_balance_before.spef
-read_spef $results/5_1_balance_before.spef
+extract_routed 5_1_balance_before
 set routed_gaps [arrival_gaps]
 puts [format "BALANCE routed gap late %.3f early %.3f ns" {*}$routed_gaps]
 
@@ -142,9 +139,7 @@ if {[llength $balance_cells] == 0} {
 }
 
 # RESULT
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/5_1_balance.spef
-read_spef $results/5_1_balance.spef
+extract_routed 5_1_balance
 read_port_budgets
 puts [format "BALANCE final gap late %.3f early %.3f ns" {*}[arrival_gaps]]
 report_stage balance

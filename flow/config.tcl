@@ -60,9 +60,15 @@ set trunk_layers Metal4-Metal5
 
 # TIMING
 set hold_margin 0.1             ;# the SRAM write hold at the slow corner needs it
-# Setup repair aims at the slack that release 1.0 signed off with. At a margin of 0 it stopped
-# once the correlator's product paths met, wherever placement happened to leave them.
-set setup_margin 0.7
+# The setup goal at sign-off is 5% of the period, 0.333 ns at 150 MHz. Placement and the tree stage
+# repair to the goal plus what the tree stage's estimate reads better than sign-off: 0.324 ns at the
+# 95th percentile of the ends within 1 ns, on release 3.0's second trial layout (flow/slack_correlation.py).
+# At a margin of 0 the repair stopped once the correlator's product paths met, wherever placement
+# happened to leave them. The routed stage repairs to the goal plus 0.05 ns on extracted wires,
+# which it reads as sign-off does.
+set setup_goal 0.333
+set setup_margin [expr {$setup_goal + 0.324}]
+set routed_setup_margin [expr {$setup_goal + 0.05}]
 set slew_margin 20              ;# percent of the 1 ns slew limit kept for routed wires
 
 proc load_design_views {} {
@@ -189,6 +195,70 @@ proc repair_slew {margin} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# EXTRACTION
+# Routed wires are extracted as sign-off extracts them, by flow/extract.tcl in a session of its own.
+# The router's own extraction gave some clock leaf nets a sixth of the via resistance that sign-off
+# reads (106 against 645 ohms on one), and on release 3.0's baseline it read the clk tree's mean
+# arrival 0.15 ns earlier than sign-off against 0.05 ns for axi_aclk's, so the balance stage saw a
+# gap of 0.02 ns between the trees where sign-off saw 0.12 ns.
+# Sign-off times its slow corner with the extracted capacitance 12% higher and its fast corner with
+# it 12% lower (the C_UNIT of its SPEF files), so each scene reads a copy scaled for its corner. With
+# one nominal file for every scene the routed stages read the residual estimator's worst end
+# 0.14 ns better than sign-off on release 3.0's second trial layout; with the scaled copies they read
+# it as sign-off does, to the picosecond.
+set flow_dir [file dirname [info script]]
+set corner_cap_scale {slow 1.12 fast 0.88}
+
+proc scaled_spef {nominal corner} {
+  set scale [dict get $::corner_cap_scale $corner]
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+    error "$nominal has no line '*C_UNIT 1 PF' to scale"
+  }
+  set scaled [file rootname $nominal]_$corner.spef
+  set file [open $scaled w]
+  puts -nonewline $file $text
+  close $file
+  return $scaled
+}
+
+# A scene times the fast corner when its name ends in fast, and the slow corner otherwise (the
+# balance stage's only scene reads the slow views).
+proc extract_routed {name} {
+  global results flow_dir
+  write_def $results/$name.def
+  exec env EXTRACT_DEF=$results/$name.def EXTRACT_SPEF=$results/$name.spef \
+    {*}$::env(FLOW_EXTRACTOR) -exit $flow_dir/extract.tcl > $results/logs/${name}_extract.log 2>@1
+  set scaled [dict create]
+  foreach corner [dict keys $::corner_cap_scale] {
+    dict set scaled $corner [scaled_spef $results/$name.spef $corner]
+  }
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  if {[llength $scenes] == 1} {
+    read_spef [dict get $scaled slow]
+    return
+  }
+  foreach scene $scenes {
+    read_spef -corner $scene [dict get $scaled [expr {[string match *fast $scene] ? "fast" : "slow"}]]
+  }
+}
+
+# STAGE REPORTS
+# Each stage reports its worst paths, its worst slacks in every scene, and the setup slack of every
+# end within 1.5 ns at the slow corner in mode func, which flow/slack_correlation.py sets beside
+# sign-off's reading of the same ends.
+proc worst_in_scene {scene side} {
+  set worst {}
+  foreach end [sta::find_timing_paths -path_delay $side -scenes [list $scene] -group_path_count 1] {
+    set slack [expr {[$end slack] * 1e9}]
+    if {$worst eq {} || $slack < $worst} { set worst $slack }
+  }
+  if {$worst eq {}} { error "no timed end in scene $scene" }
+  return [format %.3f $worst]
+}
+
 proc report_stage {stage} {
   global reports
   set file $reports/$stage.rpt
@@ -200,6 +270,18 @@ proc report_stage {stage} {
   puts $out "tns [format %.3f [sta::total_negative_slack -max]]"
   puts $out "hold_wns [format %.3f [sta::worst_slack -min]]"
   puts $out "hold_tns [format %.3f [sta::total_negative_slack -min]]"
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    puts $out "scene $scene setup [worst_in_scene $scene max] hold [worst_in_scene $scene min]"
+  }
+  close $out
+  # The balance stage reads the slow views alone, in a scene of another name.
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  set slow [expr {"slow" in $scenes ? "slow" : [lindex $scenes 0]}]
+  set out [open $reports/${stage}_ends.tsv w]
+  foreach end [sta::find_timing_paths -path_delay max -scenes [list $slow] -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 1.5] {
+    puts $out [format "%s\t%s\t%.4f" [get_full_name [$end pin]] [$end check_role] [expr {[$end slack] * 1e9}]]
+  }
   close $out
   puts "[string toupper $stage] wns [format %.3f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
 }

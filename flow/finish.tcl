@@ -2,10 +2,7 @@ source [file join [file dirname [info script]] config.tcl]
 load_stage $results/5_1_balance.odb 1
 
 # EXTRACTED TIMING
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/final.spef
-read_spef $results/final.spef
+extract_routed final
 read_port_budgets
 report_stage final
 report_clock_skew > $reports/final_skew.rpt

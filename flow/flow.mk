@@ -14,7 +14,7 @@ PNR_HOOKS ?= tools/pnr_hooks.tcl
 
 STAMPS := $(RESULTS)/stamps
 LOGS := $(RESULTS)/logs
-COMMON := flow/config.tcl flow/flow.mk $(wildcard $(PNR_HOOKS))
+COMMON := flow/config.tcl flow/extract.tcl flow/flow.mk $(wildcard $(PNR_HOOKS))
 RUN_STAGE = mkdir -p $(LOGS) && FLOW_RESULTS=$(RESULTS) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_HOOKS=$(PNR_HOOKS) \
   FLOW_EXTRACTOR='$(OPENROAD) -no_init -threads $(THREADS)' \
   $(PNR) -threads $(THREADS) -exit $(1) 2>&1 | tee $(LOGS)/$(2).log
@@ -44,7 +44,7 @@ FLOORPLAN_INPUTS := $(COMMON) flow/floorplan.tcl $(NETLIST) $(SDC)
 PDN_INPUTS := $(COMMON) flow/pdn.tcl $(RESULTS)/1_floorplan.odb
 PLACE_INPUTS := $(COMMON) flow/place.tcl $(RESULTS)/2_pdn.odb $(SDC)
 CTS_INPUTS := $(COMMON) flow/cts.tcl $(RESULTS)/3_place.odb $(SDC) $(SHIFT_SDC)
-ROUTE_INPUTS := $(COMMON) flow/route.tcl flow/extract.tcl $(RESULTS)/4_cts.odb $(SDC) $(SHIFT_SDC)
+ROUTE_INPUTS := $(COMMON) flow/route.tcl $(RESULTS)/4_cts.odb $(SDC) $(SHIFT_SDC)
 BALANCE_INPUTS := $(COMMON) flow/balance.tcl $(RESULTS)/5_route.odb $(SDC)
 FINISH_INPUTS := $(COMMON) flow/finish.tcl $(RESULTS)/5_1_balance.odb $(SDC)
 GDS_INPUTS := flow/merge_gds.py $(RESULTS)/final.def

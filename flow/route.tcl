@@ -78,27 +78,27 @@ route_detailed $reports/route_drc.rpt
 
 # REPAIR ON EXTRACTED WIRES
 # Extracted wires differ from the global-route estimate, by up to 0.25 ns of SRAM write hold,
-# so slew and hold are repaired once more and the touched nets are routed again. The slew
-# margin covers the slow corner's larger RC in sign-off, which these nominal rules miss. The hold
-# margin covers its smaller RC at the fast corner: on the FFT input ports, timed from the
+# so slew, setup and hold are repaired once more and the touched nets are routed again. Each
+# scene reads the wires with sign-off's capacitance for its corner (extract_routed). The slew
+# margin was set while the slow corner's larger capacitance was not read here, and stays. The
+# hold margin keeps 0.05 ns above the hold goal of 0.08 ns: on the FFT input ports, timed from the
 # registers' mean arrival, sign-off read 0.03 ns less hold than this repair aimed at.
 set routed_slew_margin 15
 set routed_hold_margin 0.13
 
 # The router's own extraction gave some clock leaf nets a sixth of the via resistance that
 # sign-off reads (106 against 645 ohms on one), which hid up to 0.08 ns of hold at the fast
-# corner from this repair. The wires are therefore extracted here as sign-off extracts them.
-write_def $results/5_route_detailed.def
-exec env EXTRACT_DEF=$results/5_route_detailed.def EXTRACT_SPEF=$results/5_route_detailed.spef \
-  {*}$::env(FLOW_EXTRACTOR) -exit [file join [file dirname [info script]] extract.tcl] \
-  > $results/logs/5_route_extract.log 2>@1
-read_spef $results/5_route_detailed.spef
+# corner from this repair. The wires are therefore extracted here as sign-off extracts them
+# (extract_routed in flow/config.tcl).
+extract_routed 5_route_detailed
 read_port_budgets
 report_stage detailed_route
 record_cells 5_route detailed_route
 global_route -start_incremental
 repair_slew $routed_slew_margin
 record_cells 5_route routed_repair_design
+repair_timing -setup -setup_margin $routed_setup_margin
+record_cells 5_route routed_repair_setup
 repair_hold $routed_hold_margin
 record_cells 5_route routed_repair_hold
 detailed_placement
@@ -148,11 +148,7 @@ puts "ROUTE [llength $stray_nets] stray wires routed again: $stray_before um bef
 # SLEW ON THE FINAL WIRES
 # Wires that the last routes drew anew are extracted once more as sign-off reads them, and any
 # net whose slew now breaks the limit less the margin is buffered and routed again.
-write_def $results/5_route_final.def
-exec env EXTRACT_DEF=$results/5_route_final.def EXTRACT_SPEF=$results/5_route_final.spef \
-  {*}$::env(FLOW_EXTRACTOR) -exit [file join [file dirname [info script]] extract.tcl] \
-  > $results/logs/5_route_extract_final.log 2>@1
-read_spef $results/5_route_final.spef
+extract_routed 5_route_final
 set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_slew $routed_slew_margin
