@@ -32,7 +32,7 @@ Clocks, resets and test
    * - ``clk``
      - in
      - 1
-     - Core clock, 137.5 MHz (7.2727 ns).
+     - Core clock, 150 MHz (6.6667 ns) from release 3.0; 137.5 MHz (7.2727 ns) up to release 2.1.
    * - ``rst_n``
      - in
      - 1

@@ -6,7 +6,8 @@ Glazing-DDM is the range lane of a two-transmitter, four-receiver corner radar. 
 FFT's output one bin per cycle, removes the Doppler-division codes of the two transmitters, sends
 the two transmitter bands to the radar-cube memory, and closes a first-order loop on the phase
 trims of the chirp sequencer. The block is one flat level, ``glazing_ddm``, in IHP SG13G2 at
-137.5 MHz, with eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs and about 32,000 standard cells.
+150 MHz (release 3.0; releases up to 2.1 run at 137.5 MHz), with eight
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs and about 32,000 standard cells.
 
 The transmitters share four Doppler bands. A transmitter on band k advances its phase by k x 90
 degrees from one chirp to the next, so a four-point sum over the chirps of a group separates the
@@ -791,15 +792,17 @@ Clocks
      - Domain
    * - ``clk``
      - ``clk``
-     - 7.2727 ns (137.5 MHz)
+     - 6.6667 ns (150 MHz); 7.2727 ns (137.5 MHz) up to release 2.1
      - everything except the AXI slave
    * - ``axi_aclk``
      - ``axi_aclk``
-     - 14.5454 ns (68.75 MHz)
+     - 13.3334 ns (75 MHz); 14.5454 ns (68.75 MHz) up to release 2.1
      - ``glz_axi_slave`` and its synchronizers
 
 ``axi_aclk`` is ``clk`` divided by two outside the block, with rising edges aligned at the pins.
 The constraints create both clocks on their ports and time them together as related clocks.
+Release 3.0 is the 150 MHz speed grade of release 2.1: the same function cycle for cycle, the
+same outline, pins and port budgets in nanoseconds, and the margins of the timing plan below.
 
 Resets
 ------
@@ -920,8 +923,9 @@ register.
 Timing margins at the SRAMs
 ---------------------------
 
-The figures come from the kit's Liberty views of the SRAM and of ``sg13g2_sdfrbp_1``. The SRAM
-clocks are built about 0.8 ns ahead of the flops' clock (useful skew).
+The figures come from the kit's Liberty views of the SRAM and of ``sg13g2_sdfrbp_1``, at the
+150 MHz period of release 3.0. The SRAM clocks are built 0.8 to 1.0 ns ahead of the flops' mean
+arrival (useful skew), aiming at 0.9 ns.
 
 .. list-table::
    :header-rows: 1
@@ -932,11 +936,11 @@ clocks are built about 0.8 ns ahead of the flops' clock (useful skew).
      - Without
      - Note
    * - period
-     - 7.27 ns
-     - 7.27 ns
-     -
+     - 6.67 ns
+     - 6.67 ns
+     - 7.27 ns up to release 2.1
    * - SRAM clock ahead of the capture flop
-     - +0.80 ns
+     - +0.90 ns
      - 0
      -
    * - read access, clock to A_DOUT
@@ -947,6 +951,10 @@ clocks are built about 0.8 ns ahead of the flops' clock (useful skew).
      - -0.27 ns
      - -0.27 ns
      -
+   * - 5% OCV on both clock branches below the root
+     - -0.13 ns
+     - -0.13 ns
+     - 0.9 ns SRAM branch, 1.8 ns flop branch
    * - flop setup
      - -0.25 ns
      - -0.25 ns
@@ -960,9 +968,9 @@ clocks are built about 0.8 ns ahead of the flops' clock (useful skew).
      - -0.05 ns
      -
    * - margin
-     - 1.98 ns
-     - 1.18 ns
-     -
+     - 1.35 ns
+     - 0.45 ns
+     - sign-off +1.02 ns (R24)
 
 .. list-table::
    :header-rows: 1
@@ -973,8 +981,8 @@ clocks are built about 0.8 ns ahead of the flops' clock (useful skew).
      - Fast
      - Note
    * - SRAM clock ahead of the launching flop
-     - +0.80 ns
-     - +0.40 ns
+     - +0.90 ns
+     - +0.45 ns
      - the skew scales with the cell delays
    * - flop clock to output, shortest
      - +0.29 ns
@@ -989,16 +997,92 @@ clocks are built about 0.8 ns ahead of the flops' clock (useful skew).
      - -0.05 ns
      -
    * - margin
-     - -0.01 ns
-     - +0.07 ns
-     -
+     - +0.09 ns
+     - +0.12 ns
+     - sign-off +0.72 and +0.33 ns (R24)
 
-The write hold is thus near zero with the skew and is closed with 0.1 ns of hold margin in the
+The write hold does not depend on the period. It sets the lower end of the lead: with 0.8 ns
+(releases up to 2.1) it was -0.01 ns at slow and was closed with 0.1 ns of hold margin in the
 router's repair, which adds a short delay on some of the 384 chirp-store data pins (the masks are
-tied high since release 2.0). Without the skew
-the slow margin would be -0.81 ns on every one of them. The address and enable pins need 0.85 ns
-of hold and get the same treatment. Their setup leaves more than 5 ns for logic, and the setup on
-A_DIN is negative, so the write path keeps its margin.
+tied high since release 2.0). Without the skew the slow margin would be -0.81 ns on every one of
+them. The address and enable pins need 0.85 ns of hold and get the same treatment.
+
+The lead costs the write setup what it gives the read: data launched by the flops must reach
+A_DIN before the SRAM's next edge, 0.9 ns early. The setup on A_DIN is negative, and the
+shortest such path, from the band combiner to the packer's buffer SRAMs, kept +1.46 ns at
+sign-off in R24 (+0.81 ns on a trial layout whose packer SRAMs led by 1.0 ns), so the lead's upper
+end of 1.0 ns leaves it more than 0.5 ns. The read path meets the setup goal even without a lead
+(+0.45 ns).
+
+Timing plan at 150 MHz
+----------------------
+
+Release 3.0 runs release 2.1's RTL at 6.6667 ns with the setup goal of 5% of the period
+(+0.333 ns at the slow corner with OCV, in mode ``func``) and the hold goal of +0.08 ns at the fast
+corner. The port budgets stay in nanoseconds (FFT 3.3, cube 3.6, trims 4.0, AXI 5.8, shift 6.0),
+so the 0.606 ns that the period loses falls on the paths between registers.
+
+The baseline (R23: release 2.1's RTL and flow unchanged, clocks at 150 MHz) left no setup end under
++0.333 ns; its worst end was +0.538 ns. Each class of ends, its worst slack in the baseline and in
+the release 3.0 candidate (R24), and what holds it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Class
+     - R23
+     - R24
+     - Budget and fix
+   * - SRAM read
+     - +1.08 ns
+     - +1.02 ns
+     - access 5.30 ns; the lead of 0.9 ns (table above). No change.
+   * - SRAM write
+     - +2.11 ns
+     - +1.46 ns
+     - more than 0.5 ns with a lead of at most 1.0 ns. No change.
+   * - residual estimator: shared multiplier and reciprocal
+     - +0.85 ns
+     - +0.58 ns
+     - about 5.5 ns from the phase register's clock pin (clock to output, the operand select
+       and the multiplier, with OCV) to the partial products, against 6.1 ns that the period
+       leaves after setup and uncertainty, so about +0.6 ns at zero skew. The capture registers hang on the estimator's clock gate, and
+       where that branch arrives 0.24 ns before the launching flop's free branch the end fell to
+       +0.40 ns on a trial layout. The RTL is kept: no end fell under the goal. The routed stage
+       now repairs setup to +0.383 ns on wires read as sign-off reads them.
+   * - correlators: products and accumulators
+     - +0.74 ns
+     - +0.69 ns
+     - the 34-bit accumulators stay split with a registered carry. No change.
+   * - band combiner and output packer
+     - +0.54 ns
+     - +0.64 ns
+     - SRAM read registers to the first radix-2 stage. No change.
+   * - reset recovery and removal
+     - +0.66 ns
+     - +0.67 ns
+     - the ends from the ``rst_n`` and ``axi_aresetn`` pins are bounded by ``set_max_delay`` 4.3 and
+       6.8 ns and do not move with the period; the recovery ends from the synchronizers' outputs
+       (797 ``clk`` and 53 ``axi_aclk`` registers) do, and keep +2.1 ns and +10.9 ns.
+   * - clock-gate enable checks
+     - +2.08 ns
+     - +2.22 ns
+     - every enable comes from a register through a small decode. No change.
+   * - port paths
+     - +0.90 ns
+     - +0.73 ns
+     - the budgets count from the mean clock arrival; the FFT inputs keep 3.3 ns. No change.
+   * - other ``clk`` and ``axi_aclk`` paths
+     - +1.01 ns
+     - +0.81 ns
+     - No change.
+
+The margins between the flow's repair and sign-off come from a measured correlation
+(``flow/slack_correlation.py``): placement and the tree stage repair to the goal plus the tree
+stage's optimism at its 95th percentile over the ends within 1 ns (0.324 ns on the second trial
+layout), and the routed stage repairs to the goal plus 0.05 ns, on wires extracted as sign-off
+extracts them and read with sign-off's capacitance for each corner.
 
 Power plan
 ==========
@@ -1509,9 +1593,25 @@ Clocking
 ========
 
 The ``clk`` trunk starts at its pin on the bottom edge, runs on Metal4 and Metal5 into the spine
-and through the corridor to the upper-left region. The tree builder makes only the leaf level.
-The eight SRAM clock pins hang on an early branch, so they are clocked about 0.8 ns ahead of the
-flops (see the SRAM margins).
+and through the corridor to the upper-left region. The tree builder makes the whole tree, with
+clusters of at most eight sinks, and the trunk nets are routed on Metal4 and Metal5.
+
+The eight SRAM clock pins hang on a branch of their own off the root buffer's output: one buffer
+for each row of SRAMs (the chirp store's six, the packer's two) at the middle of the row's clock
+pins, and one beside each SRAM's pin. The row buffers are sized so that the SRAMs are clocked
+0.8 to 1.0 ns ahead of the flops' mean arrival on the tree stage's estimate, aiming at 0.9 ns
+(see the SRAM margins). No wire of that branch loads a net of the register tree. In release 2.1
+each SRAM's buffer climbed the register tree instead, and four came to rest on its only
+first-level net, whose buffer the tree builder had sized for three loads; that stage took
+0.43 ns on the routed layout (0.23 ns in release 2.0), and every flop's insertion delay rose with
+it to 2.04 ns (1.73 ns in release 2.0).
+
+The mean insertion delay of the ``clk`` flops is at most 2.0 ns at the slow corner at sign-off
+(R24: 1.85 ns). The 5% derates act on the part of the tree that launch and capture do not share:
+on the SRAM paths everything below the root buffer, between flops the levels below their common
+branch. A tree of 2.0 ns therefore costs the SRAM paths about 0.14 ns and paths between flops up
+to about 0.15 ns, which the margins above and the timing plan allow for; each 0.1 ns more costs
+about another 0.01 ns.
 
 ``axi_aclk`` gets its own small tree in the bottom strip, delayed at its root to the insertion
 delay of the ``clk`` tree. The mean arrivals of the two clocks stay within 0.1 ns of each other.
@@ -1534,8 +1634,8 @@ Power grid
 
 The SRAMs' Metal4 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) join Metal5 straps over each macro.
 Vias to the straps carry enough cuts for the kit's DC limit of 0.4 mA per cut. A chirp-store SRAM
-written every cycle draws 63.4 pJ x 137.5 MHz = 8.7 mA, so each SRAM rail gets at least 44 cuts
-(twice the minimum).
+written every cycle draws 63.4 pJ x 150 MHz = 9.5 mA (8.7 mA at 137.5 MHz), so each SRAM rail
+gets at least 44 cuts (1.8 times the minimum of 24).
 
 The DC limits are those of the IHP SG13G2 Open Source Process Specification, section 2.15
 (Maximum Current Densities), for 11 years at 105 C. That table gives the via limits per via
@@ -1574,12 +1674,21 @@ Margins
    * - Item
      - Margin
      - Basis
+   * - setup, slow corner with OCV
+     - +0.333 ns
+     - 5% of the 6.6667 ns period, release 3.0's goal
+   * - hold, fast corner
+     - +0.08 ns
+     - release 3.0's goal; the routed repair aims at +0.13 ns
    * - SRAM read path, slow
-     - 1.98 ns
-     - useful skew 0.8 ns, access 5.30 ns
+     - 1.35 ns
+     - useful skew 0.9 ns, access 5.30 ns, at 6.6667 ns (1.98 ns at 7.2727 ns with 0.8 ns)
    * - SRAM write hold
-     - -0.01 ns slow, +0.07 ns fast
-     - closed by hold repair with 0.1 ns margin
+     - +0.09 ns slow, +0.12 ns fast
+     - lead 0.9 ns; closed by hold repair where the wires take it
+   * - ``clk`` insertion delay
+     - at most 2.0 ns
+     - slow corner, sign-off's mean over the flops
    * - trim latency
      - 2 cycles
      - 25 edges against the bound of 27
@@ -1629,5 +1738,8 @@ Risks
   inside the bound.
 * SRAM timing. A 5.3 ns read and a 1.05 ns write hold at the slow corner depend on the useful skew
   and on flops placed at the pins.
+* The 150 MHz grade (release 3.0). The residual estimator's shared multiplier keeps about +0.6 ns
+  at zero skew, and the skew between its clock gate's branch and the free tree moves it by a
+  quarter of a nanosecond from one layout to the next.
 * Die width. Below about 0.60 mm^2 of cells the corridor shrinks under 130 um and the crossing
   buses need TopMetal1.
