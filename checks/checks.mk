@@ -75,10 +75,10 @@ check-outline:
 
 # CLOCKS
 # Skew and insertion delay of clk and axi_aclk, SRAM clock pins apart, and tie cell loads, one
-# corner a session, on the parasitics the flow wrote with the routed layout;
-# otherwise the routed wires are extracted with the kit's rules.
-CHECK_SPEF_SLOW ?= $(wildcard $(CHECK_FLOW)/final.spef)
-CHECK_SPEF_FAST ?= $(wildcard $(CHECK_FLOW)/final.spef)
+# corner a session, on the parasitics the flow wrote with the routed layout, with sign-off's
+# capacitance for the corner; otherwise the routed wires are extracted with the kit's rules.
+CHECK_SPEF_SLOW ?= $(wildcard $(CHECK_FLOW)/final_slow.spef)
+CHECK_SPEF_FAST ?= $(wildcard $(CHECK_FLOW)/final_fast.spef)
 CHECK_CLOCKS = CHECK_DEF=$(CHECK_ROUTED_DEF) CHECK_CORNER=$(1) CHECK_SPEF=$(2) CHECK_OUT=$(CHECK_OUT) \
   CHECK_TECH_LEF=$(CHECK_TECH_LEF) CHECK_CELL_LEF=$(CHECK_CELL_LEF) CHECK_SRAM_LEF=$(CHECK_SRAM_LEF) \
   timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/clock_report.tcl
