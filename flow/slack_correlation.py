@@ -9,7 +9,7 @@ the same layout. For each stage the script takes the ends that sign-off reads wi
 and prints how much the stage read them better than sign-off (its slack less sign-off's): the mean,
 the 95th percentile and the largest, and each side's worst end. An end that sign-off reads within
 the bound but the stage does not list was above the stage's 1.5 ns and counts as missing. The
-script fails on a missing file, an unread row, or a stage that matches no end.
+script fails on a missing file, an unread row, or a stage that matches no end, and then prints nothing.
 """
 import argparse
 import os
@@ -75,12 +75,14 @@ def main():
     if not near:
         fail(f'sign-off reads no end within {args.within} ns')
     worst_end = min(near, key=near.get)
+    lines = []
+    print = lines.append
     print(f'Setup at the slow corner, mode func: {len(near)} ends that sign-off reads within '
           f'{args.within:.1f} ns; sign-off\'s worst end {near[worst_end]:+.3f} ns ({worst_end}).')
-    print()
+    print('')
     print('.. list-table::')
     print('   :header-rows: 1')
-    print()
+    print('')
     print('   * - Stage\n     - Ends matched\n     - Missing\n     - Stage less sign-off, mean'
           '\n     - 95th percentile\n     - Largest\n     - Stage\'s worst end\n     - Sign-off on that end')
     found = 0
@@ -104,6 +106,7 @@ def main():
             print(f'     - {cell}')
     if found == 0:
         fail(f'{args.reports} holds no STAGE_ends.tsv')
+    sys.stdout.write('\n'.join(lines) + '\n')
 
 
 if __name__ == '__main__':
