@@ -6,7 +6,9 @@ The plan was reviewed twice before design work, by reading it against the requir
 working concrete cases through it. Release 2.0's power plan was reviewed the same way, from the
 requirements and the specification alone, after its first routed layout (R16); rows P-1 to P-8
 keep what that review found and the risks that the plan itself names. Rows O-1 to O-9 keep the
-risks of release 2.1's new outline and the faults found in its plan before the outline was frozen. The table keeps every fault
+risks of release 2.1's new outline and the faults found in its plan before the outline was frozen.
+Rows G-1 to G-10 keep the risks of release 3.0, the 150 MHz grade, and the five faults that
+the grade's own plan review found (G-1 to G-5). The table keeps every fault
 found, with the fix now in the specification and the test or run that covers it. Testbench runs are named by their plusarg. The
 model self-check is ``python3 model/glz_model.py --selftest``.
 
@@ -341,3 +343,74 @@ model self-check is ``python3 model/glz_model.py --selftest``.
      - moderate
      - From the clock tree on, the repairs time both modes.
      - R20 (C2: +1.90 ns in shift), slack check of R21
+   * - G-1
+     - The function is fixed cycle for cycle by the locked bench of release 1.2: trims written 25
+       edges after the last bin, 17 cycles in the estimator, ``fft_ready`` at the third edge after
+       reset, 1024 cycles a group. A register added to a long path to meet 150 MHz would break
+       those counts, and the sequencer's sampling at edge 27 relies on edge 25.
+     - serious
+     - A register may only move along a path, and a stage added must be taken out of the same path.
+       The baseline left no end under the goal, so release 3.0 changes no RTL.
+     - the locked bench and loop bench in R25's bench and gate-level runs at 150 MHz
+   * - G-2
+     - Nothing checked the grade's margins: the locked limits allow any period up to 7.2727 ns, and
+       no goal held setup at 5% of the period or hold at 0.08 ns. The record still held a hold
+       slack of 0.039 ns from release 1.2's ECO level.
+     - serious
+     - Goals ``period_ns`` at most 6.6667, ``setup_slack_ns`` at least 0.333 and ``hold_slack_ns`` at
+       least 0.08 in ``signoff/glazing_ddm.toml``; the ECO level's rows left the record.
+     - goals check of R25
+   * - G-3
+     - The worst end of release 2.1, +0.661 ns, is the recovery of the reset synchronizers from the
+       ``rst_n`` pin under ``set_max_delay 4.3``, which does not move with the period, so release
+       2.1's margin says nothing about the grade.
+     - moderate
+     - The baseline classed every end; the pin-bounded ends stayed at +0.661 ns and the
+       synchronizer-released recovery ends fell from +3.04 to +2.10 ns.
+     - R23
+   * - G-4
+     - The mutant draw stands at 26 of 30, exactly the bar of 85%; an RTL change that loses one
+       catch fails the grade.
+     - moderate
+     - No RTL change; the mutants run again in the whole sign-off.
+     - mutants check of R25
+   * - G-5
+     - Synthesis aims at 80% of the SDC's period, so the grade tightens its aim by 0.485 ns with no
+       change anyone chose, and the growth eats into the 49 to 51% utilization window.
+     - moderate
+     - The baseline netlist was read first: 962 cells and 13,269 um^2 more (1.0%), 50.50% at the
+       floorplan. The aim stays at 80%.
+     - R23; utilization check of R25
+   * - G-6
+     - The flow's routed stages read one nominal extraction for both corners, while sign-off
+       scales the capacitance by 1.12 at slow and 0.88 at fast; the flow read the estimator's worst
+       end 0.14 ns better than sign-off.
+     - moderate
+     - Each scene reads a copy scaled for its corner; the routed stage repairs setup to 0.383 ns.
+     - R24 correlation (within 0.002 ns after balance)
+   * - G-7
+     - The balance and finish stages extracted in the router's session without cut resistance and
+       read the trees 0.02 ns apart where sign-off read 0.12 ns.
+     - moderate
+     - Both stages use the extraction session of the route stage.
+     - R24 T2 and T3; clocks check of R25
+   * - G-8
+     - Release 2.1's SRAM clock buffers hung on the register tree's only first-level net and made
+       every flop's clock 0.2 to 0.3 ns later; the 5% derates charge the longer tree to the SRAM
+       paths and to paths between flops.
+     - moderate
+     - A separate SRAM branch off the root, 0.8 to 1.0 ns ahead; the specification bounds the
+       insertion delay at 2.0 ns.
+     - R24; clock check of R25
+   * - G-9
+     - The estimator's shared multiplier keeps about +0.6 ns at zero skew, and the skew between its
+       clock gate's branch and the free tree moved it from +0.85 to +0.40 ns between layouts.
+     - moderate
+     - The routed stage repairs setup on sign-off's reading; the RTL keeps its cycle counts (G-1).
+     - R24 T1 and C4; slack check of R25
+   * - G-10
+     - Power and supply current rise with the clock: about 9% more switching, more drop and more
+       current in the grid and the SRAM vias.
+     - minor
+     - Measured: power, IR drop and current density at 150 MHz.
+     - power and IR checks and the current density check of R25

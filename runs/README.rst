@@ -230,6 +230,33 @@ cell area.
      - 0
      - 0
      - 2,688.00 x 1,344.00 um, 773,234 um^2 cells after routing
+   * - R23 release 3.0 baseline: release 2.1 unchanged at 150 MHz
+     - ``f9626ff``
+     - GDS; sign-off slack, clocks, electrical and power: 67.60 mW; no setup end under +0.333 ns
+     - +0.538
+     - 0
+     - +0.111
+     - 0
+     - n/a
+     - 2,654.40 x 1,327.20 um, 785,044 um^2 cells after routing (flow's ledger)
+   * - R24 release 3.0 trials T1 to T3 and the candidate C4
+     - clones up to ``6d0a08d``; C4 recorded at ``0c1ded5``
+     - GDS; sign-off slack, clocks and power on each layout; ``--record`` on C4
+     - +0.578 (C4)
+     - 0
+     - +0.120 (C4)
+     - 0
+     - n/a
+     - 2,654.40 x 1,327.20 um, C4 784,167 um^2 cells after routing
+   * - R26 release 2.1 rebuilt with ``make release RELEASE=2.1``
+     - ``56784d1`` (from ``0de1c67``)
+     - GDS, whole sign-off: SIGNOFF PASS (29 passed, lock not applicable); all thirteen project checks passed; layout byte for byte R21's
+     - +0.661
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 2,654.40 x 1,327.20 um, 766,268 um^2 cells after routing
 
 R05 passed every check but record: routing and DRC (with the kit's extra rules) with no marker,
 mutants (26 of 30, 18 of 20), timing, LVS, gate-level simulation, and IR drop at 0.11% with the
@@ -250,7 +277,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_routed_signoff.rst``,
 ``r15_power_breakdown.rst``, ``r16_release_2_0_first_layout.rst``, ``r17_release_1_2_rebuilt.rst``,
 ``r18_port_budgets_and_repair_margin.rst``, ``r19_release_2_0_signoff.rst``,
 ``r20_release_2_1_outline_and_buffering.rst``, ``r21_release_2_1_signoff.rst``,
-``r22_release_2_0_rebuilt.rst``.
+``r22_release_2_0_rebuilt.rst``, ``r23_release_3_0_baseline.rst``, ``r24_release_3_0_closure.rst``, ``r26_release_2_1_rebuilt.rst``.
 
 The flow's own runs on intermediate netlists, while its stages were written, have no rows or
 records here; their changes are in the commit messages of ``flow/``.
