@@ -214,6 +214,54 @@ What the flow did not read as sign-off does was the capacitance of each corner (
 Flow against sign-off
 ---------------------
 
-The flow's stage reports of this run held only the worst end, which was the reset recovery bounded
-by ``set_max_delay`` (+0.661 ns from the tree stage on). The end-by-end correlation was added to
-the stage reports at ``6d0a08d`` and is given for the trial layouts and the candidate in R24.
+The flow's stage reports of this run held only each stage's worst end, which from the tree stage
+on was the reset recovery bounded by ``set_max_delay`` (+0.661 ns). The end-by-end reports were
+added at ``6d0a08d``. The baseline was then built again at ``f9626ff`` with only those reports
+added to ``report_stage`` (a clone, R23's synthesized netlist); the reports change nothing in the
+database, and the DEF came out byte for byte this run's (sha256 ``5c9ed71bb7bd619a...``).
+``flow/slack_correlation.py`` on its reports and this run's sign-off folder, over the 248 ends that
+sign-off reads within 1 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Mean, stage less sign-off
+     - 95th percentile
+     - Largest
+     - Stage's worst end (sign-off on it)
+   * - placement (ideal clocks)
+     - -0.020 ns
+     - +0.264 ns
+     - +0.634 ns
+     - +0.414 ns (+1.078 ns)
+   * - tree
+     - +0.063 ns
+     - +0.299 ns
+     - +0.689 ns
+     - +0.664 ns (+0.661 ns)
+   * - global route
+     - -0.018 ns
+     - +0.144 ns
+     - +0.413 ns
+     - +0.539 ns (+1.182 ns)
+   * - global route, repaired
+     - -0.063 ns
+     - +0.055 ns
+     - +0.410 ns
+     - +0.659 ns (+0.661 ns)
+   * - detailed route
+     - +0.092 ns
+     - +0.182 ns
+     - +0.242 ns
+     - +0.661 ns (+0.661 ns)
+   * - balance and final
+     - +0.087 ns
+     - +0.156 ns
+     - +0.204 ns
+     - +0.660 ns (+0.661 ns)
+
+After routing the flow read the ends 0.09 ns better than sign-off on the mean, since it read the
+slow corner's wires with the nominal capacitance (R24). The tree stage's 95th percentile, 0.299 ns,
+is below the 0.324 ns of R24's second trial, from which the margins were set before this table was
+made; the margin of 0.657 ns is the larger of the two readings plus the goal.

@@ -146,7 +146,9 @@ On T3 and the candidate (capacitance scaled by corner, the new margins), 341 end
      - +0.002 ns
      - +0.002 ns
 
-After routing the flow now reads what sign-off reads. The margins were set from T2 (``6d0a08d``):
+After routing the flow now reads what sign-off reads. The margins were set from T2 (``6d0a08d``),
+the first layout with the end-by-end reports; R23's baseline, built again with the reports, read
+0.299 ns at the tree stage's 95th percentile, so T2's figure is the larger of the two:
 placement and the tree stage repair to the goal of 0.333 ns plus the tree stage's 95th percentile,
 0.324 ns, so 0.657 ns (0.7 ns before); the routed stage repairs setup to the goal plus 0.05 ns,
 0.383 ns, on the scaled extraction, where it repaired only slew and hold before. The global route
