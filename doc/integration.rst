@@ -3,9 +3,10 @@ Integration notes
 =================
 
 ``glazing_ddm`` is placed once on the chip, between the range FFT and the radar-cube memory. These
-notes give what the chip must provide and what it receives. Figures are release 2.1's, from the
-whole sign-off run R21 and its project checks (``runs/``), unless a section names another
-release.
+notes give what the chip must provide and what it receives. Figures are release 3.0's, from the
+whole sign-off run R25 and its project checks (``runs/``), unless a section names another
+release. Release 3.0 runs ``clk`` at 150 MHz (6.6667 ns) and ``axi_aclk`` at 75 MHz; release 2.1
+and earlier run them at 137.5 MHz and 68.75 MHz.
 
 Clocks
 ======
@@ -24,23 +25,26 @@ offset of its own. The insertion delays from the pins to the registers are:
      - Slow corner
      - Fast corner
    * - ``clk``, 5,526 flops
-     - 2.038 (1.921 to 2.143)
-     - 0.886 (0.826 to 0.966)
+     - 1.961 (1.824 to 2.140)
+     - 0.889 (0.818 to 1.012)
    * - ``clk``, 8 SRAM clock pins
-     - 1.052 (0.873 to 1.210)
-     - 0.471 (0.377 to 0.538)
+     - 0.851 (0.800 to 0.876)
+     - 0.373 (0.324 to 0.394)
    * - ``axi_aclk``, 169 flops
-     - 1.977 (1.972 to 1.983)
-     - 0.847 (0.845 to 0.850)
+     - 1.996 (1.991 to 2.008)
+     - 0.844 (0.838 to 0.847)
 
-These are the clock check's figures on the flow's extracted wires with the 5% derates. The mean
-arrivals of the two clocks are 0.061 ns apart at the slow corner and 0.039 ns at the fast corner
-(the specification allows 0.1 ns). The SRAMs are clocked on an early branch on purpose. Of the
-``clk`` flops, those behind the 20 clock gates hang on the gates' branches, which the tree builder
-balances with the rest.
+These are the clock check's figures on the flow's extracted wires, with sign-off's capacitance for
+each corner and the 5% derates. Without the derate, sign-off's mean arrivals over the flops are
+1.846 ns (``clk``) and 1.887 ns (``axi_aclk``) at slow and 0.833 ns and 0.795 ns at fast, so the
+two clocks are 0.041 ns and 0.038 ns apart (the specification allows 0.1 ns; the clock check
+reads 0.035 ns and 0.046 ns late). The SRAMs are clocked on an early branch on purpose, about
+1.1 ns ahead of the flops' mean at slow on the routed wires (0.9 ns on the tree stage's
+estimate). Of the ``clk`` flops, those behind the 20 clock gates hang on the gates' branches,
+which the tree builder balances with the rest.
 
 Port budgets count from the mean arrival of the registers on port paths, as sign-off measures it:
-2.051 ns (slow) and 0.866 ns (fast) for ``clk``, 1.908 ns and 0.798 ns for ``axi_aclk``. The
+1.846 ns (slow) and 0.833 ns (fast) for ``clk``, 1.887 ns and 0.795 ns for ``axi_aclk``. The
 Liberty views below carry these delays in their arcs, so the chip needs no latency of its own for
 the block.
 
@@ -88,7 +92,7 @@ Placement and power
   pin's edge, layer, position and width.
 
 The specification allows 3% of static IR drop per rail, shared between the block and the chip
-above it. The block's own drop, fed at the TopMetal2 crossings, is:
+above it. The block's own drop at 150 MHz, fed at the TopMetal2 crossings, is:
 
 .. list-table::
    :header-rows: 1
@@ -97,11 +101,11 @@ above it. The block's own drop, fed at the TopMetal2 crossings, is:
      - Block drop
      - Left to the chip's grid
    * - ``VDD``
-     - 0.91 mV (0.076%)
-     - 2.924% (35.1 mV)
+     - 0.88 mV (0.073%)
+     - 2.927% (35.1 mV)
    * - ``VSS``
-     - 1.08 mV (0.090%)
-     - 2.910% (34.9 mV)
+     - 1.12 mV (0.094%)
+     - 2.906% (34.9 mV)
 
 Spare cells
 ===========
@@ -130,6 +134,67 @@ Sequencer
 * The sequencer must latch ``trim_tx0`` and ``trim_tx1`` in the cycle where ``trim_valid`` is high
   and apply them from the group after the one in which it latched them. The loop's gain and
   stability are derived for exactly this delay.
+
+Release 3.0
+===========
+
+Release 3.0 is the 150 MHz speed grade of release 2.1. For the chip:
+
+* ``clk`` runs at 6.6667 ns (150 MHz) and ``axi_aclk`` at twice that, 13.3334 ns (75 MHz), with
+  their rising edges aligned at the block's pins as before. Scan shift stays at 20 ns on both.
+* The function, every cycle count (``trim_valid`` 25 ``clk`` periods after the group's last bin,
+  1024 cycles a group, ``fft_ready`` at the third edge after ``rst_n`` rises), the register map,
+  the ID (0x474C5A02) and the port budgets in nanoseconds are release 2.1's. In time, the trims
+  therefore come 25 x 6.6667 = 166.7 ns after the last bin instead of 181.8 ns, and the
+  sequencer's sampling rule counts in cycles as before.
+* The outline, the notch, every pin's position, edge, layer and width and the pin order are
+  release 2.1's: the chip's floorplan does not change. The hand-off's pin table equals release
+  2.1's row for row, positions included (R25).
+* The power grid's straps keep their places, so the chip's TopMetal2 straps cross them as before.
+* Every mask changes. The clock trees, the repairs and all routing are new (the SRAMs' clock
+  branch, the clock balance and a setup repair on the routed wires changed in the flow), so a
+  metal-only change drawn for release 2.1 does not apply to it. The 450 spare cells keep their
+  clusters and masters, but the rows' legalization placed 404 of them and their tie cells up to
+  15.18 um from release 2.1's places; the spare table gives each position. The scan chains keep
+  their lengths and clock domains, while their order and their first and last flops change.
+* The timing views change with the period: the SDCs carry the new clocks, and the port delays'
+  references and arrivals move with the new tree (below). The ``clk`` flops' mean clock arrival
+  is 1.846 ns at the slow corner by sign-off (release 2.1: 2.051 ns), and the two trees are 0.041 ns
+  apart there (release 2.1: 0.143 ns by sign-off's arrivals, 0.061 ns by the clock check of the
+  time, which read the flow's own extraction).
+* Release 3.0 was signed off at 150 MHz only. Run at 137.5 MHz it would have more margin on every
+  clock path, but no sign-off run covers that.
+
+Power and supply figures, from sign-off's power and IR checks on the workload at the typical
+corner (1.2 V, 25 C), with the workload run at each release's own clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (R25), 150 MHz
+     - Release 2.1 (R21), 137.5 MHz
+   * - workload power
+     - 68.39 mW
+     - 61.87 mW
+   * - mean current in ``VDD`` and out of ``VSS``
+     - 57.0 mA
+     - 51.6 mA
+   * - SRAMs
+     - 34.25 mW
+     - 31.40 mW
+   * - clock network
+     - 8.04 mW
+     - 6.69 mW
+   * - static drop, ``VDD``
+     - 0.88 mV (0.073%)
+     - 0.91 mV (0.076%)
+   * - static drop, ``VSS``
+     - 1.12 mV (0.094%)
+     - 1.08 mV (0.090%)
+   * - worst grid current density
+     - 16.4% of the kit's limit
+     - 17.3% of the kit's limit
 
 Release 2.1
 ===========
@@ -370,7 +435,7 @@ the block's pin:
   one for hold.
 
 The arrivals differ by corner, so each corner has its own SDC, and a chip flow must read each with
-the views of its corner. A single SDC would be 1.03 ns off for ``clk`` at the fast corner if it
+the views of its corner. A single SDC would be 1.06 ns off for ``clk`` at the fast corner if it
 held the slow figures. The references and their arrivals (ns) are:
 
 .. list-table::
@@ -382,23 +447,24 @@ held the slow figures. The references and their arrivals (ns) are:
      - ``axi_aclk`` reference
      - Early, late
    * - slow
-     - ``u_residual_estimator.divisor[1][7]``
-     - 1.6529, 1.8269
-     - ``u_axi_slave.aw_address[2]``
-     - 1.5039, 1.6623
+     - ``u_output_packer.fifo_data[930]``
+     - 1.7534, 1.9380
+     - ``u_axi_slave.req_address[7]``
+     - 1.7928, 1.9816
    * - typ
-     - ``u_residual_estimator.divisor[0][9]``
-     - 1.0587, 1.1702
-     - ``u_axi_slave.axi_awready``
-     - 0.9450, 1.0445
+     - ``u_band_combiner.band_tx0[69]``
+     - 1.1436, 1.2640
+     - ``u_axi_slave.axi_rdata[13]``
+     - 1.1246, 1.2430
    * - fast
-     - ``u_residual_estimator.partial_high[17]``
-     - 0.7226, 0.7987
-     - ``u_axi_slave.req``
-     - 0.6345, 0.7013
+     - ``u_output_packer.fifo_data[716]``
+     - 0.7911, 0.8744
+     - ``u_axi_slave.req_address[0]``
+     - 0.7552, 0.8347
 
-The FFT inputs, for example, have a budget of 3.3 ns and so a ``-max`` of 5.1269 ns at slow,
-4.4702 ns at typ and 4.0987 ns at fast (release 1.2: 5.1469, 4.5186 and 4.1568 ns). The resets keep their plain delays in ``func``, since they
+The FFT inputs, for example, have a budget of 3.3 ns and so a ``-max`` of 5.2380 ns at slow,
+4.5640 ns at typ and 4.1744 ns at fast in release 3.0 (release 1.2: 5.1469, 4.5186 and
+4.1568 ns). The resets keep their plain delays in ``func``, since they
 are timed from the clock edge at their pins. In ``shift`` they count from the reference too.
 
 The arrivals are sign-off's, with each clock pin driven by ``sg13g2_buf_4`` as the common
