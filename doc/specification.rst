@@ -1024,7 +1024,7 @@ so the 0.606 ns that the period loses falls on the paths between registers.
 
 The baseline (R23: release 2.1's RTL and flow unchanged, clocks at 150 MHz) left no setup end under
 +0.333 ns; its worst end was +0.538 ns. Each class of ends, its worst slack in the baseline and in
-the release 3.0 candidate (R24), and what holds it:
+the release 3.0 candidate (C4 of R24, the layout that R25 signed off), and what holds it:
 
 .. list-table::
    :header-rows: 1
@@ -1047,8 +1047,8 @@ the release 3.0 candidate (R24), and what holds it:
      - +0.58 ns
      - about 5.5 ns from the phase register's clock pin (clock to output, the operand select
        and the multiplier, with OCV) to the partial products, against 6.1 ns that the period
-       leaves after setup and uncertainty, so about +0.6 ns at zero skew. The capture registers hang on the estimator's clock gate, and
-       where that branch arrives 0.24 ns before the launching flop's free branch the end fell to
+       leaves after setup and uncertainty, so about +0.6 ns at zero skew. The capture
+       registers hang on the estimator's clock gate, and where that branch arrives 0.24 ns before the launching flop's free branch the end fell to
        +0.40 ns on a trial layout. The RTL is kept: no end fell under the goal. The routed stage
        now repairs setup to +0.383 ns on wires read as sign-off reads them.
    * - correlators: products and accumulators
