@@ -379,7 +379,8 @@ model self-check is ``python3 model/glz_model.py --selftest``.
        change anyone chose, and the growth eats into the 49 to 51% utilization window.
      - moderate
      - The baseline netlist was read first: 962 cells and 13,269 um^2 more (1.0%), 50.50% at the
-       floorplan. The aim stays at 80%.
+       floorplan; 3,701 um^2 of it at release 2.1's aim in ns. The aim stays at 80% of the period
+       in release 3.0; an aim set from the paths that need it is open (README).
      - R23; utilization check of R25
    * - G-6
      - The flow's routed stages read one nominal extraction for both corners, while sign-off

@@ -73,6 +73,49 @@ gives the cause of 2.1's longer tree.
 The sign-off figures put the two trees 0.115 ns apart at slow and 0.144 ns at fast, while the
 flow's balance stage had measured 0.022 ns on its own extraction (R24 traces this).
 
+Synthesis aim
+-------------
+
+Synthesis aims every path at a share of the period (80%, ``tools/synth.tcl``). Three runs of the
+same script and RTL at 150 MHz, differing only in that share (the other two in a scratch folder,
+not in the build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aim
+     - Aim in ns
+     - Cells
+     - Area (um^2)
+     - Synthesis' worst slack (ns)
+   * - 0.8 (the script's)
+     - 5.333
+     - 41,248
+     - 1,365,421
+     - +0.272
+   * - 0.8727 (release 2.1's aim in ns)
+     - 5.818
+     - 40,408
+     - 1,355,853
+     - -0.199
+   * - 1.0
+     - 6.667
+     - 38,528
+     - 1,332,803
+     - -0.523
+   * - release 2.1 at 137.5 MHz, 0.8
+     - 5.818
+     - 40,286
+     - 1,352,152
+     - +0.673
+
+At release 2.1's aim in nanoseconds the netlist is 3,701 um^2 larger than release 2.1's, which
+is what the shorter period asks of the paths themselves; the other 9,568 um^2 of the 13,269 um^2
+come from the aim's share tightening every path with the period. Synthesis' own estimate names the
+paths that need the tighter aim: from the ingress's band registers into the residual estimator's
+products (-0.495 ns against the 80% aim, the worst of its estimate). An aim set from those paths
+(the full period elsewhere) was not built in release 3.0; the README lists it as open.
+
 Setup ends by class
 -------------------
 
