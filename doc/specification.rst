@@ -1616,8 +1616,10 @@ about another 0.01 ns.
 ``axi_aclk`` gets its own small tree in the bottom strip, delayed at its root to the insertion
 delay of the ``clk`` tree. The mean arrivals of the two clocks stay within 0.1 ns of each other.
 The tree stage matches them on estimated wires, and routing adds 0.2 to 0.4 ns more to the larger
-``clk`` tree, so a stage after routing measures the gap on extracted wires at the slow corner
-and adds a delay cell ahead of the ``axi_aclk`` root where that narrows it. Where one cell leaves
+``clk`` tree, so a stage after routing measures the gap at the slow corner on wires extracted
+and scaled as sign-off extracts and scales them (since release 3.0; before, on the router's own
+extraction, which read the gap 0.1 ns too small) and adds a delay cell ahead of the ``axi_aclk``
+root where that narrows it. Where one cell leaves
 more than 0.1 ns, it adds a second and a third the same way.
 Without that match a 0.5 ns ``axi_aclk`` tree against a 2 ns ``clk`` tree would give about
 -1.25 ns of hold on the crossing bits, and some hundred hold buffers.
