@@ -248,6 +248,15 @@ cell area.
      - 0
      - n/a
      - 2,654.40 x 1,327.20 um, C4 784,167 um^2 cells after routing
+   * - R25 release 3.0 signed off from a fresh clone
+     - ``a72bcfb``
+     - GDS, whole sign-off: SIGNOFF PASS (30 passed, lock and eight goals included); release run passed; all thirteen project checks passed; views built and read back
+     - +0.578
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 2,654.40 x 1,327.20 um, 784,167 um^2 cells after routing
    * - R26 release 2.1 rebuilt with ``make release RELEASE=2.1``
      - ``56784d1`` (from ``0de1c67``)
      - GDS, whole sign-off: SIGNOFF PASS (29 passed, lock not applicable); all thirteen project checks passed; layout byte for byte R21's
@@ -277,7 +286,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_routed_signoff.rst``,
 ``r15_power_breakdown.rst``, ``r16_release_2_0_first_layout.rst``, ``r17_release_1_2_rebuilt.rst``,
 ``r18_port_budgets_and_repair_margin.rst``, ``r19_release_2_0_signoff.rst``,
 ``r20_release_2_1_outline_and_buffering.rst``, ``r21_release_2_1_signoff.rst``,
-``r22_release_2_0_rebuilt.rst``, ``r23_release_3_0_baseline.rst``, ``r24_release_3_0_closure.rst``, ``r26_release_2_1_rebuilt.rst``.
+``r22_release_2_0_rebuilt.rst``, ``r23_release_3_0_baseline.rst``, ``r24_release_3_0_closure.rst``, ``r25_release_3_0_signoff.rst``, ``r26_release_2_1_rebuilt.rst``.
 
 The flow's own runs on intermediate netlists, while its stages were written, have no rows or
 records here; their changes are in the commit messages of ``flow/``.

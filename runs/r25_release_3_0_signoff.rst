@@ -173,7 +173,20 @@ The SRAMs lead the flops by 1.11 ns on the routed wires at slow (late arrivals),
 the tree stage's estimate: routing adds more to the register tree than to the SRAM branch. The
 packer's write setup, the path that the lead costs, keeps +1.46 ns.
 
-@@RELEASE@@
+Release run
+-----------
+
+``signoff run signoff/glazing_ddm.toml --release --out build/signoff/release`` on the same build
+(1,118 s, status 0):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1110 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   SIGNOFF PASS glazing_ddm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release run's DRC left the kit's extra rules out, as it does above 10,000 cells; the whole
+sign-off run above ran them (3,737 s) and found nothing.
 
 Hand-off
 --------
