@@ -260,5 +260,5 @@ that every run starts empty. Stages redo when the content of their inputs change
 `signoff run --only lock,design,bench,mutants,coverage`, the trim loop bench,
 the layout through global placement, the equivalence proof of that placed netlist against the RTL,
 `signoff run --early` on the placed DEF, and the floorplan check. At `4bd642b` it passed in 6.8
-minutes from a fresh clone with an empty `HOME`, on a machine shared with R25's sign-off run;
-the commits after it change only documents and the layout pictures.
+minutes from a fresh clone with an empty `HOME`, on a machine shared with R25's sign-off run, and
+at `8d06d3f` in 6.6 minutes; the commits after that change only this README.
