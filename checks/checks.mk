@@ -143,7 +143,8 @@ POWER_DEF ?= $(POWER_RUN)/layout/final.def
 power-breakdown:
 	$(call CHECK_REPORT,timeout $(CHECK_TIMEOUT) python3 checks/power_breakdown.py --run $(POWER_RUN) \
 	  --def $(POWER_DEF) --lef $(CHECK_CELL_LEF) --lef $(CHECK_SRAM_LEF) --banks 25 \
-	  --report $(CHECK_OUT)/power_breakdown.rpt --tsv $(CHECK_OUT)/power_breakdown.tsv,power_breakdown)
+	  --report $(CHECK_OUT)/power_breakdown.rpt --tsv $(CHECK_OUT)/power_breakdown.tsv \
+  --detail-tsv $(CHECK_OUT)/power_breakdown_detail.tsv,power_breakdown)
 
 # ACTIVITY BY PHASE OF THE GROUP
 # One run of the bench's workload test on the RTL with a value dump, its toggles counted by unit

@@ -26,7 +26,9 @@ FILLER = re.compile(r'^sg13g2_(fill|decap)_')
 BUFFER = re.compile(r'^sg13g2_(buf|inv|dlygate)')
 # Names that the router gives the buffers of its repair. split* and wire* do not appear in every
 # layout, and remap* cells are logic that the router rebuilt, so they count as logic.
-REPAIR = re.compile(r'^(hold|rebuffer|split|load_slew|wire|fanout|input|output)\d+$')
+REPAIR_NAMES = ['rebuffer', 'fanout', 'load_slew', 'hold', 'input', 'output', 'split', 'wire']
+REPAIR = re.compile(r'^(%s)\d+$' % '|'.join(REPAIR_NAMES))
+REMAP = re.compile(r'^remap\d+$')
 
 # SIGN-OFF GROUPS
 # Each figure of the power check with the kinds it holds. Spare flops are sequential cells.
@@ -112,9 +114,69 @@ def read_table(path):
     return rows
 
 
+# SWITCHING ACTIVITY
+# Each setting maps instance.PIN, or a bare port name, to its toggle rate per second and duty. The
+# names are Tcl-quoted, so an unescaped $ or [ would be a substitution and is not accepted.
+SETTING = re.compile(r'^set "::so::activity\(((?:[^"\\$\[]|\\[^0-9A-Za-z])+)\)" \{(\S+) (\S+)\}$')
+BLOCK_LINES = 10
+HANDFUL = 5
+
+
+def read_activity(path):
+    require_file(path, 'activity file')
+    with open(path, newline='') as handle:
+        lines = handle.read().split('\n')
+    if lines[-1] != '':
+        raise CheckError('%s: line %d is cut off (the file does not end with a line end)' % (path, len(lines)))
+    lines.pop()
+    activity = {}
+    block = depth = None
+    blocks = 0
+
+    # The file ends in one foreach block that applies the settings. Its lines are skipped by brace
+    # depth, and a second block or one that stays open is an error.
+    for number, line in enumerate(lines, 1):
+        if block is None and line.startswith('foreach '):
+            block, depth = number, 0
+            blocks += 1
+            if blocks > 1:
+                raise CheckError('%s: line %d opens a second foreach block' % (path, number))
+        if block is not None:
+            bare = re.sub(r'\\.', '', line)
+            depth += bare.count('{') - bare.count('}')
+            if depth < 0:
+                raise CheckError('%s: line %d closes more braces than the block opened' % (path, number))
+            if depth == 0:
+                block = None
+            elif number - block >= BLOCK_LINES:
+                raise CheckError('%s: the foreach block of line %d is still open at line %d' % (path, block, number))
+            continue
+        if not line.strip():
+            continue
+
+        match = SETTING.match(line)
+        if not match:
+            raise CheckError('%s: line %d is not an activity setting: %r' % (path, number, line[:100]))
+        name = re.sub(r'\\(.)', r'\1', match.group(1))
+        try:
+            rate, duty = float(match.group(2)), float(match.group(3))
+        except ValueError:
+            raise CheckError('%s: line %d: unparsed number in %r' % (path, number, line[:100]))
+        if not (math.isfinite(rate) and math.isfinite(duty) and rate >= 0 and 0 <= duty <= 1):
+            raise CheckError('%s: line %d: rate %g or duty %g out of range' % (path, number, rate, duty))
+        if name in activity:
+            raise CheckError('%s: line %d sets %s a second time' % (path, number, name))
+        activity[name] = (rate, duty)
+    if block is not None:
+        raise CheckError('%s: the foreach block of line %d is not closed' % (path, block))
+    if not activity:
+        raise CheckError('%s: no activity settings' % path)
+    return activity
+
+
 # CELL PINS
 def read_lef(paths):
-    directions, classes = {}, {}
+    directions, classes, areas = {}, {}, {}
     for path in paths:
         require_file(path, 'LEF')
         macro = pin = None
@@ -127,13 +189,18 @@ def read_lef(paths):
                     macro, pin = words[1], None
                 elif macro and words[0] == 'CLASS' and pin is None:
                     classes[macro] = words[1]
+                elif macro and words[0] == 'SIZE' and pin is None:
+                    try:
+                        areas[macro] = float(words[1]) * float(words[3])
+                    except (IndexError, ValueError):
+                        raise CheckError('%s: unreadable SIZE of %s: %r' % (path, macro, line.strip()))
                 elif macro and words[0] == 'PIN':
                     pin = words[1]
                 elif macro and pin and words[0] == 'DIRECTION':
                     directions[macro, pin] = words[1]
                 elif words[0] == 'END' and len(words) > 1 and words[1] == macro:
                     macro = pin = None
-    return directions, classes
+    return directions, classes, areas
 
 
 # LAYOUT
@@ -211,6 +278,7 @@ class Layout:
         self.loads = defaultdict(list)
         self.outputs = defaultdict(list)
         self.inputs = defaultdict(list)
+        self.output_pins = defaultdict(list)
         self.clock_nets = set()
         self.port_nets = {}
         unknown = set()
@@ -233,6 +301,7 @@ class Layout:
                 if direction == 'OUTPUT':
                     self.drivers[net].append((instance, pin))
                     self.outputs[instance].append(net)
+                    self.output_pins[instance].append(pin)
                 else:
                     self.loads[net].append((instance, pin))
                     self.inputs[instance].append(net)
@@ -376,6 +445,56 @@ def clock_cones(layout, kinds, rows):
     return roots, gates
 
 
+def clock_levels(layout, kinds, rows):
+    """Per clock port: the level and parent of each tree cell and clock gate, and each one's sinks outside the tree."""
+    trees = {}
+    for port, net in sorted(layout.port_nets.items()):
+        if net not in layout.clock_nets or layout.drivers[net] != [('PIN', port)]:
+            continue
+        levels, parents, sinks, order = {}, {}, defaultdict(list), []
+        pending = [(net, None, 0)]
+        while pending:
+            current, parent, level = pending.pop(0)
+            for instance, pin in layout.loads[current]:
+                kind = kinds.get(instance)
+                if kind == 'clock_tree' or (kind == 'clock_gate' and pin == 'CLK'):
+                    if instance in levels:
+                        raise CheckError('clock tree cell %s is reached twice from port %s' % (instance, port))
+                    levels[instance], parents[instance] = level + 1, parent
+                    order.append(instance)
+                    pending += [(output, instance, level + 1) for output in layout.outputs[instance]]
+                elif kind == 'sram':
+                    sinks[parent].append('sram')
+                elif instance != 'PIN' and SEQUENTIAL.match(rows[instance][0]):
+                    sinks[parent].append('flop')
+                else:
+                    sinks[parent].append('other')
+        trees[port] = (order, levels, parents, sinks)
+    return trees
+
+
+def clock_branches(order, parents, sinks, kinds):
+    """Branch of each tree cell: a clock gate, behind one, feeding SRAMs only, or the free register tree."""
+    reach = {name: set(sinks[name]) for name in order}
+    for name in reversed(order):
+        if parents[name] is not None:
+            reach[parents[name]] |= reach[name]
+    branches = {}
+    for name in order:
+        parent = parents[name]
+        if kinds[name] == 'clock_gate':
+            branches[name] = 'clock gates'
+        elif parent is not None and branches[parent] in ('clock gates', 'behind clock gates'):
+            branches[name] = 'behind clock gates'
+        elif reach[name] == {'sram'}:
+            branches[name] = 'SRAM branch'
+        elif not reach[name]:
+            branches[name] = 'no sinks'
+        else:
+            branches[name] = 'register tree, free'
+    return branches
+
+
 # REGISTER BANKS
 def bank_of(name):
     return re.sub(r'\[[^\]]*\]', '', name.split('$')[0])
@@ -400,13 +519,17 @@ def main():
     parser.add_argument('--banks', type=int, default=15, help='register banks listed')
     parser.add_argument('--report', help='copy of the report')
     parser.add_argument('--tsv', help='unit and kind table as tab-separated values')
+    parser.add_argument('--activity', help="switching activity that sign-off's power check read "
+                                           "(default: the run's activity/activity.tcl)")
+    parser.add_argument('--detail-tsv', help='repair, tie and clock tree tables as tab-separated values')
     arguments = parser.parse_args()
 
     report = read_report(os.path.join(arguments.run, 'report.json'))
     arguments.layout = arguments.layout or os.path.join(arguments.run, 'layout', 'final.def')
     figures = report['figures']
     rows = read_table(os.path.join(arguments.run, 'power', 'instances.tsv'))
-    directions, classes = read_lef(arguments.lef or [CELL_LEF, SRAM_LEF])
+    activity = read_activity(arguments.activity or os.path.join(arguments.run, 'activity', 'activity.tcl'))
+    directions, classes, areas = read_lef(arguments.lef or [CELL_LEF, SRAM_LEF])
     components, ports, nets = read_def(arguments.layout)
     lines = []
     problems = []
@@ -444,6 +567,18 @@ def main():
     kinds = {name: kind_of(name, cell, classes, layout) for name, (cell, _) in rows.items()}
     units, rules = assign_units(rows, kinds, layout)
 
+    # ACTIVITY OF EACH OUTPUT
+    # Ties, spares and fillers may lack a setting, and are then taken as not toggling.
+    rates, missing = {}, []
+    for name in rows:
+        found = [activity.get('%s.%s' % (name, pin)) for pin in layout.output_pins[name]]
+        if None in found and kinds[name] not in ('filler', 'spare_tie'):
+            missing.append(name)
+        rates[name] = max([entry[0] for entry in found if entry], default=0.0)
+    if len(missing) > HANDFUL:
+        problems.append('%d instances have a connected output without an activity setting, e.g. %s'
+                        % (len(missing), ', '.join(sorted(missing)[:EXAMPLES])))
+
     # SUMS
     by_unit_kind = defaultdict(lambda: [0, [0.0] * 4])
     by_unit = defaultdict(lambda: [0, [0.0] * 4])
@@ -462,6 +597,9 @@ def main():
 
     out('instances %d, of which %d fillers; power %.3f mW' % (total[0], by_kind['filler'][0], 1e3 * total[1][3]))
     out('units assigned: %s' % ', '.join('%s %d' % item for item in sorted(rules.items())))
+    shown = ' (%s, taken as not toggling)' % ', '.join(sorted(missing)) if 0 < len(missing) <= HANDFUL else ''
+    out('activity settings %d; instances other than fillers, ties and spares with an output that has none: %d%s'
+        % (len(activity), len(missing), shown))
     out('')
     out('POWER BY UNIT AND KIND (mW, total)')
     header = '%-22s' % 'unit' + ''.join('%15s' % kind_names[kind] for kind, _ in KINDS) + '%10s %6s' % ('total', '%')
@@ -560,6 +698,173 @@ def main():
         out('%-62s %6d %9.3f %9.3f %9.4f' % (bank, len(names), internal, power_of(names), power_of(names) / len(names)))
     out('%d banks, %d flops, %.3f mW' % (len(banks), sum(len(names) for names in banks.values()),
                                           1e3 * by_kind['flop'][1][3]))
+    out('')
+
+    def area_of(names):
+        unknown = sorted({rows[name][0] for name in names} - set(areas))
+        if unknown:
+            raise CheckError('no LEF gives the SIZE of %s' % ', '.join(unknown[:EXAMPLES]))
+        return sum(areas[rows[name][0]] for name in names)
+
+    def share(part, whole):
+        return '%.1f' % (100 * part / whole) if whole else '-'
+
+    detail = ['section\tgroup\tlevel\tcells\tarea_um2\tpower_mw\ttoggling_cells\ttoggling_area_um2\t'
+              'toggling_power_mw\tdetail']
+
+    def detail_row(section, group, level, names, toggling, text):
+        detail.append('\t'.join([section, group, str(level), str(len(names)), '%.2f' % area_of(names),
+                                 '%.6f' % power_of(names), str(len(toggling)), '%.2f' % area_of(toggling),
+                                 '%.6f' % power_of(toggling), text]))
+
+    # REPAIR AND TIE CELLS BY KIND
+    groups = defaultdict(list)
+    for name, kind in kinds.items():
+        if kind == 'repair':
+            groups[REPAIR.match(name).group(1)].append(name)
+        elif TIE.match(rows[name][0]):
+            groups['tie, spare clusters' if name.startswith('spare_') else 'tie, logic'].append(name)
+        if REMAP.match(name):
+            groups['remap'].append(name)
+    order = REPAIR_NAMES + ['tie, logic', 'tie, spare clusters', 'remap']
+    renamed = Counter(kinds[name] for name in rows if REPAIR.match(name) and kinds[name] != 'repair')
+    repair_power = power_of([name for name, kind in kinds.items() if kind == 'repair'])
+    buckets = ['0', '1', '2', '3-7', '8', 'over 8']
+
+    def bucket(count):
+        return buckets[count] if count < 3 else '3-7' if count <= 7 else '8' if count == 8 else 'over 8'
+
+    tie_loads = {group: Counter(bucket(sum(len(layout.loads[net]) for net in layout.outputs[name]))
+                                for name in groups[group]) for group in order if group.startswith('tie')}
+
+    out('REPAIR AND TIE CELLS BY KIND')
+    out('Ties of the logic and of the spare clusters are listed apart. Remap cells are logic that the router')
+    out('rebuilt and count as logic above. A cell toggles when one of its outputs has a rate above 0.')
+    out('%-22s %7s %11s %9s %8s %7s %7s %11s' % ('kind', 'cells', 'area um2', 'power mW', 'toggling', '% cells',
+                                                 '% area', 'toggling mW'))
+    toggling_of = {}
+    for group in order:
+        names = groups[group]
+        toggling = [name for name in names if rates[name] > 0]
+        toggling_of[group] = toggling
+        out('%-22s %7d %11.1f %9.3f %8d %7s %7s %11.3f'
+            % (group, len(names), area_of(names), power_of(names), len(toggling), share(len(toggling), len(names)),
+               share(area_of(toggling), area_of(names)), power_of(toggling)))
+        loads = tie_loads.get(group)
+        detail_row('repair_tie', group, '-', names, toggling,
+                   ' '.join('%s:%d' % (label, loads[label]) for label in buckets) if loads is not None else '')
+    repair = [name for group in REPAIR_NAMES for name in groups[group]]
+    toggling = [name for group in REPAIR_NAMES for name in toggling_of[group]]
+    out('%-22s %7d %11.1f %9.3f %8d %7s %7s %11.3f'
+        % ('hold, repair in all', len(repair), area_of(repair), power_of(repair), len(toggling),
+           share(len(toggling), len(repair)), share(area_of(toggling), area_of(repair)), power_of(toggling)))
+    out('cells with a repair name in another kind: %d%s' % (sum(renamed.values()), ''.join(
+        ', %s %d' % (kind_names[kind], count) for kind, count in sorted(renamed.items()))))
+    out('')
+    out('%-22s %s' % ('loads per tie cell', ''.join('%8s' % label for label in buckets)))
+    for group, loads in tie_loads.items():
+        out('%-22s %s' % (group, ''.join('%8d' % loads[label] for label in buckets)))
+    out('ties that drive a single pin: %s' % ', '.join('%s %d' % (group.split(', ')[1], loads['1'])
+                                                        for group, loads in tie_loads.items()))
+    out('')
+
+    # TOGGLING SHARE OF REPAIR POWER
+    out('TOGGLING SHARE OF THE HOLD, REPAIR POWER (%.3f mW)' % repair_power)
+    for group in order:
+        names, toggling = groups[group], toggling_of[group]
+        if not names:
+            out('%-22s no cells' % group)
+            continue
+        where = ('%s %% of the hold, repair power' % share(power_of(toggling), repair_power) if group in REPAIR_NAMES
+                 else 'not part of the hold, repair power')
+        out('%-22s %.3f of %.3f mW on toggling nets (%s %%), %s' % (group, power_of(toggling), power_of(names),
+                                                                    share(power_of(toggling), power_of(names)), where))
+    out('')
+
+    # CLOCK TREE BY BRANCH AND LEVEL
+    trees = clock_levels(layout, kinds, rows)
+    if not trees:
+        problems.append('no port drives a clock net, so no clock tree was walked')
+    placed, direct, others = {}, Counter(), Counter()
+    for port, (cells, levels, parents, sinks) in trees.items():
+        if 1 not in levels.values():
+            problems.append('the clock tree of port %s has no cell at level 1 (sink pins on the port net: %d)'
+                            % (port, len(sinks[None])))
+        branches = clock_branches(cells, parents, sinks, kinds)
+        for name in cells:
+            placed[name] = (port, branches[name], levels[name], sum(1 for sink in sinks[name] if sink != 'other'))
+        direct[port] = len(sinks[None])
+        others[port] = sum(sinks[name].count('other') for name in cells)
+    for name, kind in kinds.items():
+        if kind in ('clock_tree', 'clock_gate') and name not in placed:
+            placed[name] = ('-', 'not reached from a clock port', 0, 0)
+    ports = sorted(trees, key=lambda port: -sum(1 for entry in placed.values() if entry[0] == port))
+    ports += ['-'] if any(entry[0] == '-' for entry in placed.values()) else []
+    branch_order = ['register tree, free', 'clock gates', 'behind clock gates', 'SRAM branch', 'no sinks',
+                    'not reached from a clock port']
+    by_level, by_branch = defaultdict(list), defaultdict(list)
+    for name, (port, branch, level, _) in placed.items():
+        by_level[port, branch, level].append(name)
+        by_branch[port, branch].append(name)
+    still = sorted(name for name in placed if rates[name] <= 0)
+
+    def masters(names):
+        counts = Counter(rows[name][0].replace('sg13g2_', '') for name in names)
+        return ', '.join('%s x%d' % item for item in sorted(counts.items(), key=lambda item: (-item[1], item[0])))
+
+    def leaf_line(names):
+        leaves = [name for name in names if placed[name][3]]
+        sinks = sum(placed[name][3] for name in leaves)
+        return len(leaves), sinks, '%.1f' % (sinks / len(leaves)) if leaves else '-'
+
+    out('CLOCK TREE BY BRANCH AND LEVEL')
+    out('Level 1 is the cell on the net of the clock port. A clock gate takes a level of its own, so the cells')
+    out('that it drives are one level below it. Leaves drive flops or SRAMs directly.')
+    out('%-32s %5s %6s %9s %9s %6s %6s %6s  %s' % ('branch', 'level', 'cells', 'area um2', 'power mW', 'rate 0',
+                                                  'leaves', 'sinks', 'masters'))
+    for port in ports:
+        for branch in branch_order:
+            for level in sorted(level for key_port, key_branch, level in by_level
+                                if (key_port, key_branch) == (port, branch)):
+                names = by_level[port, branch, level]
+                label = '%s / %s' % (port, branch) if port != '-' else branch
+                leaves, sinks, _ = leaf_line(names)
+                out('%-32s %5d %6d %9.1f %9.3f %6d %6d %6d  %s'
+                    % (label, level, len(names), area_of(names), power_of(names),
+                       sum(1 for name in names if rates[name] <= 0), leaves, sinks, masters(names)))
+                detail_row('clock_tree', label, level, names, [name for name in names if rates[name] > 0],
+                           masters(names))
+    out('')
+    out('%-32s %6s %9s %9s %6s %6s %10s' % ('branch', 'cells', 'area um2', 'power mW', 'rate 0', 'leaves',
+                                            'sinks/leaf'))
+    for port in ports:
+        for branch in branch_order:
+            if (port, branch) in by_branch:
+                names = by_branch[port, branch]
+                leaves, _, mean = leaf_line(names)
+                out('%-32s %6d %9.1f %9.3f %6d %6d %10s'
+                    % ('%s / %s' % (port, branch) if port != '-' else branch, len(names), area_of(names),
+                       power_of(names), sum(1 for name in names if rates[name] <= 0), leaves, mean))
+        names = [name for name, entry in placed.items() if entry[0] == port]
+        if port != '-':
+            leaves, _, mean = leaf_line(names)
+            out('%-32s %6d %9.1f %9.3f %6d %6d %10s' % ('%s tree in all' % port, len(names), area_of(names),
+                                                        power_of(names), sum(1 for name in names if rates[name] <= 0),
+                                                        leaves, mean))
+    names = list(placed)
+    leaves, sinks, mean = leaf_line(names)
+    out('%-32s %6d %9.1f %9.3f %6d %6d %10s' % ('clock trees in all', len(names), area_of(names), power_of(names),
+                                                len(still), leaves, mean))
+    kind_cells = [name for name, kind in kinds.items() if kind in ('clock_tree', 'clock_gate')]
+    out('clock tree and clock gates kinds: %d cells, %.3f mW' % (len(kind_cells), power_of(kind_cells)))
+    leaf_levels = Counter(placed[name][2] for name in names if placed[name][3])
+    out('leaf cells %d, %d sinks, mean %s sinks per leaf, at levels %s'
+        % (leaves, sinks, mean, ', '.join('%d x%d' % item for item in sorted(leaf_levels.items())) or 'none'))
+    out('clock cells whose output has rate 0: %d%s'
+        % (len(still), ' (%s)' % ', '.join(still[:EXAMPLES]) if still else ''))
+    out('pins on a clock port net itself: %s; other sinks (neither flop nor SRAM): %s'
+        % (', '.join('%s %d' % (port, direct[port]) for port in sorted(trees)),
+           ', '.join('%s %d' % (port, others[port]) for port in sorted(trees))))
 
     print('\n'.join(lines))
     for problem in problems:
@@ -571,6 +876,9 @@ def main():
     if arguments.tsv:
         with open(arguments.tsv, 'w') as handle:
             handle.write('\n'.join(tsv) + '\n')
+    if arguments.detail_tsv:
+        with open(arguments.detail_tsv, 'w') as handle:
+            handle.write('\n'.join(detail) + '\n')
     print(verdict)
     return 1 if problems else 0
 

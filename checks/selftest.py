@@ -235,6 +235,23 @@ def power_breakdown():
         ('power breakdown missing run', run('no_such', case('power_clean/layout.def')), False,
          'sign-off report not found'),
         ('power breakdown missing DEF', run('power_clean', case('no_such.def')), False, 'DEF not found'),
+        ('power breakdown repair kinds', run('power_clean'), True,
+         'rebuffer                     1         7.3     0.005        1   100.0   100.0       0.005'),
+        ('power breakdown tie loads', run('power_clean'), True,
+         'ties that drive a single pin: logic 1, spare clusters 1'),
+        ('power breakdown clock levels', run('power_clean'), True, 'leaf cells 3, 5 sinks, mean 1.7 sinks per leaf'),
+        ('power breakdown clock branches', run('power_branches'), True,
+         'clk / SRAM branch                    2      1      23.6     0.400      0      1      1  buf_8 x1'),
+        ('power breakdown behind a clock gate', run('power_branches'), True,
+         'clk / behind clock gates             3      1      14.5     0.050      0      1      1  buf_4 x1'),
+        ('power breakdown garbled activity', run('power_activity_garbled'), False,
+         'line 5 is not an activity setting'),
+        ('power breakdown missing activity', run('power_clean') + ['--activity', case('no_such.tcl')], False,
+         'activity file not found'),
+        ('power breakdown outputs without activity', run('power_activity_short'), False,
+         '6 instances have a connected output without an activity setting'),
+        ('power breakdown clock tree without a root', run('power_no_root'), False,
+         'the clock tree of port clk has no cell at level 1'),
     ]
 
 

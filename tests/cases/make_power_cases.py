@@ -50,12 +50,21 @@ NETS = [
 ]
 PORTS = [('clk', 'INPUT', 'CLOCK'), ('start', 'INPUT', 'SIGNAL'), ('held', 'OUTPUT', 'SIGNAL')]
 
+# ACTIVITY
+# Toggle rate per second and duty of each net, given to every pin on it. The ties stay still.
+RATES = {'clk': (3.0e8, 0.5), 'clknet_0_clk': (3.0e8, 0.5), 'clknet_leaf_0_clk': (3.0e8, 0.5),
+         'gated': (1.2e7, 0.48), 'start': (4.0e5, 0.1), 'start_buffered': (4.0e5, 0.1),
+         'count0': (2.0e7, 0.5), 'count0_far': (2.0e7, 0.5), 'next0': (1.5e7, 0.4), 'next0_held': (1.5e7, 0.4),
+         'next1': (1.0e7, 0.5), 'count1': (1.0e7, 0.5), 'stored': (3.0e6, 0.3), 'low': (0.0, 0.0),
+         'held': (2.0e5, 0.6), 'spare_00_low0': (0.0, 0.0), 'clk_loose': (0.0, 0.0),
+         'clknet_sram': (3.0e8, 0.5), 'gated_buffered': (1.2e7, 0.48)}
+
 
 def escaped(name):
     return name.replace('[', '\\[').replace(']', '\\]')
 
 
-def layout(cells):
+def layout(cells, nets=NETS):
     lines = ['# Written by tests/cases/make_power_cases.py.', 'VERSION 5.8 ;', 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', 'DESIGN small ;', 'UNITS DISTANCE MICRONS 1000 ;',
              'DIEAREA ( 0 0 ) ( 400000 400000 ) ;', 'COMPONENTS %d ;' % len(cells)]
     for index, (name, cell) in enumerate(cells):
@@ -64,13 +73,27 @@ def layout(cells):
     for name, direction, use in PORTS:
         lines.append('    - %s + NET %s + DIRECTION %s + USE %s' % (name, name, direction, use))
         lines.append('      + PLACED ( 0 %d ) E ;' % (100000 + 1000 * len(lines)))
-    lines += ['END PINS', 'NETS %d ;' % len(NETS)]
-    for name, use, connections in NETS:
+    lines += ['END PINS', 'NETS %d ;' % len(nets)]
+    for name, use, connections in nets:
         pins = ' '.join('( %s %s )' % (escaped(instance) if instance != 'PIN' else instance, pin)
                         for instance, pin in connections)
         lines.append('    - %s %s + USE %s' % (name, pins, use))
         lines.append('      + ROUTED Metal2 ( 1000 1000 ) ( 1000 5000 ) ;')
     lines += ['END NETS', 'END DESIGN']
+    return '\n'.join(lines) + '\n'
+
+
+def activity(nets, skip=()):
+    lines = []
+    for name, _, connections in nets:
+        rate, duty = RATES[name]
+        for instance, pin in connections:
+            if instance in skip:
+                continue
+            key = pin if instance == 'PIN' else '%s.%s' % (instance, pin)
+            key = key.replace('$', '\\$').replace('[', '\\[').replace(']', '\\]')
+            lines.append('set "::so::activity(%s)" {%g %g}' % (key, rate, duty))
+    lines += ['foreach name [array names ::so::activity] {', '    lappend ::so::names $name', '}']
     return '\n'.join(lines) + '\n'
 
 
@@ -96,10 +119,13 @@ def report(cells, layout_text, power_offset_mw=0.0):
     }, indent=1) + '\n'
 
 
-def write_case(name, table_text, report_text, layout_text):
+def write_case(name, table_text, report_text, layout_text, activity_text):
     folder = os.path.join(HERE, name)
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(os.path.join(folder, 'power'))
+    os.makedirs(os.path.join(folder, 'activity'))
+    with open(os.path.join(folder, 'activity', 'activity.tcl'), 'w') as handle:
+        handle.write(activity_text)
     with open(os.path.join(folder, 'power', 'instances.tsv'), 'w') as handle:
         handle.write(table_text)
     with open(os.path.join(folder, 'report.json'), 'w') as handle:
@@ -111,20 +137,49 @@ def write_case(name, table_text, report_text, layout_text):
 def main():
     layout_text = layout([(cell[0], cell[1]) for cell in CELLS])
     clean = table(CELLS)
-    write_case('power_clean', clean, report(CELLS, layout_text), layout_text)
+    settings = activity(NETS)
+    write_case('power_clean', clean, report(CELLS, layout_text), layout_text, settings)
 
     # FAULTY COPIES
     # The table cut off inside its last line.
-    write_case('power_cut', clean[:-20], report(CELLS, layout_text), layout_text)
+    write_case('power_cut', clean[:-20], report(CELLS, layout_text), layout_text, settings)
     # The SRAM row left out, the figures still those of the whole table.
     without_sram = [cell for cell in CELLS if cell[1] != 'RM_IHPSG13_1P_256x64_c2_bm_bist']
-    write_case('power_no_sram', table(without_sram), report(CELLS, layout_text), layout_text)
+    write_case('power_no_sram', table(without_sram), report(CELLS, layout_text), layout_text, settings)
     # The report's total 0.05 mW above the table's sum.
-    write_case('power_sum', clean, report(CELLS, layout_text, power_offset_mw=0.05), layout_text)
+    write_case('power_sum', clean, report(CELLS, layout_text, power_offset_mw=0.05), layout_text, settings)
     # One value that is not a number.
     lines = clean.split('\n')
     lines[5] = '\t'.join(lines[5].split('\t')[:3] + ['-'] + lines[5].split('\t')[4:])
-    write_case('power_unparsed', '\n'.join(lines), report(CELLS, layout_text), layout_text)
+    write_case('power_unparsed', '\n'.join(lines), report(CELLS, layout_text), layout_text, settings)
+
+    # One activity setting cut short after its name.
+    lines = settings.split('\n')
+    lines[4] = lines[4].split(')')[0]
+    write_case('power_activity_garbled', clean, report(CELLS, layout_text), layout_text, '\n'.join(lines))
+    # No setting for the pins of six instances.
+    unset = ['clkbuf_leaf_0_clk', '_100_', '_101_', 'rebuffer1', 'hold2', 'input3']
+    write_case('power_activity_short', clean, report(CELLS, layout_text), layout_text, activity(NETS, unset))
+    # The clock port wired straight to the SRAM, the root buffer left on a net of its own.
+    loose = [('clk', 'CLOCK', [('PIN', 'clk'), ('u_alpha.u_sram.u_macro', 'A_CLK')]),
+             ('clk_loose', 'CLOCK', [('clkbuf_0_clk', 'A')])]
+    loose += [(name, use, [pin for pin in connections if pin != ('u_alpha.u_sram.u_macro', 'A_CLK')])
+              for name, use, connections in NETS if name != 'clk']
+    loose_text = layout([(cell[0], cell[1]) for cell in CELLS], loose)
+    write_case('power_no_root', clean, report(CELLS, loose_text), loose_text, activity(loose))
+
+    # BRANCHES OF THE CLOCK TREE
+    # A buffer of its own for the SRAM and one behind the clock gate.
+    cells = CELLS + [('clkbuf_sram_0', 'sg13g2_buf_8', 2.0e-4, 2.0e-4, 5.0e-10, 'clock'),
+                     ('clkbuf_gated_0', 'sg13g2_buf_4', 3.0e-5, 2.0e-5, 3.0e-10, 'clock')]
+    moved = [('u_alpha.u_sram.u_macro', 'A_CLK'), ('u_beta.held[0]$_DFFE_PP_', 'CLK')]
+    nets = [(name, use, [pin for pin in connections if pin not in moved]) for name, use, connections in NETS]
+    nets[1][2].append(('clkbuf_sram_0', 'A'))
+    nets[3][2].append(('clkbuf_gated_0', 'A'))
+    nets += [('clknet_sram', 'CLOCK', [('clkbuf_sram_0', 'X'), moved[0]]),
+             ('gated_buffered', 'CLOCK', [('clkbuf_gated_0', 'X'), moved[1]])]
+    branch_text = layout([(cell[0], cell[1]) for cell in cells], nets)
+    write_case('power_branches', table(cells), report(cells, branch_text), branch_text, activity(nets))
 
 
 if __name__ == '__main__':
