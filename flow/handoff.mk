@@ -5,12 +5,12 @@
 # content of the layout's files, not their dates.
 
 # RELEASE
-# make handoff writes the views of the release that the main line builds, 3.0, from the routed
+# make handoff writes the views of the release that the main line builds, 3.1, from the routed
 # database in build/flow with the parasitics of its sign-off run. Earlier releases' views come from
-# their own commits (make release RELEASE=2.1 RELEASE_GOALS='signoff handoff').
-HANDOFF_RELEASE ?= 3.0
-ifneq ($(HANDOFF_RELEASE),3.0)
-$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE): this commit builds release 3.0; release $(HANDOFF_RELEASE)'s views come from its own commit with make release RELEASE=$(HANDOFF_RELEASE) RELEASE_GOALS='signoff handoff')
+# their own commits (make release RELEASE=3.0 RELEASE_GOALS='signoff handoff').
+HANDOFF_RELEASE ?= 3.1
+ifneq ($(HANDOFF_RELEASE),3.1)
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE): this commit builds release 3.1; release $(HANDOFF_RELEASE)'s views come from its own commit with make release RELEASE=$(HANDOFF_RELEASE) RELEASE_GOALS='signoff handoff')
 endif
 HANDOFF_DIR ?= build/handoff
 HANDOFF_FROM ?= build/flow

@@ -72,3 +72,16 @@ min = 0.333
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.08
+
+# POWER AND AREA RECOVERY
+# Release 3.1, release 3.0 cycle for cycle with what the function and the timing don't need taken
+# out: the workload's power 2% and the cell area 2.4% below release 3.0's sign-off. The power goal
+# has a figure name of its own, so that a miss can be listed without covering the 85 mW goal.
+[[goal]]
+figure = "power_recovery_mw"
+value = "power_mw"
+max = 67.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 765000
