@@ -8,7 +8,7 @@ beside the first trials of release 3.1 (R27).
 
 Run: ``make release RELEASE=3.0`` in ``/work/main`` at ``106ba7c``, with ``build/`` a link under
 ``/var/cache`` and the worktree's own ``build/`` empty. The worktree was at ``a72bcfb`` with no
-changes. It started at 03:03 and ended before 04:50 with status 0. DRC took 96 minutes of it, on a
+changes. It started at 03:03 and ended at 04:47 with status 0. DRC took 96 minutes of it, on a
 machine shared with up to five trial flows and their sign-off runs.
 
 The worktree has no locked files beside it, so the sign-off run read the lock check as not
