@@ -355,6 +355,9 @@ set ::ledger_index 0
 proc record_cells {stage step} {
   global reports
   file mkdir $reports/cells
+  if {$::ledger_index == 0} {
+    file delete {*}[glob -nocomplain $reports/cells/${stage}_*.txt]
+  }
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set counts [dict create]

@@ -28,9 +28,14 @@ proc mean_arrival {iterms} {
 
 # CLOCK TREES
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters take at most eight sinks.
-# Trunk nets (those that reach no sink) are routed on Metal4 and Metal5.
+# Trunk nets (those that reach no sink) are routed on Metal4 and Metal5. The tree aims at a slew
+# of 0.15 ns at the registers at the slow corner, well inside sign-off's 150 ps at typical, and
+# spends at most 0.25 ns of skew. At the builder's own aim of 84 ps and a skew of up to a tenth
+# of the period, release 3.0's tree had 11 levels, 1,105 buffers (399 of them buf_8) and
+# 0.49 ns of skew, and drew 8.04 mW; its deepest levels fed the free flops, which the builder
+# delayed to match the gated branches and to lend setup skew.
 unset_dont_touch [spare_flops]
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers -sink_clustering_size 8
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers -sink_clustering_size 8 -max_slew 0.15 -max_skew 0.25
 set_dont_touch [spare_flops]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -50,10 +55,13 @@ puts [format "CTS tree latency clk %.3f axi_aclk %.3f sram %.3f ns" \
 # The SRAMs are clocked 0.8 to 1.0 ns ahead of the flops' mean arrival, aiming at 0.9 ns: the
 # write hold on A_DIN needs 0.8 ns, the read path gains what is more, and the packer's write
 # setup, the shortest path that the lead costs, keeps more than 0.5 ns (specification, timing
-# margins at the SRAMs). They get a branch of their own off the root buffer's output: one buffer for each
-# row of SRAMs (the chirp store's six, the packer's two) at the middle of the row's clock pins,
-# and one buffer beside each SRAM's clock pin. No wire of the branch loads a net of the
-# register tree.
+# margins at the SRAMs). They get a branch of their own off the clk pin: a buffer beside the pin,
+# one buffer for each row of SRAMs (the chirp store's six, the packer's two) at the middle of the
+# row's clock pins, and one buffer beside each SRAM's clock pin. No wire of the branch loads a net
+# of the register tree.
+# Release 3.0's branch started at the register tree's root buffer, which stands some 500 um from
+# the pin, and its SRAMs arrived 0.76 to 0.96 ns after the edge depending on the tree. A tree of
+# 1.52 ns at this stage then left a lead of 0.68 ns, which no size of the row buffers mended.
 # In release 2.1 each SRAM's buffer climbed the register tree to the first trunk net with room,
 # and four of them came to rest on the tree's only first-level net, whose buffer the tree
 # builder had sized as a buf_8 for three loads. With the wires to four SRAMs across the die that
@@ -61,13 +69,7 @@ puts [format "CTS tree latency clk %.3f axi_aclk %.3f sram %.3f ns" \
 # and every flop's insertion delay grew with it (2.04 ns against 1.73 ns at sign-off).
 set sram_lead 0.9
 set sram_aim [expr {$core_latency - $sram_lead}]
-set root_net NULL
-foreach term [[[$block findBTerm clk] getNet] getITerms] {
-  if {[$term isInputSignal] && [string match sg13g2_buf* [[[$term getInst] getMaster] getName]]} {
-    set root_net [[[$term getInst] findITerm X] getNet]
-  }
-}
-if {$root_net eq "NULL"} { error "no root buffer on the clk port" }
+set port_net [[$block findBTerm clk] getNet]
 
 proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -88,7 +90,7 @@ dict for {row pins} $rows {
     lappend xs $x
     lappend ys $y
     $pin disconnect
-    $pin connect $root_net
+    $pin connect $port_net
   }
   set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap pin $pins {sta::db_to_sta_pin $pin}] \
     -buffer_name clkbuf_sram_$row -net_name clknet_sram_$row]
@@ -106,6 +108,37 @@ dict for {row pins} $rows {
     $sram_buffer setPlacementStatus PLACED
   }
 }
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set sram_root [insert_buffer -buffer_cell sg13g2_buf_16 \
+  -load_pins [lmap {buffer pins} $row_buffers {sta::db_to_sta_pin [$buffer findITerm A]}] \
+  -buffer_name clkbuf_sram_root -net_name clknet_sram_root]
+set sram_root [sta::sta_to_db_inst $sram_root]
+$sram_root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [[$block getCoreArea] yMin]
+$sram_root setPlacementStatus PLACED
+
+# The tree cells that drove only SRAM clock pins drive nothing now, and go with the buffers above
+# them that fed nothing else (15 cells on release 3.0).
+set idle_buffers {}
+while {true} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [lsearch -exact $idle_buffers [$inst getName]] >= 0} { continue }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] == 1} {
+      lappend idle $inst
+    }
+  }
+  if {[llength $idle] == 0} { break }
+  foreach inst $idle {
+    lappend idle_buffers [$inst getName]
+    set net [[$inst findITerm X] getNet]
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  }
+}
+puts "CTS [llength $idle_buffers] tree cells without a load removed"
+
 # The new cells stand where their pins are and are legalized before the tree cells are moved off
 # the Metal4 straps below, which moves them by whole sites. One left at its pin's position came
 # back over a strap when the rows were legalized, and its trunk reached it over 1.1 um of Metal3.

@@ -181,8 +181,9 @@ puts [format "PLACE %d spare cells in %d clusters (%.2f %% of %d logic cells), %
 # clock port), then cut into chains of equal length. A third of the links between two branches
 # needed hold buffers for the skew between them, against one link in three hundred within a
 # branch; tiles keep the links short, where one group per branch over the whole die had made the
-# scan wires 60% longer. A chain never ends
-# on the first stage of a synchronizer (a flop whose D comes from the other clock, a port
+# scan wires 60% longer. Tiles of 120 um take 8% off the scan wire of 240 um tiles, and the
+# links toggle with the flops' outputs in the workload. A chain never ends on the first stage
+# of a synchronizer (a flop whose D comes from the other clock, a port
 # or a tie cell): such a tail trades places with the last flop before it that is none.
 # Spare flops are chained like the others, and their tied D keeps them off the tails too, so
 # a change may make any of them a first stage.
@@ -249,7 +250,7 @@ foreach inst [$block getInsts] {
 if {$unclocked > 0} { error "$unclocked scan flops on no single known clock" }
 
 set band [um 60]
-set scan_tile [um 240]
+set scan_tile [um 120]
 set ordered [branch_order $core_flops $band $scan_tile]
 set chains {}
 set chain_count 7
@@ -315,6 +316,85 @@ close $report
 set_dont_touch [spare_flops]
 estimate_parasitics -placement
 record_cells 3_place scan_and_spares
+
+# TIE NETS BY PLACE
+# Synthesis and the floorplan group a constant's pins eight to a tie cell in netlist order, so
+# one tie net can reach across the die. The slew repair then gave 1,653 of release 3.0's 2,391
+# tie cells a single pin each. The pins of each value are grouped here by halving the placed
+# pins along their longer side until a group holds at most eight, and each group gets one tie
+# cell at its centre. Spare clusters keep their own ties.
+# The slew repair gives every SRAM input on a tie net a tie cell of its own, which made 1,649 of
+# the single-pin ties. Those nets are held once grouped: eight pins along one SRAM edge take
+# about 20 um of wire, and a constant needs no buffering.
+proc tie_groups {points} {
+  set count [llength $points]
+  if {$count <= $::tie_max_loads} { return [list $points] }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set groups [expr {($count + $::tie_max_loads - 1) / $::tie_max_loads}]
+  set split [expr {int(round($count * double($groups / 2) / $groups))}]
+  return [concat [tie_groups [lrange $points 0 [expr {$split - 1}]]] [tie_groups [lrange $points $split end]]]
+}
+
+set tie_pins [dict create sg13g2_tiehi {} sg13g2_tielo {}]
+set old_ties 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $tie_cells || [string match spare_* [$inst getName]]} { continue }
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} { continue }
+    set net [$term getNet]
+    if {[llength [$net getBTerms]] > 0} { error "tie net [$net getName] drives a port" }
+    foreach load [$net getITerms] {
+      if {$load eq $term} { continue }
+      lassign [$load getAvgXY] found x y
+      if {!$found} {
+        set box [[$load getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      dict lappend tie_pins $master [list $x $y $load]
+      $load disconnect
+    }
+    odb::dbNet_destroy $net
+  }
+  odb::dbInst_destroy $inst
+  incr old_ties
+}
+set new_ties 0
+set sram_ties {}
+dict for {master points} $tie_pins {
+  set cell [$db findMaster $master]
+  set value [expr {$master eq "sg13g2_tiehi" ? "high" : "low"}]
+  foreach group [tie_groups $points] {
+    set tie [odb::dbInst_create $block $cell tie_${value}_$new_ties]
+    set net [odb::dbNet_create $block tie_${value}_net_$new_ties]
+    [$tie findITerm [expr {$value eq "high" ? "L_HI" : "L_LO"}]] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      lassign $point x y load
+      $load connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $tie setLocation [expr {$sum_x / [llength $group] - [$cell getWidth] / 2}] \
+      [expr {$sum_y / [llength $group] - [$cell getHeight] / 2}]
+    $tie setPlacementStatus PLACED
+    if {[lsearch -exact [lmap point $group {[[[lindex $point 2] getInst] getMaster] isBlock}] 1] >= 0} {
+      lappend sram_ties [$tie getName] [$net getName]
+    }
+    incr new_ties
+  }
+}
+set_dont_touch $sram_ties
+puts "PLACE tie cells by place: $old_ties before, $new_ties after, [expr {[llength $sram_ties] / 2}] of them held at SRAM pins"
+estimate_parasitics -placement
+record_cells 3_place tie_groups
+
 buffer_ports
 record_cells 3_place buffer_ports
 repair_slew $slew_margin

@@ -81,10 +81,12 @@ route_detailed $reports/route_drc.rpt
 # so slew, setup and hold are repaired once more and the touched nets are routed again. Each
 # scene reads the wires with sign-off's capacitance for its corner (extract_routed). The slew
 # margin was set while the slow corner's larger capacitance was not read here, and stays. The
-# hold margin keeps 0.05 ns above the hold goal of 0.08 ns: on the FFT input ports, timed from the
-# registers' mean arrival, sign-off read 0.03 ns less hold than this repair aimed at.
+# hold margin keeps 0.02 ns above the hold goal of 0.08 ns. Since release 3.0 this stage reads
+# hold as sign-off does (0.113 ns against 0.1126 ns on release 3.1's first candidate); release 3.0
+# kept 0.05 ns for the 0.03 ns by which the FFT ports had read kinder here, and 120 hold cells
+# went on ends that met the goal.
 set routed_slew_margin 15
-set routed_hold_margin 0.13
+set routed_hold_margin 0.10
 
 # The router's own extraction gave some clock leaf nets a sixth of the via resistance that
 # sign-off reads (106 against 645 ohms on one), which hid up to 0.08 ns of hold at the fast
@@ -95,6 +97,41 @@ read_port_budgets
 report_stage detailed_route
 record_cells 5_route detailed_route
 global_route -start_incremental
+
+# PLACER BUFFERS ON ROUTED WIRES
+# Global placement buffers nets while the cells are half spread. A placer buffer goes where the
+# routed wires show that it doesn't pay: the nets on either side of it have eight loads or fewer
+# together, and every path through it keeps the routed setup margin plus 0.3 ns and the hold
+# margin plus 0.1 ns. A net that one removal joins is left alone by the next, and the slew, setup
+# and hold repairs below add back what the joined nets need. Buffers at SRAM pins stay: without
+# them two SRAM outputs drove up to 92 fF at sign-off's slow corner, over their 64 fF limit,
+# which the slew repair here does not see.
+set joined {}
+set placer_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} { continue }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [dict exists $joined $input] || [dict exists $joined $output]} { continue }
+  if {[llength [$input getBTerms]] + [llength [$output getBTerms]] > 0} { continue }
+  set at_sram 0
+  foreach term [concat [$input getITerms] [$output getITerms]] {
+    if {[[[$term getInst] getMaster] isBlock]} { set at_sram 1 }
+  }
+  if {$at_sram} { continue }
+  if {[llength [$input getITerms]] + [llength [$output getITerms]] - 3 > 8} { continue }
+  set pin [sta::db_to_sta_pin [$inst findITerm X]]
+  if {[get_property $pin slack_max] < $routed_setup_margin + 0.3} { continue }
+  if {[get_property $pin slack_min] < $routed_hold_margin + 0.1} { continue }
+  dict set joined $input 1
+  dict set joined $output 1
+  lappend placer_buffers [$inst getName]
+}
+if {[llength $placer_buffers] > 0} {
+  remove_buffers [get_cells $placer_buffers]
+}
+puts "ROUTE [llength $placer_buffers] placer buffers removed on the routed wires"
+record_cells 5_route placer_buffers
 repair_slew $routed_slew_margin
 record_cells 5_route routed_repair_design
 repair_timing -setup -setup_margin $routed_setup_margin
@@ -145,17 +182,21 @@ if {[llength $stray_nets] > 0} {
 puts "ROUTE [llength $stray_nets] stray wires routed again: $stray_before um before,\
   [wire_microns $stray_nets] um after, [llength [strays [um 20]]] left outside their guides"
 
-# SLEW ON THE FINAL WIRES
+# SLEW AND HOLD ON THE FINAL WIRES
 # Wires that the last routes drew anew are extracted once more as sign-off reads them, and any
-# net whose slew now breaks the limit less the margin is buffered and routed again.
+# net whose slew now breaks the limit less the margin is buffered and routed again. Hold is
+# repaired once more on the same wires: the stray routes and these buffers took up to 0.04 ns
+# from the hold repaired above.
 extract_routed 5_route_final
 set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_slew $routed_slew_margin
 record_cells 5_route final_repair_design
+repair_hold $routed_hold_margin
+record_cells 5_route final_repair_hold
 detailed_placement
 global_route -end_incremental
-puts "ROUTE [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] slew buffers on the final wires"
+puts "ROUTE [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] slew and hold buffers on the final wires"
 route_detailed $reports/route_drc.rpt
 
 # TRUNK PIN ACCESS
