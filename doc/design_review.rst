@@ -8,7 +8,8 @@ requirements and the specification alone, after its first routed layout (R16); r
 keep what that review found and the risks that the plan itself names. Rows O-1 to O-9 keep the
 risks of release 2.1's new outline and the faults found in its plan before the outline was frozen.
 Rows G-1 to G-10 keep the risks of release 3.0, the 150 MHz grade, and the five faults that
-the grade's own plan review found (G-1 to G-5). The table keeps every fault
+the grade's own plan review found (G-1 to G-5). Rows RC-1 to RC-10 keep the risks of release 3.1,
+the power and area recovery, and the five faults that its own plan review found (RC-1 to RC-5). The table keeps every fault
 found, with the fix now in the specification and the test or run that covers it. Testbench runs are named by their plusarg. The
 model self-check is ``python3 model/glz_model.py --selftest``.
 
@@ -415,3 +416,70 @@ model self-check is ``python3 model/glz_model.py --selftest``.
      - minor
      - Measured: power, IR drop and current density at 150 MHz.
      - power and IR checks and the current density check of R25
+   * - RC-1
+     - A power goal whose sources don't add up: the plan's estimates for the tree, the scan wire,
+       the synthesis aim and the placer buffers come from other releases and other placements.
+     - serious
+     - Each source was measured on release 3.0's own layout before a change (power by kind and
+       unit, repair kinds with their toggling share, the tree by branch and level), and each change
+       against R25 on its own.
+     - R27 (sources, T1 to T12, C1 to C10)
+   * - RC-2
+     - Hold cells and scan wire are one trade: a shorter scan order costs hold cells on links that
+       cross clock branches.
+     - moderate
+     - Orders judged by scan wire, hold cells on scan links and power together; by place alone
+       (T5) took the wire to 155 mm and the hold cells to 728, branch order in 120 um tiles to
+       194.5 mm with 33 more scan hold cells.
+     - R27 T5, T6; ``flow/layout_figures.py``
+   * - RC-3
+     - The full period as a synthesis aim trades every spare picosecond for area, and the layout's
+       repairs take it back.
+     - moderate
+     - The full period was not used. An aim by group (87.27% with margins on the estimator,
+       correlator and band combiner) was tried and not kept: the repairs took back all but
+       2,315 um^2, and setup fell under the goal with the recovery flow.
+     - R27 T4, C5
+   * - RC-4
+     - The SRAM lead is read at the tree stage, but routing adds more to the register tree than to
+       the SRAM branch, so the routed lead is longer.
+     - moderate
+     - Both are given; the window of 0.8 to 1.0 ns holds on the tree stage's estimate, and the
+       routed lead (0.98 ns at slow) is reported.
+     - R27; clock check of R29
+   * - RC-5
+     - A pending row on ``power_mw`` would cover both the 85 mW goal and the recovery's goal.
+     - minor
+     - The recovery's goal reads ``power_mw`` under the figure name ``power_recovery_mw``.
+     - goals check of R29
+   * - RC-6
+     - A slower slew aim lengthens the tree after routing and can break the insertion-delay bound
+       and the 0.1 ns match of the two clocks at fast.
+     - moderate
+     - Measured on every trial; T8 read 1.90 ns and a fast gap of 0.121 ns on release 3.0's
+       placement. C9 reads 1.736 ns and 0.050 ns.
+     - clock check of R29
+   * - RC-7
+     - Tie nets at SRAM inputs are held, so the slew repair no longer looks at them.
+     - minor
+     - Eight pins along one SRAM edge take about 20 um of wire and never switch; sign-off's
+       electrical check times them.
+     - electrical check of R29; clock check's tie count
+   * - RC-8
+     - Placer buffers taken out on routed wires load their drivers more; two SRAM outputs broke
+       their 64 fF limit in T7, which the flow's repair does not see.
+     - serious
+     - Buffers at SRAM pins stay; the slew, setup and hold repairs follow the removal.
+     - R27 T7; electrical check of R29
+   * - RC-9
+     - Hold is repaired to 0.02 ns over the goal, so any step after the last hold repair that moves
+       wires can leave hold under the goal (C4: +0.080 ns in the flow).
+     - moderate
+     - Hold is repaired once more on the final wires; the routed stages read hold as sign-off does.
+     - R27 C4, C9; slack check of R29
+   * - RC-10
+     - The SRAM branch starts on the ``clk`` port's net, which then drives two buffers.
+     - minor
+     - The branch's buffer stands beside the pin; sign-off's electrical and clock checks cover
+       the port net.
+     - electrical and clocks checks of R29

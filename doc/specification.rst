@@ -847,9 +847,10 @@ Scan
 
 Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 6 hold ``clk``
 flops and chain 7 the ``axi_aclk`` flops, so no chain crosses a domain. The chains are stitched by
-location after the first global placement: a serpentine over tiles of 240 um, and within each tile
+location after the first global placement: a serpentine over tiles of 120 um, and within each tile
 the flops of one clock branch (a clock gate's or the free tree) together, so that few links cross
-the skew between branches. None ends on the first stage of a synchronizer. The spare flops are
+the skew between branches. Release 2.1 and 3.0 used tiles of 240 um; the smaller tiles take the
+scan wire from 210 to 197 mm, and the links toggle with the flops' outputs in the workload. None ends on the first stage of a synchronizer. The spare flops are
 stitched in with the others.
 ``scan_out`` is tied to 0 in the RTL. The SRAM enables are forced off while ``scan_en`` is 1.
 
@@ -916,7 +917,10 @@ Every SRAM sits behind ``glz_sram_256x64`` (ports ``clk``, ``enable``, ``write``
 ``address[7:0]``, ``write_data[63:0]``, ``write_mask[63:0]``, ``scan_en``, ``read_data[63:0]``).
 It ties A_MEN = enable and not scan_en, A_WEN = write, A_REN = not write, A_BM = write_mask and
 A_DLY = 1, and every A_BIST input to 0, the BIST clock included. Synthesis shares the tie cells so
-that none drives more than eight pins. Read data appears after the edge that samples the address
+that none drives more than eight pins. Once the cells are placed, the tie nets of each value are
+grouped again by place, eight pins to a tie cell at the middle of its pins, and the groups at SRAM
+inputs are held. Without that the slew repair gave each of the 206 tied inputs of an SRAM a tie
+cell of its own (1,649 tie cells in release 3.0, 12,000 um^2). Read data appears after the edge that samples the address
 and is captured by a register in the next cycle, with no logic between the SRAM pin and that
 register.
 
@@ -1208,6 +1212,18 @@ together within 240 um tiles, because a third of the links between two branches 
 cells. From the clock tree on, the repairs also time the shift mode. The routed block has 1,233
 fewer cells, 13,105 um^2 less cell area and 0.21 mW less power than release 2.0's flow gave on the
 same outline, with no setup margin spent.
+
+Release 3.1 takes out of release 3.0 what the function and the timing don't need, on the same
+netlist (R27). The tie nets are grouped by place after the scan chains, and the SRAM inputs keep
+eight pins to a tie cell. The tree aims at a slower slew and a bounded skew (see Clocking), and
+its SRAM branch starts at the pin. A placer buffer goes once the routed wires show that its nets
+keep the fanout limit and its paths the margins, and the slew repair puts back what the joined
+nets need. The scan tiles are 120 um. Hold is repaired to 0.02 ns over the goal, once more on the
+final wires, since the routed stages read hold as sign-off does. The workload's power falls from
+68.39 to 66.55 mW (the clock tree from 8.04 to 6.45 mW) and the cell area from 784,167 to
+764,321 um^2. Synthesis still aims at 80% of the period: an aim set by group took 5,556 um^2 out
+of the netlist, and the layout's repairs took back all but 2,315 um^2 of it while the setup margin
+fell, so it was not kept.
 
 Floorplan
 =========
@@ -1593,23 +1609,47 @@ Clocking
 ========
 
 The ``clk`` trunk starts at its pin on the bottom edge, runs on Metal4 and Metal5 into the spine
-and through the corridor to the upper-left region. The tree builder makes the whole tree, with
+and through the corridor to the upper-left region. The tree builder makes the register tree, with
 clusters of at most eight sinks, and the trunk nets are routed on Metal4 and Metal5.
 
-The eight SRAM clock pins hang on a branch of their own off the root buffer's output: one buffer
-for each row of SRAMs (the chirp store's six, the packer's two) at the middle of the row's clock
-pins, and one beside each SRAM's pin. The row buffers are sized so that the SRAMs are clocked
-0.8 to 1.0 ns ahead of the flops' mean arrival on the tree stage's estimate, aiming at 0.9 ns
-(see the SRAM margins). No wire of that branch loads a net of the register tree. In release 2.1
-each SRAM's buffer climbed the register tree instead, and four came to rest on its only
-first-level net, whose buffer the tree builder had sized for three loads; that stage took
+The tree's structure is set from the sinks' placement by three bounds, and the builder chooses
+levels and sizes within them:
+
+* Leaf clusters of at most eight sinks, Liberty's fanout limit. The 5,703 sinks take about 800
+  leaves of seven sinks each.
+* A slew of 0.15 ns at the register clock pins at the slow corner. Sign-off allows 150 ps at
+  typical, where the same tree reads about 0.1 ns. At the builder's own aim of 84 ps the leaves
+  and the levels above them were sized one step up (399 ``buf_8`` against 294), and the tree drew
+  8.04 mW in release 3.0.
+* At most 0.25 ns of skew, own and lent to setup. Without a bound the builder lent up to 0.49 ns,
+  and the free flops sat two to three levels below the gated ones. Their deepest two levels drew
+  2.7 mW for 836 flops.
+
+On release 3.1's placement the tree has 8 levels and 958 buffers at the tree stage (986 routed),
+draws 6.45 mW and spreads over 1.34 to 1.64 ns there. Tree buffers that drove only SRAM clock pins
+before the SRAM branch took them are removed with the buffers above them that fed nothing else.
+
+The eight SRAM clock pins hang on a branch of their own off the ``clk`` pin: a buffer beside the
+pin, one buffer for each row of SRAMs (the chirp store's six, the packer's two) at the middle of
+the row's clock pins, and one beside each SRAM's pin. The row buffers are sized so that the SRAMs
+are clocked 0.8 to 1.0 ns ahead of the flops' mean arrival on the tree stage's estimate, aiming at
+0.9 ns (see the SRAM margins). No wire of that branch loads a net of the register tree. In
+release 3.0 the branch started at the register tree's root buffer, some 500 um from the pin, and
+the SRAMs arrived 0.76 to 0.96 ns after the edge; a tree of 1.52 ns then left a lead of 0.68 ns.
+The routed wires add more to the register tree than to the branch, so the lead reads 0.1 to
+0.2 ns longer at slow after routing (release 3.1: 0.89 ns at the tree stage, 0.98 ns routed). In
+release 2.1 each SRAM's buffer climbed the register tree instead, and four came to rest on its
+only first-level net, whose buffer the tree builder had sized for three loads; that stage took
 0.43 ns on the routed layout (0.23 ns in release 2.0), and every flop's insertion delay rose with
 it to 2.04 ns (1.73 ns in release 2.0).
 
-The mean insertion delay of the ``clk`` flops is at most 2.0 ns at the slow corner at sign-off
-(R24: 1.85 ns). The 5% derates act on the part of the tree that launch and capture do not share:
-on the SRAM paths everything below the root buffer, between flops the levels below their common
-branch. A tree of 2.0 ns therefore costs the SRAM paths about 0.14 ns and paths between flops up
+The mean insertion delay of the ``clk`` flops is at most 1.846 ns at the slow corner at sign-off,
+release 3.0's figure (R25). The slew aim lengthens the tree after routing, so this bound, not the
+power, limits the aim.
+
+The 5% derates act on the part of the tree that launch and capture do not share: on the SRAM
+paths everything below the ``clk`` pin, between flops the levels below their common branch. A
+tree of 2.0 ns therefore costs the SRAM paths about 0.14 ns and paths between flops up
 to about 0.15 ns, which the margins above and the timing plan allow for; each 0.1 ns more costs
 about another 0.01 ns.
 
@@ -1681,7 +1721,7 @@ Margins
      - 5% of the 6.6667 ns period, release 3.0's goal
    * - hold, fast corner
      - +0.08 ns
-     - release 3.0's goal; the routed repair aims at +0.13 ns
+     - release 3.0's goal; the routed repair aims at +0.10 ns, once more on the final wires
    * - SRAM read path, slow
      - 1.35 ns
      - useful skew 0.9 ns, access 5.30 ns, at 6.6667 ns (1.98 ns at 7.2727 ns with 0.8 ns)
@@ -1689,8 +1729,8 @@ Margins
      - +0.09 ns slow, +0.12 ns fast
      - lead 0.9 ns; closed by hold repair where the wires take it
    * - ``clk`` insertion delay
-     - at most 2.0 ns
-     - slow corner, sign-off's mean over the flops
+     - at most 1.846 ns
+     - slow corner, sign-off's mean over the flops; release 3.0's figure, which release 3.1 keeps
    * - trim latency
      - 2 cycles
      - 25 edges against the bound of 27
@@ -1743,5 +1783,9 @@ Risks
 * The 150 MHz grade (release 3.0). The residual estimator's shared multiplier keeps about +0.6 ns
   at zero skew, and the skew between its clock gate's branch and the free tree moves it by a
   quarter of a nanosecond from one layout to the next.
+* The recovery (release 3.1). The tree's slew aim and the insertion-delay bound pull against each
+  other, and the same settings gave 1.60 to 1.93 ns on different placements. Hold is repaired to
+  0.02 ns over the goal, so a flow change that moves the final wires after the last hold repair
+  shows at sign-off.
 * Die width. Below about 0.60 mm^2 of cells the corridor shrinks under 130 um and the crossing
   buses need TopMetal1.

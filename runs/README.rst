@@ -266,6 +266,24 @@ cell area.
      - 0
      - 0
      - 2,654.40 x 1,327.20 um, 766,268 um^2 cells after routing
+   * - R27 release 3.1 sources and trials (T1 to T12, C1 to C10)
+     - ``88782c2`` to ``db6b444`` (worktrees)
+     - GDS and ``signoff run --only slack,clocks,power,electrical`` on each trial; candidate C9
+     - C9 +0.464
+     - 0
+     - C9 +0.102
+     - 0
+     - n/a
+     - 2,654.40 x 1,327.20 um, C9 764,321 um^2 cells after routing
+   * - R28 release 3.0 rebuilt with ``make release RELEASE=3.0``
+     - ``a72bcfb`` (from ``106ba7c``)
+     - GDS, whole sign-off: SIGNOFF PASS (29 passed, lock not applicable); all thirteen project checks passed; layout byte for byte R25's
+     - +0.578
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 2,654.40 x 1,327.20 um, 784,167 um^2 cells after routing
 
 R05 passed every check but record: routing and DRC (with the kit's extra rules) with no marker,
 mutants (26 of 30, 18 of 20), timing, LVS, gate-level simulation, and IR drop at 0.11% with the
@@ -286,7 +304,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_routed_signoff.rst``,
 ``r15_power_breakdown.rst``, ``r16_release_2_0_first_layout.rst``, ``r17_release_1_2_rebuilt.rst``,
 ``r18_port_budgets_and_repair_margin.rst``, ``r19_release_2_0_signoff.rst``,
 ``r20_release_2_1_outline_and_buffering.rst``, ``r21_release_2_1_signoff.rst``,
-``r22_release_2_0_rebuilt.rst``, ``r23_release_3_0_baseline.rst``, ``r24_release_3_0_closure.rst``, ``r25_release_3_0_signoff.rst``, ``r26_release_2_1_rebuilt.rst``.
+``r22_release_2_0_rebuilt.rst``, ``r23_release_3_0_baseline.rst``, ``r24_release_3_0_closure.rst``, ``r25_release_3_0_signoff.rst``, ``r26_release_2_1_rebuilt.rst``,
+``r27_release_3_1_sources.rst``, ``r28_release_3_0_rebuilt.rst``.
 
 The flow's own runs on intermediate netlists, while its stages were written, have no rows or
 records here; their changes are in the commit messages of ``flow/``.
