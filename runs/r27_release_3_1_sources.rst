@@ -197,7 +197,8 @@ made again from the start; C10's was not.
 What each source gave
 ---------------------
 
-* Tie cells (T1): 1,455 fewer tie cells and 11,935 um^2 on R25's flow; no power. The SRAM
+* Tie cells (T1): 1,455 fewer tie cells (10,560 um^2), and 11,935 um^2 less cell area in all on
+  R25's flow, the rest from the tree and repairs on the new placement; no power of their own. The SRAM
   inputs take 274 tie cells instead of 1,649; no tie cell drives a single pin.
 * Clock tree: the skew bound alone (T2) saved 0.45 mW of clock power, the slew aim alone (T8)
   1.68 mW, both together 1.4 to 2.0 mW depending on the placement. Levels fell from 11 to 8 and

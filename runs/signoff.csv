@@ -10,6 +10,7 @@ glazing_ddm,hold_slack_ns,0.101919
 glazing_ddm,max_delays_ns,25.1
 glazing_ddm,period_ns,6.6667
 glazing_ddm,power_mw,66.5537
+glazing_ddm,power_recovery_mw,66.5537
 glazing_ddm,setup_slack_ns,0.463923
 glazing_ddm,synth_cells,41238
 glazing_ddm,timed_endpoints,25349
