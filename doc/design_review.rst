@@ -446,40 +446,40 @@ model self-check is ``python3 model/glz_model.py --selftest``.
      - moderate
      - Both are given; the window of 0.8 to 1.0 ns holds on the tree stage's estimate, and the
        routed lead (0.98 ns at slow) is reported.
-     - R27; clock check of R29
+     - R27; clock check of R30
    * - RC-5
      - A pending row on ``power_mw`` would cover both the 85 mW goal and the recovery's goal.
      - minor
      - The recovery's goal reads ``power_mw`` under the figure name ``power_recovery_mw``.
-     - goals check of R29
+     - goals check of R30
    * - RC-6
      - A slower slew aim lengthens the tree after routing and can break the insertion-delay bound
        and the 0.1 ns match of the two clocks at fast.
      - moderate
      - Measured on every trial; T8 read 1.90 ns and a fast gap of 0.121 ns on release 3.0's
        placement. C9 reads 1.736 ns and 0.050 ns.
-     - clock check of R29
+     - clock check of R30
    * - RC-7
      - Tie nets at SRAM inputs are held, so the slew repair no longer looks at them.
      - minor
      - Eight pins along one SRAM edge take about 20 um of wire and never switch; sign-off's
        electrical check times them.
-     - electrical check of R29; clock check's tie count
+     - electrical check of R30; clock check's tie count
    * - RC-8
      - Placer buffers taken out on routed wires load their drivers more; two SRAM outputs broke
        their 64 fF limit in T7, which the flow's repair does not see.
      - serious
      - Buffers at SRAM pins stay; the slew, setup and hold repairs follow the removal.
-     - R27 T7; electrical check of R29
+     - R27 T7; electrical check of R30
    * - RC-9
      - Hold is repaired to 0.02 ns over the goal, so any step after the last hold repair that moves
        wires can leave hold under the goal (C4: +0.080 ns in the flow).
      - moderate
      - Hold is repaired once more on the final wires; the routed stages read hold as sign-off does.
-     - R27 C4, C9; slack check of R29
+     - R27 C4, C9; slack check of R30
    * - RC-10
      - The SRAM branch starts on the ``clk`` port's net, which then drives two buffers.
      - minor
      - The branch's buffer stands beside the pin; sign-off's electrical and clock checks cover
        the port net.
-     - electrical and clocks checks of R29
+     - electrical and clocks checks of R30

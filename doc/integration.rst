@@ -3,10 +3,11 @@ Integration notes
 =================
 
 ``glazing_ddm`` is placed once on the chip, between the range FFT and the radar-cube memory. These
-notes give what the chip must provide and what it receives. Figures are release 3.0's, from the
-whole sign-off run R25 and its project checks (``runs/``), unless a section names another
-release. Release 3.0 runs ``clk`` at 150 MHz (6.6667 ns) and ``axi_aclk`` at 75 MHz; release 2.1
-and earlier run them at 137.5 MHz and 68.75 MHz.
+notes give what the chip must provide and what it receives. Figures are release 3.1's, from the
+whole sign-off run R30 and its project checks and from R31, which repeated it and built the
+hand-off views (``runs/``), unless a section names another release. Releases 3.0 and 3.1 run
+``clk`` at 150 MHz (6.6667 ns) and ``axi_aclk`` at 75 MHz; release 2.1 and earlier run them at
+137.5 MHz and 68.75 MHz.
 
 Clocks
 ======
@@ -25,26 +26,27 @@ offset of its own. The insertion delays from the pins to the registers are:
      - Slow corner
      - Fast corner
    * - ``clk``, 5,526 flops
-     - 1.961 (1.824 to 2.140)
-     - 0.889 (0.818 to 1.012)
+     - 1.848 (1.679 to 1.997)
+     - 0.793 (0.704 to 0.893)
    * - ``clk``, 8 SRAM clock pins
-     - 0.851 (0.800 to 0.876)
-     - 0.373 (0.324 to 0.394)
+     - 0.871 (0.834 to 0.897)
+     - 0.367 (0.328 to 0.385)
    * - ``axi_aclk``, 169 flops
-     - 1.996 (1.991 to 2.008)
-     - 0.844 (0.838 to 0.847)
+     - 1.780 (1.773 to 1.789)
+     - 0.743 (0.738 to 0.747)
 
 These are the clock check's figures on the flow's extracted wires, with sign-off's capacitance for
-each corner and the 5% derates. Without the derate, sign-off's mean arrivals over the flops are
-1.846 ns (``clk``) and 1.887 ns (``axi_aclk``) at slow and 0.833 ns and 0.795 ns at fast, so the
-two clocks are 0.041 ns and 0.038 ns apart (the specification allows 0.1 ns; the clock check
-reads 0.035 ns and 0.046 ns late). The SRAMs are clocked on an early branch on purpose, about
-1.1 ns ahead of the flops' mean at slow on the routed wires (0.9 ns on the tree stage's
-estimate). Of the ``clk`` flops, those behind the 20 clock gates hang on the gates' branches,
+each corner and the 5% derates, for release 3.1. Without the derate, the mean arrivals over the
+flops (the mean of the check's late and early figures) are 1.736 ns (``clk``) and 1.683 ns
+(``axi_aclk``) at slow and 0.740 ns and 0.700 ns at fast, so the two clocks are 0.053 ns and
+0.040 ns apart (the specification allows 0.1 ns; the clock check reads 0.069 ns and 0.050 ns
+late). The SRAMs are clocked on an early branch on purpose, about 0.98 ns ahead of the flops' mean
+at slow on the routed wires (0.89 ns on the tree stage's estimate). Of the ``clk`` flops, those behind the 20 clock gates hang on the gates' branches,
 which the tree builder balances with the rest.
 
-Port budgets count from the mean arrival of the registers on port paths, as sign-off measures it:
-1.846 ns (slow) and 0.833 ns (fast) for ``clk``, 1.887 ns and 0.795 ns for ``axi_aclk``. The
+Port budgets count from the mean arrival of the registers on port paths, as sign-off measures it.
+Sign-off's means over the flops are 1.737 ns (slow) and 0.741 ns (fast) for ``clk``, 1.683 ns and
+0.700 ns for ``axi_aclk``. The
 Liberty views below carry these delays in their arcs, so the chip needs no latency of its own for
 the block.
 
@@ -101,11 +103,11 @@ above it. The block's own drop at 150 MHz, fed at the TopMetal2 crossings, is:
      - Block drop
      - Left to the chip's grid
    * - ``VDD``
-     - 0.88 mV (0.073%)
-     - 2.927% (35.1 mV)
+     - 0.81 mV (0.067%)
+     - 2.933% (35.2 mV)
    * - ``VSS``
-     - 1.12 mV (0.094%)
-     - 2.906% (34.9 mV)
+     - 0.98 mV (0.082%)
+     - 2.918% (35.0 mV)
 
 Spare cells
 ===========
@@ -116,7 +118,7 @@ logic rows, with 135 tie cells that hold their inputs. Each cluster has two scan
 each of ``sg13g2_mux2_1`` and ``sg13g2_buf_2``. 86 spare flops hang on the ``clk`` tree and 4 on the
 ``axi_aclk`` tree, and every spare flop is stitched into a scan chain, so a change that uses one
 changes neither a tree nor a chain. Every register of the estimator, the register file and the
-AXI slave has a cluster within 252 um (300 um allowed). The spares drive nothing and are no part
+AXI slave has a cluster within 254 um (300 um allowed; 253.7 um in release 3.1). The spares drive nothing and are no part
 of the function. ``glazing_ddm_spares.tsv`` lists each by name, master and position.
 
 Sequencer
@@ -134,6 +136,60 @@ Sequencer
 * The sequencer must latch ``trim_tx0`` and ``trim_tx1`` in the cycle where ``trim_valid`` is high
   and apply them from the group after the one in which it latched them. The loop's gain and
   stability are derived for exactly this delay.
+
+Release 3.1
+===========
+
+Release 3.1 is release 3.0 with less power and cell area, laid out anew from the same netlist.
+For the chip:
+
+* The clocks (``clk`` at 6.6667 ns, ``axi_aclk`` at 13.3334 ns, scan shift at 20 ns), the
+  function, every cycle count, the register map, the ID (0x474C5A02) and the port budgets in
+  nanoseconds are release 3.0's.
+* The outline, the notch, every pin's position, edge, layer and width and the pin order are
+  release 3.0's, so the chip's floorplan does not change. The hand-off's pin table equals release
+  3.0's byte for byte (R31).
+* The power grid's straps keep their places, so the chip's TopMetal2 straps cross them as before.
+* Every mask changes. The tie cells, the clock tree, the repairs and all routing are new, so a
+  metal-only change drawn for release 3.0 does not apply to it. The 450 spare cells and their
+  135 tie cells keep their names, masters and clusters; 250 of the 585 stand up to 15.35 um from
+  release 3.0's places (R31), and the spare table gives each position. The scan chains keep
+  their lengths and clock domains, while their order and their first and last flops change.
+* The timing views change with the tree. The ``clk`` flops' mean clock arrival is 1.737 ns at
+  slow by sign-off (release 3.0: 1.846 ns) and 0.741 ns at fast (0.833 ns), and the port delays' references
+  move with it. The Liberty views carry the new arcs.
+* The power falls by 1.83 mW at 150 MHz, and the supply current and the drop with it (below).
+
+Power and supply figures, from sign-off's power and IR checks on the workload at the typical
+corner (1.2 V, 25 C), at 150 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.1 (R30)
+     - Release 3.0 (R25)
+   * - workload power
+     - 66.55 mW
+     - 68.39 mW
+   * - mean current in ``VDD`` and out of ``VSS``
+     - 55.5 mA
+     - 57.0 mA
+   * - SRAMs
+     - 34.25 mW
+     - 34.25 mW
+   * - clock network
+     - 6.45 mW
+     - 8.04 mW
+   * - static drop, ``VDD``
+     - 0.81 mV (0.067%)
+     - 0.88 mV (0.073%)
+   * - static drop, ``VSS``
+     - 0.98 mV (0.082%)
+     - 1.12 mV (0.094%)
+   * - worst grid current density
+     - 10.8% of the kit's limit
+     - 16.4% of the kit's limit
 
 Release 3.0
 ===========
@@ -435,8 +491,8 @@ the block's pin:
   one for hold.
 
 The arrivals differ by corner, so each corner has its own SDC, and a chip flow must read each with
-the views of its corner. A single SDC would be 1.06 ns off for ``clk`` at the fast corner if it
-held the slow figures. The references and their arrivals (ns) are:
+the views of its corner. A single SDC would be 1.05 ns off for ``clk`` at the fast corner if it
+held the slow figures. The references and their arrivals (ns) in release 3.1 (R31) are:
 
 .. list-table::
    :header-rows: 1
@@ -447,24 +503,24 @@ held the slow figures. The references and their arrivals (ns) are:
      - ``axi_aclk`` reference
      - Early, late
    * - slow
-     - ``u_output_packer.fifo_data[930]``
-     - 1.7534, 1.9380
-     - ``u_axi_slave.req_address[7]``
-     - 1.7928, 1.9816
+     - ``u_chirp_store.delay_data[66]``
+     - 1.6503, 1.8241
+     - ``u_axi_slave.axi_arready``
+     - 1.5988, 1.7671
    * - typ
-     - ``u_band_combiner.band_tx0[69]``
-     - 1.1436, 1.2640
-     - ``u_axi_slave.axi_rdata[13]``
-     - 1.1246, 1.2430
+     - ``u_band_combiner.g_receiver[0].g_all_bands.sum02_i_q[16]``
+     - 1.0500, 1.1605
+     - ``u_axi_slave.req_address[3]``
+     - 0.9976, 1.1026
    * - fast
-     - ``u_output_packer.fifo_data[716]``
-     - 0.7911, 0.8744
-     - ``u_axi_slave.req_address[0]``
-     - 0.7552, 0.8347
+     - ``u_output_packer.fifo_data[267]``
+     - 0.7035, 0.7776
+     - ``u_axi_slave.w_data[21]``
+     - 0.6652, 0.7353
 
-The FFT inputs, for example, have a budget of 3.3 ns and so a ``-max`` of 5.2380 ns at slow,
-4.5640 ns at typ and 4.1744 ns at fast in release 3.0 (release 1.2: 5.1469, 4.5186 and
-4.1568 ns). The resets keep their plain delays in ``func``, since they
+The FFT inputs, for example, have a budget of 3.3 ns and so a ``-max`` of 5.1241 ns at slow,
+4.4605 ns at typ and 4.0776 ns at fast in release 3.1 (release 3.0: 5.2380, 4.5640 and
+4.1744 ns; release 1.2: 5.1469, 4.5186 and 4.1568 ns). The resets keep their plain delays in ``func``, since they
 are timed from the clock edge at their pins. In ``shift`` they count from the reference too.
 
 The arrivals are sign-off's, with each clock pin driven by ``sg13g2_buf_4`` as the common

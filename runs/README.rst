@@ -284,6 +284,33 @@ cell area.
      - 0
      - 0
      - 2,654.40 x 1,327.20 um, 784,167 um^2 cells after routing
+   * - R29 release 3.1, first clean sign-off from a fresh clone
+     - ``76f97d3``
+     - GDS, whole sign-off: SIGNOFF FAIL on record alone (``power_recovery_mw`` missing from ``signoff.csv``); all thirteen project checks passed
+     - +0.464
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 2,654.40 x 1,327.20 um, 764,321 um^2 cells after routing
+   * - R30 release 3.1 signed off from a fresh clone
+     - ``557c488``
+     - GDS, whole sign-off: SIGNOFF PASS (30 passed, lock and ten goals included); all thirteen project checks passed; layout byte for byte C9's
+     - +0.464
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 2,654.40 x 1,327.20 um, 764,321 um^2 cells after routing
+   * - R31 release 3.1 again on a new machine, release run and hand-off
+     - ``557c488``
+     - GDS, whole sign-off: SIGNOFF PASS (30 passed); release run passed; all thirteen project checks passed; views built and read back; layout byte for byte R30's
+     - +0.464
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 2,654.40 x 1,327.20 um, 764,321 um^2 cells after routing
 
 R05 passed every check but record: routing and DRC (with the kit's extra rules) with no marker,
 mutants (26 of 30, 18 of 20), timing, LVS, gate-level simulation, and IR drop at 0.11% with the
@@ -305,7 +332,9 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_routed_signoff.rst``,
 ``r18_port_budgets_and_repair_margin.rst``, ``r19_release_2_0_signoff.rst``,
 ``r20_release_2_1_outline_and_buffering.rst``, ``r21_release_2_1_signoff.rst``,
 ``r22_release_2_0_rebuilt.rst``, ``r23_release_3_0_baseline.rst``, ``r24_release_3_0_closure.rst``, ``r25_release_3_0_signoff.rst``, ``r26_release_2_1_rebuilt.rst``,
-``r27_release_3_1_sources.rst``, ``r28_release_3_0_rebuilt.rst``.
+``r27_release_3_1_sources.rst``, ``r28_release_3_0_rebuilt.rst``,
+``r29_release_3_1_first_signoff.rst``, ``r30_release_3_1_signoff.rst``,
+``r31_release_3_1_release_and_handoff.rst``.
 
 The flow's own runs on intermediate netlists, while its stages were written, have no rows or
 records here; their changes are in the commit messages of ``flow/``.
