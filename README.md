@@ -280,6 +280,6 @@ that every run starts empty. Stages redo when the content of their inputs change
 `.ci/run` installs what it needs and runs `make ci`: the testbench, mutants and coverage through
 `signoff run --only lock,design,bench,mutants,coverage`, the trim loop bench,
 the layout through global placement, the equivalence proof of that placed netlist against the RTL,
-`signoff run --early` on the placed DEF, and the floorplan check. At `4bd642b` it passed in 6.8
-minutes from a fresh clone with an empty `HOME`, on a machine shared with R25's sign-off run, and
-at `8d06d3f` in 6.6 minutes; the commits after that change only this README.
+`signoff run --early` on the placed DEF, and the floorplan check. At `76f97d3` it passed in
+4.9 minutes from a fresh clone with an empty `HOME`, and at `e04de53` (release 3.1's documents)
+in 3.1 minutes on R31's machine; the commits after that change only this README.
