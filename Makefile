@@ -123,12 +123,13 @@ RELEASE_COMMIT_1.2 := a4abbce
 RELEASE_COMMIT_2.0 := d76ace3
 RELEASE_COMMIT_2.1 := 56784d1
 RELEASE_COMMIT_3.0 := a72bcfb
+RELEASE_COMMIT_3.1 := 557c488
 RELEASE_GOALS ?= signoff
 RELEASE_TREE = build/releases/$(RELEASE)
 
 .PHONY: release
 release:
-	@test -n '$(RELEASE_COMMIT_$(RELEASE))' || { echo 'RELEASE is "$(RELEASE)": 1.0, 1.1, 1.2, 2.0, 2.1 or 3.0'; exit 1; }
+	@test -n '$(RELEASE_COMMIT_$(RELEASE))' || { echo 'RELEASE is "$(RELEASE)": 1.0, 1.1, 1.2, 2.0, 2.1, 3.0 or 3.1'; exit 1; }
 	git worktree prune
 	if [ -e $(RELEASE_TREE) ]; then git -C $(RELEASE_TREE) checkout --detach $(RELEASE_COMMIT_$(RELEASE)); \
 	  else mkdir -p $(dir $(RELEASE_TREE)) && git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE)); fi
