@@ -11,7 +11,8 @@ specification, and the reference model reproduces both bit for bit.
 
 The top has one parameter, ``CORR_RX`` (1 or 2), the number of receivers that feed the leakage
 correlators. It changes the estimator's values (P, L, eps and so the trims) but nothing in the
-timing or the cube words.
+timing or the cube words. The long-range derivative ``glazing_ddm_lr`` takes 512 bins a chirp
+instead of 256, and its differences are listed at the end of this document.
 
 Ports
 =====
@@ -757,3 +758,56 @@ Collisions
      - No response. The register is either fully written or unchanged.
    * - Core reset pulse shorter than an ``axi_aclk`` cycle
      - The slave still sees it (readys low, SLVERR for accesses in flight).
+
+Long-range derivative
+=====================
+
+``glazing_ddm_lr`` has ``glazing_ddm``'s ports, with the same names, widths, order, clocks, resets
+and timing budgets, and the same register map. It has the parameter ``CORR_RX`` (default 1) and
+takes 512 bins a chirp. Everything above holds for it with these differences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``glazing_ddm``
+     - ``glazing_ddm_lr``
+   * - bins a chirp
+     - 256
+     - 512
+   * - ``fft_last``
+     - bin 255 of every chirp
+     - bin 511 of every chirp
+   * - cycles a group, ``cube_ready`` high
+     - 1024
+     - 2048
+   * - cube words a group
+     - 512: TX0 bins 0 to 255, then TX1 bins 0 to 255
+     - 1024: TX0 bins 0 to 511, then TX1 bins 0 to 511
+   * - ``cube_last``
+     - word 511 of a group
+     - word 1023 of a group
+   * - start of chirp 3 (disable rules)
+     - edge that takes bin 255 of chirp 2
+     - edge that takes bin 511 of chirp 2
+   * - least spacing of update slots
+     - 1024 cycles
+     - 2048 cycles
+   * - ID register
+     - 0x474C5A02
+     - 0x474C5A82
+   * - P_MIN reset
+     - 0x00000100
+     - 0x00000200
+
+The transmitter-1 drain of a group runs while chirps 0 to 2 of the next group are taken, and
+``fft_ready`` follows the rules above with 512 bins. Edge 0 of the trim timing is the edge that
+takes bin 511 of chirp 3, and the trim latency stays 25 edges, against the bound of 27, in every
+group. GROUP_COUNT counts one update slot a group, as in the base.
+
+P(t) is the power summed over a group's bins, so it is twice the base's for the same signal. The
+reset value of P_MIN doubles with it and keeps the same mean power per bin. A P_MIN value written
+for ``glazing_ddm`` must be doubled for ``glazing_ddm_lr``. With ``CORR_RX`` = 2, P(t) can pass
+2^32, so POWER_TXt_HI can read 1. L_t doubles with P(t), and eps keeps its range and meaning, so
+a transmitter's trim moves by the same step for the same phase error.

@@ -62,7 +62,7 @@ Units and pipeline
      - axi_aclk
      - 500
    * - wrappers
-     - ``glz_sram_256x64``, ``glz_clock_gate``, ``glz_reset_sync``, ``glz_bit_sync``
+     - ``glz_sram``, ``glz_clock_gate``, ``glz_reset_sync``, ``glz_bit_sync``
      -
      - 150
 
@@ -70,6 +70,9 @@ The parameter ``CORR_RX`` (1 or 2) sets how many receivers, starting at receiver
 correlators. With one the block is about 28,000 cells and with two about 38,000. The first
 synthesis counts the cells and ``CORR_RX`` is set to the value nearest 32,000. It does not change
 the throughput, the latency or the cube words.
+
+A second parameter, ``BINS`` (256 or 512), is the number of bins a chirp. The base is built with
+256, its default, and the long-range derivative with 512 (see Long-range derivative).
 
 Planned size
 ------------
@@ -913,8 +916,10 @@ There are 20 gates, 17 of them new in release 2.0. Releases 1.0 to 1.2 had only 
 Memories
 ========
 
-Every SRAM sits behind ``glz_sram_256x64`` (ports ``clk``, ``enable``, ``write``,
+Every SRAM sits behind ``glz_sram`` (ports ``clk``, ``enable``, ``write``,
 ``address[7:0]``, ``write_data[63:0]``, ``write_mask[63:0]``, ``scan_en``, ``read_data[63:0]``).
+The module is defined in two files, one for each macro, and each level's file list names one of
+them. The base takes ``rtl/glz_sram_256x64.sv``.
 It ties A_MEN = enable and not scan_en, A_WEN = write, A_REN = not write, A_BM = write_mask and
 A_DLY = 1, and every A_BIST input to 0, the BIST clock included. Synthesis shares the tie cells so
 that none drives more than eight pins. Once the cells are placed, the tie nets of each value are
@@ -1789,3 +1794,155 @@ Risks
   shows at sign-off.
 * Die width. Below about 0.60 mm^2 of cells the corridor shrinks under 130 um and the crossing
   buses need TopMetal1.
+
+Long-range derivative
+=====================
+
+``glazing_ddm_lr`` is the lane of the long-range corner radar, whose range FFT gives 512 bins a
+chirp. It is built from the same RTL as ``glazing_ddm``, with ``BINS`` = 512, and keeps the
+function, streams, modes, clocks, ports and register map of release 3.1. The top module holds one
+instance of ``glazing_ddm`` named ``u_lane`` and passes ``CORR_RX`` down to it, so every instance
+name of the derivative starts with ``u_lane``. Its SRAMs are the eight
+``RM_IHPSG13_1P_512x64_c2_bm_bist``, in the same roles as in the base. Its first release is LR 1.0.
+
+The chapters above hold for the derivative with 512 bins in place of 256. This chapter gives
+every figure that changes, and the reasons why the rest does not.
+
+Bin count
+---------
+
+``BINS`` sets the items below and nothing else. At 256 the RTL gives release 3.1's netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``BINS`` = 256 (base)
+     - ``BINS`` = 512 (derivative)
+   * - bin counters and bin fields (ingress, chirp store, combiner, packer drain)
+     - 8 bits, last bin 255
+     - 9 bits, last bin 511
+   * - SRAM wrapper file and macro address
+     - ``rtl/glz_sram_256x64.sv``, 8 bits
+     - ``rtl/glz_sram_512x64.sv``, 9 bits
+   * - group length with ``cube_ready`` high
+     - 1024 cycles
+     - 2048 cycles
+   * - cube words a group
+     - 512
+     - 1024
+   * - ID register
+     - 0x474C5A02
+     - 0x474C5A82
+   * - P_MIN reset (register, configuration copy and shadow)
+     - 0x00000100
+     - 0x00000200
+
+Both SRAM files define the module ``glz_sram`` with the same ports, apart from the width of
+``address``. A level picks its macro by naming one of the two files in its file list. We keep the
+macro out of a generate branch, because a branch would add a scope to every macro instance name
+and move the base's netlist.
+
+Group and cube stream
+---------------------
+
+A group is four chirps of 512 bins, taken in bin order, chirp 0 first. ``fft_first`` is high on
+bin 0 of chirp 0 and ``fft_last`` on bin 511 of every chirp. Chirps 0 to 2 are written into the
+chirp store at address = bin, and chirp 3 reads it at the incoming bin. Each chirp-store SRAM
+therefore makes 512 writes and 512 reads a group, and each buffer SRAM the same.
+
+A group's output is 1024 cube words:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cube word
+     - Content
+   * - 0 to 511
+     - TX0 band of bins 0 to 511, sat16(rhe(B[TX0_BAND], 2)) per receiver
+   * - 512 to 1023
+     - TX1 band of bins 0 to 511, sat16(rhe(B[TX1_BAND], 2)) per receiver, ``cube_last`` on 1023
+
+The TX1 band is written to the buffer SRAMs at address = bin and drained once the group's 512th
+TX0 word has left the FIFO. The drain of group g runs in chirps 0 to 2 of group g+1, which give it
+1536 cycles for 512 words, and the lane takes no word of chirp 3 of g+1 until it has finished.
+With ``cube_ready`` high the lane takes one word every cycle, so a group takes 2048 cycles and
+sends 1024 words. The FIFO depth and the credit rule do not depend on the bin count.
+
+A group finished on the lane's own count after a marker mismatch, and a group closed with zeros
+by a disable, also give 1024 words. Chirp 3 starts at the edge that takes bin 511 of chirp 2, and
+the shadow is loaded when bin 0 of chirp 3 is taken. Update slots are at least 2048 cycles apart.
+
+Trim latency
+------------
+
+No stage between the input register and ``trim_valid`` depends on the bin count, so the edge
+table holds as it stands. Edge 0 is the edge that takes bin 511 of chirp 3 (or the last zero word
+of a disable), the update slot is at edge 24, and ``trim_valid`` rises at edge 25 and falls at
+edge 27. The trim latency is 25 edges in every group, as in the base, against the bound of 27.
+It does not depend on ``cube_ready``.
+
+Correlator widths
+-----------------
+
+The operands are clamped to +-2047, so one receiver adds at most 2 x 2047^2 = 8,380,418 to any sum
+in a bin. The correlator is the base's, with the same term and accumulator widths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 24 24 20
+
+   * - ``CORR_RX``
+     - Term width
+     - Largest sum, 256 bins
+     - Largest sum, 512 bins
+     - Accumulators
+   * - 1
+     - 24 bits
+     - 2,145,387,008 < 2^31
+     - 4,290,774,016 < 2^32
+     - 34 bits
+   * - 2
+     - 25 bits
+     - 4,290,774,016 < 2^32
+     - 8,581,548,032 < 2^33
+     - 34 bits
+
+The signed accumulators hold -(2^33) to 2^33 - 1, so the largest sum at 512 bins keeps 8,386,559
+to spare. The upper accumulator bits still step by at most one a bin, because the term width is
+unchanged. L_t adds at most four such sums, so abs(L_t) < 2^35 and it stays exact in 37 signed
+bits.
+
+Estimator normalization
+-----------------------
+
+P(t) doubles with the bin count. At 512 bins its leading one can sit at bit 32 with two receivers
+and at bit 31 with one, so lz reaches 1 and 2, where the base stops at 2 and 3. The estimator
+already covers the whole 34-bit range, and its RTL is the base's:
+
+* lz is counted over all 34 bits, and Pn, Y and idx are taken from P(t) << lz as before.
+* The RTL forms Ln by shifting L_t x 2^12 (49 bits) right by 33 - lz + s, a 6-bit count. At lz = 1
+  and s = 1 the count is 33, inside its range.
+* The range test compares abs(L_t) with P(t) x 2^(4+s) in 39 bits, which holds every 34-bit P(t).
+* A group that passes the range test has abs(L_t) < P(t) x 2^(4+s) < 2^(38-lz+s), so abs(Ln) < 2^17
+  and Ln fits in 18 signed bits for every P(t).
+
+For the same power and leakage per bin, P(t) and L_t both double, so eps, the trim step and the
+loop gain are those of the base. The trim loop bench takes twice the base's power range.
+
+P_MIN
+-----
+
+P_MIN is compared with P(t), the power summed over the group's bins and the correlated
+receivers. Its reset value is ``BINS`` (0x00000200 in the derivative), in the register, in the
+ingress copy and in the shadow, so the default threshold means the same mean power per bin as the
+base's 256. A value written for the base must be doubled for the derivative. With two receivers
+P(t) can exceed 2^32 at 512 bins, so bit 0 of POWER_TXt_HI can be set.
+
+ID
+--
+
+The ID register reads 0x474C5A82 in the derivative and 0x474C5A02 in the base. Bit 7 marks the
+512-bin lane, so the two differ in one bit of the read multiplexer's ID entry.

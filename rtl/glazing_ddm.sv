@@ -1,6 +1,7 @@
 // Doppler-division MIMO range lane with transmitter phase-trim loop.
 module glazing_ddm #(
-  parameter int CORR_RX = 1
+  parameter int CORR_RX = 1,
+  parameter int BINS = 256     // bins a chirp, 256 or 512
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -52,6 +53,7 @@ module glazing_ddm #(
 );
 
   localparam int FIFO_POINTER_BITS = 3;
+  localparam int BIN_BITS = $clog2(BINS);
 
   // Chains are stitched in layout, which drives these pins.
   assign scan_out = 8'd0;
@@ -106,7 +108,7 @@ module glazing_ddm #(
   logic [127:0] word_data;
   logic         word_valid;
   logic [1:0]   word_chirp;
-  logic [7:0]   word_bin;
+  logic [BIN_BITS-1:0] word_bin;
   logic         word_first;
   logic         word_last;
   logic         word_hold;
@@ -127,7 +129,8 @@ module glazing_ddm #(
   // INGRESS
   // The configuration shadow sits in the ingress, which sees bin 0 of chirp 3 arrive.
   glz_ingress #(
-    .FIFO_DEPTH (2 ** FIFO_POINTER_BITS)
+    .FIFO_DEPTH (2 ** FIFO_POINTER_BITS),
+    .BINS       (BINS)
   ) u_ingress (
     .clk              (clk),
     .rst_n            (core_reset_n),
@@ -173,9 +176,11 @@ module glazing_ddm #(
   logic         store_first;
   logic         store_last;
   logic         store_hold;
-  logic [7:0]   store_bin;
+  logic [BIN_BITS-1:0] store_bin;
 
-  glz_chirp_store u_chirp_store (
+  glz_chirp_store #(
+    .BINS (BINS)
+  ) u_chirp_store (
     .clk          (clk),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
@@ -202,14 +207,15 @@ module glazing_ddm #(
   logic                  band_first;
   logic                  band_last;
   logic                  band_hold;
-  logic [7:0]            band_bin;
+  logic [BIN_BITS-1:0]   band_bin;
   logic [151:0]          band_tx0;
   logic [151:0]          band_tx1;
   logic [38*CORR_RX-1:0] band_ea;
   logic [38*CORR_RX-1:0] band_eb;
 
   glz_band_combiner #(
-    .CORR_RX (CORR_RX)
+    .CORR_RX (CORR_RX),
+    .BINS    (BINS)
   ) u_band_combiner (
     .clk          (clk),
     .rst_n        (core_reset_n),
@@ -240,7 +246,8 @@ module glazing_ddm #(
 
   // OUTPUT PACKER
   glz_output_packer #(
-    .POINTER_BITS (FIFO_POINTER_BITS)
+    .POINTER_BITS (FIFO_POINTER_BITS),
+    .BINS         (BINS)
   ) u_output_packer (
     .clk        (clk),
     .rst_n      (core_reset_n),
@@ -369,7 +376,9 @@ module glazing_ddm #(
   logic        ack;
   logic [31:0] ack_read_data;
 
-  glz_regfile u_regfile (
+  glz_regfile #(
+    .BINS (BINS)
+  ) u_regfile (
     .clk               (clk),
     .reset_n           (core_reset_n),
     .sync_reset_n      (core_sync_reset_n),

@@ -1,6 +1,7 @@
 // Four-point slow-time transform per bin and receiver, with band select.
 module glz_band_combiner #(
-  parameter int CORR_RX = 1
+  parameter int CORR_RX = 1,
+  parameter int BINS = 256
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -15,7 +16,7 @@ module glz_band_combiner #(
   input  logic                   store_first,
   input  logic                   store_last,
   input  logic                   store_hold,
-  input  logic [7:0]             store_bin,
+  input  logic [$clog2(BINS)-1:0] store_bin,
 
   // band numbers from the shadow
   input  logic [1:0]             tx0_band,
@@ -28,7 +29,7 @@ module glz_band_combiner #(
   output logic                   band_first,
   output logic                   band_last,
   output logic                   band_hold,
-  output logic [7:0]             band_bin,
+  output logic [$clog2(BINS)-1:0] band_bin,
   output logic [151:0]           band_tx0,
   output logic [151:0]           band_tx1,
   output logic [38*CORR_RX-1:0]  band_ea,
@@ -40,7 +41,7 @@ module glz_band_combiner #(
   logic       stage_first;
   logic       stage_last;
   logic       stage_hold;
-  logic [7:0] stage_bin;
+  logic [$clog2(BINS)-1:0] stage_bin;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

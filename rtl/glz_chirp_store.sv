@@ -1,5 +1,7 @@
 // Store for chirps 0 to 2 of a group, read back beside each word of chirp 3.
-module glz_chirp_store (
+module glz_chirp_store #(
+  parameter int BINS = 256
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -8,7 +10,7 @@ module glz_chirp_store (
   input  logic [127:0] word_data,
   input  logic         word_valid,
   input  logic [1:0]   word_chirp,
-  input  logic [7:0]   word_bin,
+  input  logic [$clog2(BINS)-1:0] word_bin,
   input  logic         word_first,
   input  logic         word_last,
   input  logic         word_hold,
@@ -22,7 +24,7 @@ module glz_chirp_store (
   output logic         store_first,
   output logic         store_last,
   output logic         store_hold,
-  output logic [7:0]   store_bin
+  output logic [$clog2(BINS)-1:0] store_bin
 );
 
   // SLOT MAP
@@ -39,7 +41,7 @@ module glz_chirp_store (
   logic         delay_first;
   logic         delay_last;
   logic         delay_hold;
-  logic [7:0]   delay_bin;
+  logic [$clog2(BINS)-1:0] delay_bin;
 
   assign reading = word_chirp == 2'd3;
   assign read_taken = word_valid && reading;
@@ -53,7 +55,7 @@ module glz_chirp_store (
 
     assign enable = word_valid && (reading || (word_chirp == CHIRP));
 
-    glz_sram_256x64 u_sram (
+    glz_sram u_sram (
       .clk        (clk),
       .enable     (enable),
       .write      (!reading),

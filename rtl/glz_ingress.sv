@@ -1,6 +1,7 @@
 // FFT stream input stage with group alignment, enable control and output credits.
 module glz_ingress #(
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 8,
+  parameter int BINS = 256
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -28,9 +29,9 @@ module glz_ingress #(
   output logic [127:0] word_data,
   output logic         word_valid,
   output logic [1:0]   word_chirp,
-  output logic [7:0]   word_bin,
+  output logic [$clog2(BINS)-1:0] word_bin,
   output logic         word_first,  // bin 0 of chirp 3
-  output logic         word_last,   // bin 255 of chirp 3
+  output logic         word_last,   // last bin of chirp 3
   output logic         word_hold,
 
   // configuration shadow
@@ -49,6 +50,9 @@ module glz_ingress #(
   output logic         config_error
 );
 
+  localparam int BIN_BITS = $clog2(BINS);
+  localparam logic [BIN_BITS-1:0] LAST_BIN = BIN_BITS'(BINS - 1);
+
   typedef enum logic [2:0] {
     IDLE,
     DISCARD,
@@ -60,7 +64,7 @@ module glz_ingress #(
   lane_state_t state_q;
   lane_state_t state_d;
 
-  logic [7:0]  next_bin_q;
+  logic [BIN_BITS-1:0] next_bin_q;
   logic [1:0]  next_chirp_q;
   logic        group_hold_q;
   logic        group_mismatch_q;
@@ -77,7 +81,7 @@ module glz_ingress #(
   logic position_chirp3;
   logic position_chirp3_after;
 
-  assign at_chirp_end = next_bin_q == 8'd255;
+  assign at_chirp_end = next_bin_q == LAST_BIN;
   assign at_group_start = (next_bin_q == 8'd0) && (next_chirp_q == 2'd0);
   assign at_shadow_bin = (next_bin_q == 8'd0) && (next_chirp_q == 2'd3);
   assign in_chirp3 = next_chirp_q == 2'd3;
@@ -258,7 +262,7 @@ module glz_ingress #(
       config_tx1_band_q <= 2'd1;
       config_loop_en_q <= 1'b0;
       config_loop_gain_q <= 4'd2;
-      config_p_min_q <= 32'h0000_0100;
+      config_p_min_q <= 32'(BINS);
     end else begin
       config_tx0_band_q <= cfg_tx0_band;
       config_tx1_band_q <= cfg_tx1_band;
@@ -307,7 +311,7 @@ module glz_ingress #(
       shadow_empty_b <= 2'd3;
       shadow_loop_en <= 1'b0;
       shadow_loop_gain <= 4'd2;
-      shadow_p_min <= 32'h0000_0100;
+      shadow_p_min <= 32'(BINS);
     end else if (shadow_sample && !shadow_reject) begin
       shadow_tx0_band <= config_tx0_band_q;
       shadow_tx1_band <= config_tx1_band_q;

@@ -1,6 +1,7 @@
 // Rounds the transmitter bands and sends them to the cube stream, TX0 first, then TX1 from the buffer.
 module glz_output_packer #(
-  parameter int POINTER_BITS = 3
+  parameter int POINTER_BITS = 3,
+  parameter int BINS = 256
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -9,7 +10,7 @@ module glz_output_packer #(
   // transmitter bands
   input  logic         band_valid,
   input  logic         band_last,
-  input  logic [7:0]   band_bin,
+  input  logic [$clog2(BINS)-1:0] band_bin,
   input  logic [151:0] band_tx0,
   input  logic [151:0] band_tx1,
 
@@ -25,6 +26,8 @@ module glz_output_packer #(
 );
 
   localparam int FIFO_DEPTH = 2 ** POINTER_BITS;
+  localparam int BIN_BITS = $clog2(BINS);
+  localparam logic [BIN_BITS-1:0] LAST_BIN = BIN_BITS'(BINS - 1);
 
   // ROUNDING
   // Half to even at two fraction bits, then clamp to 16 bits.
@@ -52,12 +55,12 @@ module glz_output_packer #(
 
   // TX1 BUFFER
   logic         drain_read_q;
-  logic [7:0]   drain_address_q;
+  logic [BIN_BITS-1:0] drain_address_q;
   logic [127:0] buffer_read_data;
   logic [127:0] buffer_read_q;
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
-    glz_sram_256x64 u_sram (
+    glz_sram u_sram (
       .clk        (clk),
       .enable     (band_valid || drain_read_q),
       .write      (band_valid),
@@ -72,7 +75,7 @@ module glz_output_packer #(
   // DRAIN READS
   logic       drain_mode_q;
   logic       drain_active_q;
-  logic [7:0] drain_next_q;
+  logic [BIN_BITS-1:0] drain_next_q;
   logic       drain_read_end_q;
   logic       drain_pins_q;
   logic       drain_pins_end_q;
@@ -102,7 +105,7 @@ module glz_output_packer #(
     end else begin
       if (pop && head_end && !drain_mode_q) begin
         drain_active_q <= 1'b1;
-      end else if (drain_issue && (drain_next_q == 8'd255)) begin
+      end else if (drain_issue && (drain_next_q == LAST_BIN)) begin
         drain_active_q <= 1'b0;
       end
       if (drain_issue) begin
@@ -110,7 +113,7 @@ module glz_output_packer #(
       end
       drain_read_q <= drain_issue;
       drain_address_q <= drain_next_q;
-      drain_read_end_q <= drain_next_q == 8'd255;
+      drain_read_end_q <= drain_next_q == LAST_BIN;
       drain_pins_q <= drain_read_q;
       drain_pins_end_q <= drain_read_end_q;
       drain_write_q <= drain_pins_q;

@@ -1,5 +1,7 @@
 // Configuration and status registers of the lane on the core clock.
-module glz_regfile (
+module glz_regfile #(
+  parameter int BINS = 256
+) (
   input  logic               clk,
   input  logic               reset_n,
   input  logic               sync_reset_n,
@@ -52,7 +54,7 @@ module glz_regfile (
   input  logic               trim_load_pending
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h474C5A02;
+  localparam logic [31:0] ID_VALUE = (BINS == 512) ? 32'h474C5A82 : 32'h474C5A02;
 
   localparam logic [9:0] ADDR_ID = 10'h000;
   localparam logic [9:0] ADDR_CTRL = 10'h001;
@@ -159,7 +161,7 @@ module glz_regfile (
       cfg_tx0_band <= 2'd0;
       cfg_tx1_band <= 2'd1;
       cfg_loop_gain <= 4'd2;
-      cfg_p_min <= 32'h00000100;
+      cfg_p_min <= 32'(BINS);
     end else if (write_access) begin
       if (req_address == ADDR_CTRL && req_strobe[0]) begin
         cfg_enable <= req_write_data[0];

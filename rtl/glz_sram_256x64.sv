@@ -1,5 +1,5 @@
 // Single-port 256 x 64 SRAM with bit mask, BIST port tied off.
-module glz_sram_256x64 (
+module glz_sram (
   input  logic        clk,
   input  logic        enable,
   input  logic        write,
