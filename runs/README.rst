@@ -311,6 +311,15 @@ cell area.
      - 0
      - 0
      - 2,654.40 x 1,327.20 um, 764,321 um^2 cells after routing
+   * - R32 release 3.1 rebuilt at its commit; the base's netlist after ``BINS``
+     - ``557c488``; ``fd0c18d``
+     - GDS, whole sign-off: SIGNOFF PASS (29 passed, lock n/a in the worktree); views read back; layout byte for byte R30's. At ``fd0c18d`` the base's netlist is release 3.1's byte for byte, the locked testbench and the loop bench pass, mutants 26 of 30 and 19 of 20
+     - +0.464
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 2,654.40 x 1,327.20 um, 764,321 um^2 cells after routing
 
 R05 passed every check but record: routing and DRC (with the kit's extra rules) with no marker,
 mutants (26 of 30, 18 of 20), timing, LVS, gate-level simulation, and IR drop at 0.11% with the
@@ -334,7 +343,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_routed_signoff.rst``,
 ``r22_release_2_0_rebuilt.rst``, ``r23_release_3_0_baseline.rst``, ``r24_release_3_0_closure.rst``, ``r25_release_3_0_signoff.rst``, ``r26_release_2_1_rebuilt.rst``,
 ``r27_release_3_1_sources.rst``, ``r28_release_3_0_rebuilt.rst``,
 ``r29_release_3_1_first_signoff.rst``, ``r30_release_3_1_signoff.rst``,
-``r31_release_3_1_release_and_handoff.rst``.
+``r31_release_3_1_release_and_handoff.rst``,
+``r32_release_3_1_rebuilt_beside_the_derivative.rst``.
 
 The flow's own runs on intermediate netlists, while its stages were written, have no rows or
 records here; their changes are in the commit messages of ``flow/``.
