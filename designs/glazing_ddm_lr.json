@@ -47,10 +47,39 @@
       "tb/lr/glz_lr_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/lr/estimator_vectors.hex",
+      "tests/cases/lr/scene_pmin_fft.hex",
+      "tests/cases/lr/scene_pmin_cube.hex",
+      "tests/cases/lr/scene_pmin_rx1_expect.hex",
+      "tests/cases/lr/scene_pmin_rx2_expect.hex",
+      "tests/cases/lr/scene_a_fft.hex",
+      "tests/cases/lr/scene_a_cube.hex",
+      "tests/cases/lr/scene_a_rx1_expect.hex",
+      "tests/cases/lr/scene_a_rx2_expect.hex",
+      "tests/cases/lr/scene_b_fft.hex",
+      "tests/cases/lr/scene_b_cube.hex",
+      "tests/cases/lr/scene_b_rx1_expect.hex",
+      "tests/cases/lr/scene_b_rx2_expect.hex",
+      "tests/cases/lr/scene_c_fft.hex",
+      "tests/cases/lr/scene_c_cube.hex",
+      "tests/cases/lr/scene_c_rx1_expect.hex",
+      "tests/cases/lr/scene_c_rx2_expect.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=axi",
+      "+test=estimator",
+      "+test=markers",
+      "+test=enable",
+      "+test=config",
+      "+test=loop",
+      "+test=bands",
+      "+test=vectors",
+      "+test=sequencer"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,6 +5,8 @@ import os
 import random
 import sys
 
+import numpy as np
+
 import glz_model as model
 import glz_scene as scene_model
 
@@ -17,34 +19,82 @@ SCENES = {
                     gain=5, p_min=0x100),
 }
 
+# The long-range derivative: 512 bins, P_MIN at its reset value 0x200 unless stated
+SCENES_LR = {
+    'scene_a': dict(bands=(0, 1), errors_deg=(1.0, -0.5), targets=3, noise=2.0, seed=21,
+                    gain=2, p_min=0x200),
+    'scene_b': dict(bands=(1, 3), errors_deg=(-0.7, 0.4), targets=4, noise=2.0, seed=34,
+                    gain=5, p_min=0x200),
+    'scene_c': dict(bands=(3, 2), errors_deg=(0.3, -1.2), targets=48, noise=3.0, seed=55,
+                    gain=9, p_min=0x200, low=6000.0, high=8000.0),
+}
+
+# Transmitter power just under the reset P_MIN of the derivative: P(0) = 511 is held, P(1) = 512
+# updates. Each entry is a transmitter band operand (T_i, T_q) in a bin.
+THRESHOLD_LR = dict(bands=(0, 1), gain=4, p_min=0x200,
+                    power={0: {37: (22, 5), 300: (1, 1)}, 1: {38: (16, 16)}},
+                    empty={38: (0, -36), 37: (24, 0)})
+
 
 def hex_signed(value, bits):
     return format(value & ((1 << bits) - 1), '0{}x'.format((bits + 3) // 4))
 
 
-def write_lines(path, comments, lines):
+def write_lines(path, comments, lines, header=HEADER):
     with open(path, 'w') as handle:
-        handle.write(HEADER + '\n')
+        handle.write(header + '\n')
         for comment in comments:
             handle.write('// ' + comment + '\n')
         for line in lines:
             handle.write(line + '\n')
 
 
-def scene_case(directory, name, settings):
+def scene_case(directory, name, settings, bins=model.BINS, header=HEADER):
     errors = tuple(math.radians(value) for value in settings['errors_deg'])
+    extra = {key: settings[key] for key in ('low', 'high') if key in settings}
     scene = scene_model.Scene.random(settings['bands'], errors, settings['targets'],
-                                     settings['noise'], settings['seed'])
+                                     settings['noise'], settings['seed'], bins=bins, **extra)
     chirp_i, chirp_q = scene.next_group((0, 0))
-    words = scene_model.group_words(chirp_i, chirp_q)
     description = (f"{name}: bands {settings['bands']}, {settings['targets']} targets, "
                    f"d = {settings['errors_deg']} degrees, noise {settings['noise']} LSB, "
                    f"trims 0 applied")
+    if bins != model.BINS:
+        lit = np.flatnonzero(np.any(scene.amplitudes[0] != 0, axis=1))
+        description += f', {bins} bins, targets in bins {lit.min()} to {lit.max()}'
+    group_case(directory, name, settings, chirp_i, chirp_q, description, header)
 
+
+def threshold_case(directory, name, settings, bins, header):
+    """A group drawn in the band domain, each band value a multiple of 4 so the chirps are whole."""
+    band_i = np.zeros((4, bins, model.RECEIVERS), dtype=np.int64)
+    band_q = np.zeros((4, bins, model.RECEIVERS), dtype=np.int64)
+    ea, _ = model.empty_bands(*settings['bands'])
+    for t, entries in settings['power'].items():
+        for bin_index, (ti, tq) in entries.items():
+            band_i[settings['bands'][t], bin_index, 0] = 64 * ti
+            band_q[settings['bands'][t], bin_index, 0] = 64 * tq
+    for bin_index, (ei, eq) in settings['empty'].items():
+        band_i[ea, bin_index, 0] = 4 * ei
+        band_q[ea, bin_index, 0] = 4 * eq
+    inverse = np.conj(model.COMBINER).T
+    x = np.tensordot(inverse, band_i + 1j * band_q, axes=(1, 0)) / 4
+    chirp_i = np.rint(x.real).astype(np.int64)
+    chirp_q = np.rint(x.imag).astype(np.int64)
+    check_i, check_q = model.combine(chirp_i, chirp_q)
+    assert np.array_equal(check_i, band_i) and np.array_equal(check_q, band_q)
+    powers = [sum(ti * ti + tq * tq for ti, tq in settings['power'][t].values()) for t in (0, 1)]
+    description = (f"{name}: bands {settings['bands']}, drawn in the band domain on receiver 0, "
+                   f"P(0) = {powers[0]} and P(1) = {powers[1]} against P_MIN = {settings['p_min']}, "
+                   f"leakage in band {ea}, {bins} bins")
+    group_case(directory, name, settings, chirp_i, chirp_q, description, header)
+
+
+def group_case(directory, name, settings, chirp_i, chirp_q, description, header):
+    words = scene_model.group_words(chirp_i, chirp_q)
     lines = [format(first << 129 | last << 128 | word, '033x') for word, first, last in words]
     write_lines(os.path.join(directory, f'{name}_fft.hex'),
                 [description, 'one word per line: {2\'b0, fft_first, fft_last, fft_data[127:0]}'],
-                lines)
+                lines, header)
 
     shadow = model.Shadow(settings['bands'][0], settings['bands'][1], settings['gain'],
                           settings['p_min'], True)
@@ -55,12 +105,12 @@ def scene_case(directory, name, settings):
             cube = result.cube
             write_lines(os.path.join(directory, f'{name}_cube.hex'),
                         [description, 'one word per line: cube_data[127:0], cube_last on the last'],
-                        [format(word, '032x') for word in cube])
+                        [format(word, '032x') for word in cube], header)
         assert result.cube == cube
         write_lines(os.path.join(directory, f'{name}_rx{corr_rx}_expect.hex'),
                     [description, f'CORR_RX = {corr_rx}, one group from reset, '
                      'one 64-bit value per line, signed values in two\'s complement'],
-                    expect_lines(result, corr_rx, settings))
+                    expect_lines(result, corr_rx, settings), header)
 
 
 def expect_lines(result, corr_rx, settings):
@@ -99,14 +149,27 @@ def expect_lines(result, corr_rx, settings):
     return [f'{hex_signed(value, 64)} // {label}' for label, value in fields]
 
 
-def estimator_vectors():
+def estimator_vectors(bins=model.BINS):
     generator = random.Random(5)
     cases = [(0, 0, 0, 0), (0, 0, 1, 0), (1, 0, 0, 0), (1, 16, 0, 0), (1, -16, 0, 0),
              (1, 15, 0, 0), (1, -15, 0, 0), (255, 100, 0, 0x100), (256, 100, 0, 0x100),
              ((1 << 20) - 1, -(((1 << 20) - 1) * 16 - 1), 0, 1),
              ((1 << 32) - 1, ((1 << 32) - 1) * 16 - 1, 0, 1),
              ((1 << 32) - 1, -(((1 << 32) - 1) * 32 - 1), 1, 1)]
-    for power in (1, 4096, 123457, 1 << 31):
+    powers = (1, 4096, 123457, 1 << 31)
+    top_bits = 33
+    p_mins = [0, 1, 0x100, 0x10000]
+    if bins != model.BINS:
+        # Twice the bins double the power range: P(t) reaches 8,581,548,032 with two receivers.
+        largest = bins * 2 * 2 * 2047 * 2047
+        cases += [(bins - 1, 100, 0, bins), (bins, 100, 0, bins), (bins, -(bins * 16 - 1), 0, bins),
+                  (largest, (1 << 36) - 1, 0, 1), (largest, -(1 << 36), 1, bins),
+                  ((1 << 33) - 1, -((1 << 36) - 1), 0, 0), (1 << 33, (1 << 36) - 1, 1, 0),
+                  ((1 << 33) + 1, 12345, 1, (1 << 32) - 1), ((1 << 32) - 1, 0, 0, (1 << 32) - 1)]
+        powers += (1 << 32, (1 << 33) - 1, largest)
+        top_bits = 34
+        p_mins = [0, 1, bins, 0x20000]
+    for power in powers:
         for s in (0, 1):
             limit = power << (4 + s)
             for factor in (0.99, 1, 2, 4, 1024):
@@ -115,11 +178,13 @@ def estimator_vectors():
                     if abs(leak) < 1 << 36:
                         cases.append((power, leak, s, 0))
     while len(cases) < 400:
-        power = generator.randrange(1, 1 << generator.randrange(1, 33))
+        power = generator.randrange(1, 1 << generator.randrange(1, top_bits))
         s = generator.randrange(2)
         limit = power << (4 + s)
         leak = int(generator.uniform(-1.02, 1.02) * limit)
-        p_min = generator.choice([0, 1, 0x100, 0x10000])
+        p_min = generator.choice(p_mins)
+        if bins != model.BINS and (power > largest or abs(leak) >= 1 << 36):
+            continue
         cases.append((power, leak, s, p_min))
 
     lines = []
@@ -142,18 +207,30 @@ def estimator_vectors():
 
 def main():
     parser = argparse.ArgumentParser(description='Write the test vectors of tests/cases')
-    parser.add_argument('--out', default=os.path.join(os.path.dirname(__file__), '..', 'tests',
-                                                      'cases'))
+    parser.add_argument('--bins', type=int, choices=model.BIN_COUNTS, default=model.BINS,
+                        help='bins a chirp: 256 for the base, 512 for the long-range derivative')
+    parser.add_argument('--out', help='folder of the files; tests/cases for 256 bins, '
+                        'tests/cases/lr for 512')
     arguments = parser.parse_args()
-    os.makedirs(arguments.out, exist_ok=True)
-    for name, settings in SCENES.items():
-        scene_case(arguments.out, name, settings)
-    write_lines(os.path.join(arguments.out, 'estimator_vectors.hex'),
+    cases = os.path.join(os.path.dirname(__file__), '..', 'tests', 'cases')
+    header = HEADER
+    scenes = SCENES
+    if arguments.bins != model.BINS:
+        header = f'{HEADER} --bins {arguments.bins}'
+        scenes = SCENES_LR
+        cases = os.path.join(cases, 'lr')
+    out = arguments.out or cases
+    os.makedirs(out, exist_ok=True)
+    for name, settings in scenes.items():
+        scene_case(out, name, settings, arguments.bins, header)
+    if arguments.bins != model.BINS:
+        threshold_case(out, 'scene_pmin', THRESHOLD_LR, arguments.bins, header)
+    write_lines(os.path.join(out, 'estimator_vectors.hex'),
                 ['one estimator case per line, 256 bits: P[39:0], L[39:0], s[3:0], P_MIN[31:0], '
                  'flags[3:0] (bit 0 low power, bit 1 range), eps[19:0], lz[7:0], Ln[19:0], '
                  'X0[7:0], e[19:0], q0[19:0], q1[19:0], ope[19:0]',
                  'LOOP_EN = 1 and no band hold in every case'],
-                estimator_vectors())
+                estimator_vectors(arguments.bins), header)
     return 0
 
 

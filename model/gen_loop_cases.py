@@ -66,12 +66,17 @@ def pack_line(values):
     return line
 
 
-def case_lines(settings):
+def target_bins(bins):
+    """The reflector's bin, repeated in every further 256 bins so the power range scales with the bins."""
+    return [TARGET_BIN + 256 * copy for copy in range(bins // 256)]
+
+
+def case_lines(settings, bins):
     errors = tuple(math.radians(value) for value in settings['errors_deg'])
     scene = scene_model.Scene.boresight(settings['bands'], errors, amplitude=AMPLITUDE,
-                                        target_bin=TARGET_BIN, noise=0)
+                                        target_bin=target_bins(bins), noise=0, bins=bins)
     sequencer = scene_model.Sequencer()
-    shadow = model.Shadow(settings['bands'][0], settings['bands'][1], settings['gain'], P_MIN, True)
+    shadow = model.Shadow(settings['bands'][0], settings['bands'][1], settings['gain'], bins, True)
     loop = model.TrimLoop()
     lines = []
     for group in range(settings['groups']):
@@ -99,9 +104,22 @@ def case_lines(settings):
 
 def main():
     parser = argparse.ArgumentParser(description='Write the closed-loop scene vectors of the loop bench')
-    parser.add_argument('--out', default=os.path.join(os.path.dirname(__file__), '..', 'tests', 'cases',
-                                                      'loop_scene.hex'))
+    parser.add_argument('--bins', type=int, choices=model.BIN_COUNTS, default=model.BINS,
+                        help='bins a chirp: 256 for the base, 512 for the long-range derivative')
+    parser.add_argument('--out', help='file to write; tests/cases/loop_scene.hex for 256 bins, '
+                        'tests/cases/lr/loop_scene.hex for 512')
     arguments = parser.parse_args()
+    bins = arguments.bins
+    folder = os.path.join(os.path.dirname(__file__), '..', 'tests', 'cases')
+    header = HEADER
+    p_min = P_MIN
+    where = f'in bin {TARGET_BIN}'
+    if bins != model.BINS:
+        folder = os.path.join(folder, 'lr')
+        header = f'{HEADER} --bins {bins}'
+        p_min = bins
+        where = 'in bins ' + ' and '.join(str(value) for value in target_bins(bins))
+    out = arguments.out or os.path.join(folder, 'loop_scene.hex')
 
     width = sum(field[1] for field in FIELDS)
     layout = []
@@ -109,8 +127,8 @@ def main():
     for name, bits, _ in FIELDS:
         layout.append(f'{name}[{top - 1}:{top - bits}]')
         top -= bits
-    comments = [f'boresight scene, amplitude {AMPLITUDE:.0f} in bin {TARGET_BIN}, no noise, CORR_RX = {CORR_RX}, '
-                f'P_MIN = 0x{P_MIN:x}, LOOP_EN = 1, closed through the sequencer from the core reset']
+    comments = [f'boresight scene, amplitude {AMPLITUDE:.0f} {where}, no noise, CORR_RX = {CORR_RX}, '
+                f'P_MIN = 0x{p_min:x}, LOOP_EN = 1, closed through the sequencer from the core reset']
     for settings in CASES:
         comments.append(f"case: bands {settings['bands']}, d = {settings['errors_deg']} degrees, "
                         f"LOOP_GAIN {settings['gain']}, {settings['groups']} groups")
@@ -119,14 +137,14 @@ def main():
 
     lines = []
     for settings in CASES:
-        lines += case_lines(settings)
-    with open(arguments.out, 'w') as handle:
-        handle.write(HEADER + '\n')
+        lines += case_lines(settings, bins)
+    with open(out, 'w') as handle:
+        handle.write(header + '\n')
         for comment in comments:
             handle.write('// ' + comment + '\n')
         for line in lines:
             handle.write(line + '\n')
-    print(f'{len(lines)} groups of {len(CASES)} cases, {width} bits a line, in {arguments.out}')
+    print(f'{len(lines)} groups of {len(CASES)} cases, {width} bits a line, in {out}')
     return 0
 
 

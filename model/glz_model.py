@@ -7,11 +7,15 @@ from dataclasses import dataclass
 
 import numpy as np
 
-BINS = 256
+BINS = 256                   # the base; the long-range derivative has 512
+BIN_COUNTS = (256, 512)
 CHIRPS = 4
 RECEIVERS = 4
 GROUP_WORDS = BINS * CHIRPS
 CUBE_WORDS = 2 * BINS
+
+# ID register by bin count
+LANE_ID = {256: 0x474C5A02, 512: 0x474C5A82}
 
 TRIM_FRACTION_BITS = 18
 ACC_BITS = 30
@@ -126,7 +130,7 @@ def cube_words(band_i, band_q, tx0_band, tx1_band):
     for band in (tx0_band, tx1_band):
         values_i = sat16(rhe(band_i[band], 2))
         values_q = sat16(rhe(band_q[band], 2))
-        for b in range(BINS):
+        for b in range(band_i.shape[1]):
             words.append(pack_word(values_i[b], values_q[b]))
     return words
 
@@ -405,15 +409,17 @@ class Lane:
     taken, and a disable or restart completes before the next word.
     """
 
-    def __init__(self, corr_rx=1):
+    def __init__(self, corr_rx=1, bins=BINS):
+        assert bins in BIN_COUNTS
         self.corr_rx = corr_rx
+        self.bins = bins
         self.enable = False
         self.loop_en = False
         self.tx0_band = 0
         self.tx1_band = 1
         self.loop_gain = 2
-        self.p_min = 0x100
-        self.shadow = Shadow()
+        self.p_min = bins
+        self.shadow = Shadow(p_min=bins)
         self.loop = TrimLoop()
         self.pending_load = None
         self.marker_err = False
@@ -434,8 +440,8 @@ class Lane:
         self.chirp = 0
         self.group_hold = False
         self.realign = False
-        self.chirp_i = np.zeros((CHIRPS, BINS, RECEIVERS), dtype=np.int64)
-        self.chirp_q = np.zeros((CHIRPS, BINS, RECEIVERS), dtype=np.int64)
+        self.chirp_i = np.zeros((CHIRPS, self.bins, RECEIVERS), dtype=np.int64)
+        self.chirp_q = np.zeros((CHIRPS, self.bins, RECEIVERS), dtype=np.int64)
 
     # REGISTER WRITES
 
@@ -477,7 +483,7 @@ class Lane:
 
     def read(self, offset):
         if offset == 0x000:
-            return 0x474C5A01
+            return LANE_ID[self.bins]
         if offset == REGISTER_CTRL:
             return int(self.enable) | int(self.loop_en) << 1
         if offset == REGISTER_CONFIG:
@@ -552,7 +558,7 @@ class Lane:
             self.state = 'aligned'
             self._clear_group()
         expected_first = self.chirp == 0 and self.bin == 0
-        expected_last = self.bin == BINS - 1
+        expected_last = self.bin == self.bins - 1
         if bool(first) != expected_first or bool(last) != expected_last:
             self.marker_err = True
             self.group_hold = True
@@ -566,7 +572,7 @@ class Lane:
         self.chirp_i[self.chirp, self.bin] = i_values
         self.chirp_q[self.chirp, self.bin] = q_values
         self.bin += 1
-        if self.bin == BINS:
+        if self.bin == self.bins:
             self.bin = 0
             self.chirp += 1
             if self.chirp == CHIRPS:
@@ -691,14 +697,26 @@ def check_divide_bounds(samples=2_000_000, seed=1):
     return eps_min, eps_max, error
 
 
-def check_leak_cancellation():
+def check_widths(bins):
+    # Every operand at its largest magnitude, 2047, on every bin of every correlated receiver.
+    for corr_rx in (1, 2):
+        largest = bins * corr_rx * 2 * 2047 * 2047
+        assert largest < 1 << 33
+        leak = 4 * largest
+        assert leak < 1 << 35
+    print(f'widths: {bins} bins, largest P(t) and C(e, t) part {bins * 2 * 2047 * 2047:,} '
+          f'(CORR_RX 1) and {largest:,} (CORR_RX 2), under 2^33; largest abs(L_t) {leak:,}, under 2^35')
+
+
+def check_leak_cancellation(bins=BINS):
     import glz_scene
 
     worst = 0.0
     for corr_rx in (1, 2):
         for bands in sorted(WEIGHTS):
             errors = (math.radians(0.5), math.radians(-0.8))
-            scene = glz_scene.Scene.random(bands, errors, targets=6, noise=1.5, seed=7 + bands[0] * 4 + bands[1])
+            scene = glz_scene.Scene.random(bands, errors, targets=6, noise=1.5, seed=7 + bands[0] * 4 + bands[1],
+                                           bins=bins)
             shadow = Shadow(bands[0], bands[1], 2, 1, True)
             sums = [0.0, 0.0]
             groups = 8
@@ -717,7 +735,7 @@ def check_leak_cancellation():
           f'worst relative error {100 * worst:.1f}%')
 
     # Boresight reflector, d0 = 0, d1 = 0.1 rad: a single empty band would give eps_0 = -0.05.
-    scene = glz_scene.Scene.boresight((0, 1), (0.0, 0.1), amplitude=6000, seed=3)
+    scene = glz_scene.Scene.boresight((0, 1), (0.0, 0.1), amplitude=6000, seed=3, bins=bins)
     chirp_i, chirp_q = scene.next_group((0, 0))
     shadow = Shadow(0, 1, 2, 1, True)
     result = process_group(chirp_i, chirp_q, shadow, 1, False, TrimLoop(), with_cube=False)
@@ -745,14 +763,14 @@ def single_band_error(band_i, band_q, t_band, e_band, corr_rx):
 def loop_case(arguments):
     import glz_scene
 
-    gain, t, corr_rx, seed = arguments
+    gain, t, corr_rx, seed, bins = arguments
     errors = [0.0, 0.0]
     errors[t] = math.radians(1.0)
     targets = [e * 4096 / (2 * math.pi) for e in errors]
     scene = glz_scene.Scene.random((0, 1), errors, targets=2, noise=2.0, seed=seed,
-                                   noise_near_targets=True)
+                                   noise_near_targets=True, bins=bins)
     sequencer = glz_scene.Sequencer()
-    shadow = Shadow(0, 1, gain, 0x100, True)
+    shadow = Shadow(0, 1, gain, bins, True)
     loop = TrimLoop()
     rate = (math.pi / 8) * 2.0 ** -gain
     expected = math.log(abs(targets[t])) / rate
@@ -774,8 +792,8 @@ def loop_case(arguments):
     return gain, t, last_outside + 1, converged, result.trims
 
 
-def check_loop(gains, processes):
-    cases = [(gain, t, 1, 100 + 2 * gain + t) for gain in gains for t in (0, 1)]
+def check_loop(gains, processes, bins=BINS):
+    cases = [(gain, t, 1, 100 + 2 * gain + t, bins) for gain in gains for t in (0, 1)]
     start = time.time()
     if processes > 1:
         import multiprocessing
@@ -797,12 +815,13 @@ def check_loop(gains, processes):
     return table
 
 
-def check_range_holds():
+def check_range_holds(bins=BINS):
     # Zero transmitter band with P_MIN = 0.
     result = estimate_one(0, 0, 0, 0, True, False)
     assert result.held and result.low_power and result.eps == 0
     lines = ['range: P = 0 with P_MIN = 0 holds (low power)']
-    for power in (1, 4096, 123457, 1 << 31):
+    largest = bins * 2 * 2 * 2047 * 2047
+    for power in (1, 4096, 123457, 1 << 31, largest):
         for s in (0, 1):
             limit = power << (4 + s)
             for factor in (0.99, 1, 2, 4, 1024):
@@ -820,15 +839,16 @@ def check_range_holds():
                             assert abs(step) <= 512 << 18
                     else:
                         assert result.held and result.out_of_range and result.eps == 0
-    lines.append('range: abs(L) at 0.99 of the limit updates, at 1, 2, 4 and 1024 times holds '
-                 '(P = 1, 4096, 123457, 2^31; s = 0, 1; both signs; steps at most 512 LSB for every G)')
+    lines.append(f'range: abs(L) at 0.99 of the limit updates, at 1, 2, 4 and 1024 times holds '
+                 f'(P = 1, 4096, 123457, 2^31, {largest:,}; s = 0, 1; both signs; steps at most '
+                 f'512 LSB for every G)')
     print('\n'.join(lines))
 
 
-def check_zero_band_scene():
+def check_zero_band_scene(bins=BINS):
     import glz_scene
 
-    scene = glz_scene.Scene.random((0, 1), (0.0, 0.0), targets=3, noise=1.0, seed=11)
+    scene = glz_scene.Scene.random((0, 1), (0.0, 0.0), targets=3, noise=1.0, seed=11, bins=bins)
     scene.silence(0)
     chirp_i, chirp_q = scene.next_group((0, 0))
     shadow = Shadow(0, 1, 2, 0, True)
@@ -838,20 +858,23 @@ def check_zero_band_scene():
     print('range: scene with TX0 silent and P_MIN = 0: P(0) = 0, TX0 held for low power, TX1 updated')
 
 
-def check_lane():
+def check_lane(bins=BINS):
     import glz_scene
 
-    scene = glz_scene.Scene.random((0, 1), (math.radians(0.5), 0.0), targets=2, noise=2.0, seed=5)
-    lane = Lane(corr_rx=1)
+    scene = glz_scene.Scene.random((0, 1), (math.radians(0.5), 0.0), targets=2, noise=2.0, seed=5,
+                                   bins=bins)
+    lane = Lane(corr_rx=1, bins=bins)
+    assert lane.read(REGISTER_P_MIN) == bins and lane.read(0x000) == LANE_ID[bins]
     lane.write(REGISTER_CTRL, 3)
+    group = CHIRPS * bins
     words = []
     for _ in range(3):
         chirp_i, chirp_q = scene.next_group((0, 0))
         words += glz_scene.group_words(chirp_i, chirp_q)
 
     # Two chirps dropped in the second group: held, then realigned at the third group's first word.
-    stream = words[:1024] + words[1024:1536] + words[2048:]
-    stream += words[:1024]
+    stream = words[:group] + words[group:group + 2 * bins] + words[2 * group:]
+    stream += words[:group]
     for word, first, last in stream:
         lane.take(word, first, last)
     holds = [result.band_hold for result in lane.results]
@@ -861,16 +884,17 @@ def check_lane():
     assert power == lane.results[-1].estimates[0].power
     assert leak == lane.results[-1].estimates[0].leak
     assert to_signed(lane.read(0x040), 32) == lane.results[-1].estimates[0].eps
-    assert all(len(result.cube) == CUBE_WORDS for result in lane.results)
+    assert all(len(result.cube) == 2 * bins for result in lane.results)
+    assert lane.results[-1].cube[-1] == lane.results[-1].cube[2 * bins - 1]
 
     # Disable in chirp 1 drops the group; disable in chirp 3 fills with zeros and closes it.
     before = len(lane.results)
-    for word, first, last in words[:300]:
+    for word, first, last in words[:bins + bins // 6]:
         lane.take(word, first, last)
     lane.write(REGISTER_CTRL, 0)
     assert len(lane.results) == before and not lane.running
     lane.write(REGISTER_CTRL, 3)
-    for word, first, last in words[:800]:
+    for word, first, last in words[:3 * bins + bins // 8]:
         lane.take(word, first, last)
     lane.write(REGISTER_CTRL, 0)
     assert len(lane.results) == before + 1 and lane.results[-1].band_hold
@@ -878,25 +902,26 @@ def check_lane():
     # Configuration with equal bands at chirp 3 is rejected and the group held.
     lane.write(REGISTER_CTRL, 3)
     lane.write(REGISTER_CONFIG, 0x011)
-    for word, first, last in words[:1024]:
+    for word, first, last in words[:group]:
         lane.take(word, first, last)
     assert lane.config_err and lane.results[-1].band_hold
     assert lane.results[-1].shadow.tx0_band == 0 and lane.results[-1].shadow.tx1_band == 1
-    print('lane: marker slip held and realigned, disable drops in chirp 1 and fills chirp 3, '
-          'equal bands rejected at chirp 3')
+    print(f'lane: {bins} bins, marker slip held and realigned, disable drops in chirp 1 and fills '
+          f'chirp 3, equal bands rejected at chirp 3')
 
 
-def selftest(gains, processes):
+def selftest(gains, processes, bins=BINS):
     check_weights()
     check_rounding()
     check_seed()
     check_divide_bounds()
-    check_range_holds()
-    check_zero_band_scene()
-    check_leak_cancellation()
-    check_lane()
-    check_loop(gains, processes)
-    print('self-check passed')
+    check_range_holds(bins)
+    check_widths(bins)
+    check_zero_band_scene(bins)
+    check_leak_cancellation(bins)
+    check_lane(bins)
+    check_loop(gains, processes, bins)
+    print(f'self-check passed at {bins} bins')
 
 
 def main():
@@ -906,9 +931,11 @@ def main():
                         help='highest LOOP_GAIN in the loop check; up to 15 it simulates about '
                         '900,000 groups, up to 8 about 7,000')
     parser.add_argument('--processes', type=int, default=2, help='processes for the loop check')
+    parser.add_argument('--bins', type=int, choices=BIN_COUNTS, default=BINS,
+                        help='bins a chirp: 256 for the base, 512 for the long-range derivative')
     arguments = parser.parse_args()
     if arguments.selftest:
-        selftest(range(arguments.max_gain + 1), arguments.processes)
+        selftest(range(arguments.max_gain + 1), arguments.processes, arguments.bins)
         return 0
     parser.print_help()
     return 0

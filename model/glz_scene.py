@@ -33,6 +33,7 @@ class Scene:
 
     def __init__(self, bands, errors, amplitudes, noise, seed, noise_bins=None):
         self.noise_bins = noise_bins
+        self.bins = len(amplitudes[0])
         self.bands = tuple(bands)
         self.errors = tuple(errors)
         self.amplitudes = [np.asarray(a, dtype=np.complex128) for a in amplitudes]
@@ -42,10 +43,11 @@ class Scene:
 
     @classmethod
     def random(cls, bands, errors, targets=2, noise=2.0, seed=0, low=2000.0, high=7000.0,
-               noise_near_targets=False):
+               noise_near_targets=False, bins=BINS):
         generator = np.random.default_rng(seed)
-        bins = generator.choice(np.arange(8, BINS - 8), size=targets, replace=False)
-        amplitudes = [np.zeros((BINS, RECEIVERS), dtype=np.complex128) for _ in (0, 1)]
+        count = bins
+        bins = generator.choice(np.arange(8, count - 8), size=targets, replace=False)
+        amplitudes = [np.zeros((count, RECEIVERS), dtype=np.complex128) for _ in (0, 1)]
         for t in (0, 1):
             for target_bin in bins:
                 size = generator.uniform(low, high, RECEIVERS)
@@ -57,9 +59,12 @@ class Scene:
         return cls(bands, errors, amplitudes, noise, seed + 1, noise_bins)
 
     @classmethod
-    def boresight(cls, bands, errors, amplitude=6000.0, target_bin=40, noise=1.0, seed=0):
-        """One reflector straight ahead: both transmitters arrive with equal amplitude and phase."""
-        amplitudes = [np.zeros((BINS, RECEIVERS), dtype=np.complex128) for _ in (0, 1)]
+    def boresight(cls, bands, errors, amplitude=6000.0, target_bin=40, noise=1.0, seed=0, bins=BINS):
+        """A reflector straight ahead: both transmitters arrive with equal amplitude and phase.
+
+        target_bin may also be a list of bins, each holding the same reflector.
+        """
+        amplitudes = [np.zeros((bins, RECEIVERS), dtype=np.complex128) for _ in (0, 1)]
         for t in (0, 1):
             amplitudes[t][target_bin] = amplitude
         return cls(bands, errors, amplitudes, noise, seed)
@@ -70,7 +75,7 @@ class Scene:
     def next_group(self, trims):
         """One group of FFT output, [chirp, bin, receiver] I and Q, with the trims applied."""
         if self.noise_bins is None:
-            active = np.arange(BINS)
+            active = np.arange(self.bins)
         else:
             lit = np.flatnonzero(np.any(self.amplitudes[0] != 0, axis=1)
                                  | np.any(self.amplitudes[1] != 0, axis=1))
@@ -85,18 +90,19 @@ class Scene:
         if self.noise:
             x += self.noise * (self.generator.standard_normal(x.shape)
                                + 1j * self.generator.standard_normal(x.shape))
-        chirp_i = np.zeros((CHIRPS, BINS, RECEIVERS), dtype=np.int64)
-        chirp_q = np.zeros((CHIRPS, BINS, RECEIVERS), dtype=np.int64)
+        chirp_i = np.zeros((CHIRPS, self.bins, RECEIVERS), dtype=np.int64)
+        chirp_q = np.zeros((CHIRPS, self.bins, RECEIVERS), dtype=np.int64)
         chirp_i[:, active] = np.clip(np.rint(x.real), -32768, 32767)
         chirp_q[:, active] = np.clip(np.rint(x.imag), -32768, 32767)
         return chirp_i, chirp_q
 
 
 def group_words(chirp_i, chirp_q):
-    """The 1024 words of a group as (fft_data, fft_first, fft_last)."""
+    """The words of a group, four chirps of every bin, as (fft_data, fft_first, fft_last)."""
+    bins = chirp_i.shape[1]
     words = []
     for n in range(CHIRPS):
-        for b in range(BINS):
+        for b in range(bins):
             word = pack_word(chirp_i[n, b], chirp_q[n, b])
-            words.append((word, int(n == 0 and b == 0), int(b == BINS - 1)))
+            words.append((word, int(n == 0 and b == 0), int(b == bins - 1)))
     return words
