@@ -54,24 +54,35 @@ puts [format "BALANCE routed gap late %.3f early %.3f ns" {*}$routed_gaps]
 
 # ROOT DELAY CELLS
 # Each candidate's share of the gap is taken on estimated wires, with and without it, and added
-# to the routed gap. The cell that leaves the smallest gap goes ahead of the axi_aclk root cells.
-# Where one cell still leaves more than 0.1 ns, a second and a third are chosen the same way,
-# with the cells chosen so far in place.
+# to the routed gap. The cell that leaves the smallest gap goes ahead of the earlier tree's root:
+# the axi_aclk root cells, or, where axi_aclk arrives later, every load of the clk pin but the
+# SRAM branch. Where one cell still leaves more than 0.1 ns, a second and a third are chosen the
+# same way, with the cells chosen so far in place.
+set early_tree [expr {[lindex $routed_gaps 0] < 0 ? "clk" : "axi_aclk"}]
+set balance_name [expr {$early_tree eq "clk" ? "clk_balance" : "axi_balance"}]
+proc insert_root_cell {cell name} {
+  set root_net [[[ord::get_db_block] findBTerm $::early_tree] getNet]
+  if {$::early_tree eq "axi_aclk"} {
+    return [insert_buffer -buffer_cell $cell -net [sta::db_to_sta_net $root_net] -buffer_name $name -net_name $name]
+  }
+  set loads [lmap term [$root_net getITerms] {
+    expr {[string match clkbuf_sram_root* [[$term getInst] getName]] ? [continue] : [sta::db_to_sta_pin $term]}
+  }]
+  return [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name $name]
+}
+
 estimate_parasitics -placement
 set estimated_gaps [arrival_gaps]
 set best_gap [worst_gap $routed_gaps]
 set balance_cells {}
 while {$best_gap > 0.1 && [llength $balance_cells] < 3} {
-  set root_net [[$block findBTerm axi_aclk] getNet]
   set held {}
   foreach cell $balance_cells {
-    lappend held [insert_buffer -buffer_cell $cell -net [sta::db_to_sta_net $root_net] \
-      -buffer_name axi_balance_held -net_name axi_balance_held]
+    lappend held [insert_root_cell $cell ${balance_name}_held]
   }
   set best_cell {}
   foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
-    set trial [insert_buffer -buffer_cell $cell -net [sta::db_to_sta_net $root_net] \
-      -buffer_name axi_balance_trial -net_name axi_balance_trial]
+    set trial [insert_root_cell $cell ${balance_name}_trial]
     estimate_parasitics -placement
     set predicted [lmap routed $routed_gaps estimated $estimated_gaps now [arrival_gaps] {
       expr {$routed + $now - $estimated}
@@ -102,12 +113,9 @@ if {[llength $balance_cells] == 0} {
   # Only the new cells move; every placed cell is locked while the rows are legalized.
   remove_fillers
   global_route -start_incremental
-  set root_net [[$block findBTerm axi_aclk] getNet]
   set balance_insts {}
   foreach cell $balance_cells {
-    set balance_cell [insert_buffer -buffer_cell $cell -net [sta::db_to_sta_net $root_net] \
-      -buffer_name axi_balance -net_name axi_balance]
-    lappend balance_insts [sta::sta_to_db_inst $balance_cell]
+    lappend balance_insts [sta::sta_to_db_inst [insert_root_cell $cell $balance_name]]
   }
   set locked {}
   foreach inst [$block getInsts] {
@@ -134,7 +142,7 @@ if {[llength $balance_cells] == 0} {
   global_connect
   check_placement -verbose
   foreach cell $balance_cells inst $balance_insts {
-    puts "BALANCE $cell [$inst getName] ahead of the axi_aclk root"
+    puts "BALANCE $cell [$inst getName] ahead of the $early_tree root"
   }
 }
 

@@ -5,8 +5,12 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)]} {
   source $::env(FLOW_HOOKS)
 }
 
+# LEVEL
+# Settings that differ between the base and the long-range derivative
+set level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "glazing_ddm"}]
+source [file join [file dirname [info script]] levels $level.tcl]
+
 # PATHS
-set design glazing_ddm
 set results $::env(FLOW_RESULTS)
 set reports $results/reports
 file mkdir $reports
@@ -21,7 +25,6 @@ set shift_sdc [expr {[info exists ::env(FLOW_SHIFT_SDC)] ? $::env(FLOW_SHIFT_SDC
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
-set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_lef $platform/lef/$sram_master.lef
 set rc_settings $platform/setRC.tcl
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -61,13 +64,12 @@ set trunk_layers Metal4-Metal5
 # TIMING
 set hold_margin 0.1             ;# the SRAM write hold at the slow corner needs it
 # The setup goal at sign-off is 5% of the period, 0.333 ns at 150 MHz. Placement and the tree stage
-# repair to the goal plus what the tree stage's estimate reads better than sign-off: 0.324 ns at the
-# 95th percentile of the ends within 1 ns, on release 3.0's second trial layout (flow/slack_correlation.py).
-# At a margin of 0 the repair stopped once the correlator's product paths met, wherever placement
-# happened to leave them. The routed stage repairs to the goal plus 0.05 ns on extracted wires,
-# which it reads as sign-off does.
+# repair to the goal plus what the tree stage's estimate reads better than sign-off, a figure of
+# the level. At a margin of 0 the repair stopped once the correlator's product paths met, wherever
+# placement happened to leave them. The routed stage repairs to the goal plus 0.05 ns on extracted
+# wires, which it reads as sign-off does.
 set setup_goal 0.333
-set setup_margin [expr {$setup_goal + 0.324}]
+set setup_margin [expr {$setup_goal + $tree_optimism}]
 set routed_setup_margin [expr {$setup_goal + 0.05}]
 set slew_margin 20              ;# percent of the 1 ns slew limit kept for routed wires
 
@@ -79,6 +81,14 @@ proc load_design_views {} {
   define_corners slow fast
   foreach lib $slow_libs { read_liberty -corner slow $lib }
   foreach lib $fast_libs { read_liberty -corner fast $lib }
+}
+
+# A unit's name in a flat instance name, below the level's scope
+proc unit_of {name} {
+  if {$::scope ne {} && [string first $::scope $name] == 0} {
+    set name [string range $name [string length $::scope] end]
+  }
+  return [lindex [split $name .] 0]
 }
 
 proc um {value} { return [expr {int(round($value * [[ord::get_db_block] getDefUnits]))}] }
@@ -369,7 +379,7 @@ proc record_cells {stage step} {
       set kind spare
     } elseif {[regexp {^([A-Za-z]+(?:_[A-Za-z]+)*)_?[0-9]+$} $name -> prefix]} {
       set kind $prefix
-    } elseif {[regexp {^(clkbuf|clkload|axi_root_delay|tie_split)} $name -> prefix]} {
+    } elseif {[regexp {^(clkbuf|clkload|clk_root_delay|axi_root_delay|tie_split)} $name -> prefix]} {
       set kind $prefix
     } elseif {[string match *_clock $name]} {
       set kind sram_clock

@@ -52,9 +52,7 @@ puts [format "CTS tree latency clk %.3f axi_aclk %.3f sram %.3f ns" \
   $core_latency [mean_arrival $axi_sinks] [mean_arrival $sram_pins]]
 
 # SRAM EARLY BRANCH
-# The SRAMs are clocked 0.8 to 1.0 ns ahead of the flops' mean arrival, aiming at 0.9 ns: the
-# write hold on A_DIN needs 0.8 ns, the read path gains what is more, and the packer's write
-# setup, the shortest path that the lead costs, keeps more than 0.5 ns (specification, timing
+# The SRAMs are clocked the level's lead ahead of the flops' mean arrival (specification, timing
 # margins at the SRAMs). They get a branch of their own off the clk pin: a buffer beside the pin,
 # one buffer for each row of SRAMs (the chirp store's six, the packer's two) at the middle of the
 # row's clock pins, and one buffer beside each SRAM's clock pin. No wire of the branch loads a net
@@ -67,8 +65,6 @@ puts [format "CTS tree latency clk %.3f axi_aclk %.3f sram %.3f ns" \
 # builder had sized as a buf_8 for three loads. With the wires to four SRAMs across the die that
 # stage took 0.43 ns with a 0.43 ns slew on the routed layout, against 0.23 ns in release 2.0,
 # and every flop's insertion delay grew with it (2.04 ns against 1.73 ns at sign-off).
-set sram_lead 0.9
-set sram_aim [expr {$core_latency - $sram_lead}]
 set port_net [[$block findBTerm clk] getNet]
 
 proc pin_xy {iterm} {
@@ -79,7 +75,7 @@ proc pin_xy {iterm} {
 
 set rows [dict create]
 foreach pin $sram_pins {
-  dict lappend rows [lindex [split [[$pin getInst] getName] .] 0] $pin
+  dict lappend rows [unit_of [[$pin getInst] getName]] $pin
 }
 set row_buffers {}
 dict for {row pins} $rows {
@@ -145,6 +141,38 @@ puts "CTS [llength $idle_buffers] tree cells without a load removed"
 detailed_placement
 estimate_parasitics -placement
 
+# REGISTER ROOT DELAY
+# A lead longer than the register tree's latency less the SRAM branch's delay, with every row
+# buffer at its largest, delays the register tree at its root: delay cells beside the clk pin
+# drive every load of the pin but the SRAM branch. Cells are added while the latest row is short
+# of the lead by more than 0.05 ns, each the largest that overshoots by at most 0.15 ns, and the
+# row buffers' sizes take up the rest.
+proc latest_row {} {
+  return [tcl::mathfunc::max {*}[lmap {buffer pins} $::row_buffers {mean_arrival $pins}]]
+}
+set root_loads [lmap term [$port_net getITerms] {expr {[$term getInst] eq $sram_root ? [continue] : [sta::db_to_sta_pin $term]}}]
+set root_cells {}
+while {[latest_row] + $sram_lead - $core_latency > 0.05 && [llength $root_cells] < 10} {
+  foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4} {
+    set delay_cell [insert_buffer -buffer_cell $cell -load_pins $root_loads \
+      -buffer_name clk_root_delay -net_name clk_root_delay]
+    set delay_cell [sta::sta_to_db_inst $delay_cell]
+    $delay_cell setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [[$block getCoreArea] yMin]
+    $delay_cell setPlacementStatus PLACED
+    estimate_parasitics -placement
+    if {[mean_arrival $core_sinks] - [latest_row] - $sram_lead < 0.15 || $cell eq "sg13g2_buf_4"} { break }
+    remove_buffers [list [sta::db_to_sta_inst $delay_cell]]
+    estimate_parasitics -placement
+  }
+  set core_latency [mean_arrival $core_sinks]
+  lappend root_cells [$delay_cell getName]
+  set root_loads [list [sta::db_to_sta_pin [$delay_cell findITerm A]]]
+}
+if {[llength $root_cells] > 0} {
+  puts [format "CTS register tree delayed at its root by %d cells to %.3f ns: %s" [llength $root_cells] $core_latency $root_cells]
+}
+set sram_aim [expr {$core_latency - $sram_lead}]
+
 # Each row's buffer takes the size that lands its SRAMs nearest the aim; the smaller sizes
 # delay the row.
 foreach {buffer pins} $row_buffers {
@@ -203,7 +231,7 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 }
 set tree_cells {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(clkbuf|axi_root_delay)|_u_macro_clock[0-9]*$} [$inst getName]] || [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+  if {[regexp {^(clkbuf|clk_root_delay|axi_root_delay)|_u_macro_clock[0-9]*$} [$inst getName]] || [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
     lappend tree_cells $inst
   }
 }

@@ -1,10 +1,12 @@
 # The routed wires as sign-off extracts them: the kit's nominal rules, and the technology LEF's
 # resistance for each cut layer.
+set level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "glazing_ddm"}]
+source [file join [file dirname [info script]] levels $level.tcl]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform/lef/sg13g2_tech.lef
 read_lef $tech_lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_lef $platform/lef/$sram_master.lef
 read_def $::env(EXTRACT_DEF)
 
 # CUT RESISTANCE

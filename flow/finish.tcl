@@ -12,4 +12,4 @@ check_spares final
 # OUTPUTS
 write_db $results/6_final.odb
 write_def $results/final.def
-write_verilog -remove_cells $fill_cells $results/glazing_ddm_final.v
+write_verilog -remove_cells $fill_cells $results/${design}_final.v

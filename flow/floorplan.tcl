@@ -30,11 +30,7 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Frozen for release 2.1 on its netlist at the floorplan: the height is the multiple of 3.36 um
-# whose L core gives the utilization nearest 50%, and the width is exactly twice the height. The
-# die is 2,654.40 x 1,327.20 um less the FFT's corner of W/3 x H/2 from (1,769.60, 663.60) um.
-set die_width 2654.4
-set die_height 1327.2
+# The die is the level's frozen figure.
 set notch_x [expr {2.0 * $die_width / 3.0}]
 set notch_y [expr {$die_height / 2.0}]
 
@@ -171,24 +167,32 @@ set sram_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)
 # Chirp store: column c holds SRAM 2c in the upper row (N, pins down) and 2c+1 in the lower
 # row (FS, pins up), both facing the spine. A channel between the first two columns carries the
 # vertical wires that would otherwise all cross the SRAMs on TopMetal1, and the corridor between
-# the second and third lies under the notch's inner corner. The corridor takes what the die's
-# width leaves. With a 140 um channel on release 2.1's die both were 140 um wide, and the
-# corridor's routed Metal2 to Metal4 were 12% fuller than the channel's, so the channel gives up
-# 8 um to the corridor.
-set column_gap 132.0
-set column_x [list $core_x0 \
-  [expr {ceil(($core_x0 + $sram_width + $column_gap) / $site_width) * $site_width}] \
-  [expr {floor(($core_x1 - $sram_width) / $site_width) * $site_width}]]
-set bottom_strip_rows 30
-set spine_rows 32
+# the second and third lies under the notch's inner corner. Where the level gives the corridor's
+# edges from the notch corner, the second and third columns stand there and the first a channel's
+# width to the left. Otherwise the outer columns stand at the core's edges and the corridor takes
+# what the die's width leaves.
+if {$corridor eq {}} {
+  set column_x [list $core_x0 \
+    [expr {ceil(($core_x0 + $sram_width + $column_gap) / $site_width) * $site_width}] \
+    [expr {floor(($core_x1 - $sram_width) / $site_width) * $site_width}]]
+} else {
+  lassign $corridor corridor_left corridor_right
+  set second_x [expr {floor(($notch_x + $corridor_left - $sram_width) / $site_width) * $site_width}]
+  set column_x [list [expr {floor(($second_x - $column_gap - $sram_width) / $site_width) * $site_width}] \
+    $second_x [expr {ceil(($notch_x + $corridor_right) / $site_width) * $site_width}]]
+  if {[lindex $column_x 0] < $core_x0 || [lindex $column_x 2] + $sram_width > $core_x1} {
+    error "the chirp store columns do not fit the core"
+  }
+}
 set lower_y [expr {$core_y0 + $bottom_strip_rows * $row_height}]
 set upper_y [expr {$core_y0 + ceil(($lower_y + $sram_height - $core_y0) / $row_height + $spine_rows) * $row_height}]
-set corridor [expr {[lindex $column_x 2] - [lindex $column_x 1] - $sram_width}]
+set corridor_width [expr {[lindex $column_x 2] - [lindex $column_x 1] - $sram_width}]
 if {[lindex $column_x 1] + $sram_width >= $notch_x || [lindex $column_x 2] <= $notch_x} {
   error "the corridor does not lie under the notch corner"
 }
 if {$upper_y + $sram_height + 10 > $notch_y} { error "the chirp store does not fit under the notch" }
-puts [format "FLOORPLAN corridor %.1f um, spine %.1f um" $corridor [expr {$upper_y - $lower_y - $sram_height}]]
+puts [format "FLOORPLAN columns at %s um, corridor %.1f um, spine %.1f um" [lmap x $column_x {format %.2f $x}] \
+  $corridor_width [expr {$upper_y - $lower_y - $sram_height}]]
 foreach inst $chirp_store index {0 1 2 3 4 5} {
   set x [lindex $column_x [expr {$index / 2}]]
   if {$index % 2 == 0} {

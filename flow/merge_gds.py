@@ -1,13 +1,20 @@
 import os
+import re
 
 import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
-sram = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# SRAM MASTERS
+# The level's SRAM is whichever of the kit's macros the DEF places.
+with open(def_file) as handle:
+    srams = sorted(set(re.findall(r"^\s*- \S+ (RM_IHPSG13_\w+)", handle.read(), re.MULTILINE)))
+if not srams:
+    raise RuntimeError("no SRAM placed in " + def_file)
 
 # CELL LAYOUTS
 macro_layouts = []
-for name in ["sg13g2_stdcell.gds", sram + ".gds"]:
+for name in ["sg13g2_stdcell.gds"] + [sram + ".gds" for sram in srams]:
     library = pya.Layout()
     library.read(os.path.join(platform, "gds", name))
     macro_layouts.append(library)
@@ -15,7 +22,8 @@ for name in ["sg13g2_stdcell.gds", sram + ".gds"]:
 # DEF WITH CELLS FROM GDS
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
-lefdef.lef_files = [os.path.join(platform, "lef", name) for name in ["sg13g2_tech.lef", "sg13g2_stdcell.lef", sram + ".lef"]]
+lefdef.lef_files = [os.path.join(platform, "lef", name)
+                    for name in ["sg13g2_tech.lef", "sg13g2_stdcell.lef"] + [sram + ".lef" for sram in srams]]
 lefdef.map_file = os.path.join(platform, "sg13g2.map")
 lefdef.macro_layouts = macro_layouts
 lefdef.macro_resolution_mode = 2

@@ -1,7 +1,9 @@
+set level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "glazing_ddm"}]
+source [file join [file dirname [info script]] levels $level.tcl]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_lef $platform/lef/$sram_master.lef
 read_def $::env(FLOW_DEF)
 
 # Placement density in 30 um bins over macros, pins and the notch; cells are too small to

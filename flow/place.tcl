@@ -429,7 +429,7 @@ dict for {cluster points} $centres {
 set reach 0
 set registers 0
 foreach inst [$block getInsts] {
-  if {[lindex [split [$inst getName] .] 0] ni $spare_units} { continue }
+  if {[unit_of [$inst getName]] ni $spare_units} { continue }
   if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} { continue }
   incr registers
   set box [$inst getBBox]

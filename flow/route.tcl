@@ -36,14 +36,11 @@ if {[llength [info procs hold_net_layers]] > 0} {
 }
 
 # GLOBAL ROUTE
-# Lower layers are derated for pin access and rails. Heavier derating (0.65 on Metal2, 0.5 on
-# Metal3) left the edges at the SRAM pins over capacity; the route must end without overflow.
-set_global_routing_layer_adjustment Metal1 0.5
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
-set_global_routing_layer_adjustment TopMetal1 0.1
+# Layers are derated by the level's figures, the lower ones for pin access and rails. The route
+# must end without overflow.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -99,16 +96,16 @@ record_cells 5_route detailed_route
 global_route -start_incremental
 
 # PLACER BUFFERS ON ROUTED WIRES
-# Global placement buffers nets while the cells are half spread. A placer buffer goes where the
-# routed wires show that it doesn't pay: the nets on either side of it have eight loads or fewer
-# together, and every path through it keeps the routed setup margin plus 0.3 ns and the hold
-# margin plus 0.1 ns. A net that one removal joins is left alone by the next, and the slew, setup
-# and hold repairs below add back what the joined nets need. Buffers at SRAM pins stay: without
-# them two SRAM outputs drove up to 92 fF at sign-off's slow corner, over their 64 fF limit,
-# which the slew repair here does not see.
+# Global placement buffers nets while the cells are half spread. Where the level allows it, a
+# placer buffer goes where the routed wires show that it doesn't pay: the nets on either side of
+# it have eight loads or fewer together, and every path through it keeps the routed setup margin
+# plus 0.3 ns and the hold margin plus 0.1 ns. A net that one removal joins is left alone by the
+# next, and the slew, setup and hold repairs below add back what the joined nets need. Buffers at
+# SRAM pins stay: without them two SRAM outputs drove up to 92 fF at sign-off's slow corner, over
+# their 64 fF limit, which the slew repair here does not see.
 set joined {}
 set placer_buffers {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [expr {$placer_buffers_out ? [[ord::get_db_block] getInsts] : {}}] {
   if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} { continue }
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm X] getNet]

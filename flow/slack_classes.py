@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Setup ends under a margin, by class, from a sign-off run's timing facts.
 
-    flow/slack_classes.py RUN_DIR [--mode func] [--corner slow_1p08V_125C] [--below 0.333]
+    flow/slack_classes.py RUN_DIR [--mode func] [--corner slow_1p08V_125C] [--below 0.333] [--scope u_lane]
 
 RUN_DIR is a sign-off run folder (build/signoff/NAME). The script reads the slack rows of
 timing/MODE/CORNER/sta.tsv, sorts each setup, recovery and output end under the margin into one of
 the classes of the timing plan, and prints an RST table: the count of ends, the worst slack, and
 the start and end units of the worst end. The rows of every class are printed, empty ones too. It
-fails on a missing file, on a row it cannot read and on a file without slack rows.
+fails on a missing file, on a row it cannot read and on a file without slack rows. --scope names
+the instance that holds the units, where a level wraps the base (u_lane in glazing_ddm_lr).
 """
 import argparse
 import collections
@@ -16,6 +17,7 @@ import re
 import sys
 
 RESET_PORTS = {'rst_n', 'axi_aresetn'}
+SCOPE = ''
 CLASSES = [
     ('sram_read', 'SRAM read: SRAM output to register'),
     ('sram_write', 'SRAM write: register to SRAM input'),
@@ -35,6 +37,8 @@ def unit(point):
     if '/' not in point:
         return 'port ' + re.sub(r'\[\d+\]$', '', point)
     name = point.rsplit('/', 1)[0]
+    if SCOPE and name.startswith(SCOPE + '.'):
+        name = name[len(SCOPE) + 1:]
     first = name.split('.', 1)[0]
     return first if first.startswith('u_') else 'top'
 
@@ -73,7 +77,10 @@ def main():
     parser.add_argument('--mode', default='func')
     parser.add_argument('--corner', default='slow_1p08V_125C')
     parser.add_argument('--below', type=float, default=0.333)
+    parser.add_argument('--scope', default='')
     args = parser.parse_args()
+    global SCOPE
+    SCOPE = args.scope
     path = os.path.join(args.run, 'timing', args.mode, args.corner, 'sta.tsv')
     if not os.path.isfile(path):
         sys.exit(f'slack_classes: {path} is missing')
