@@ -1946,3 +1946,97 @@ ID
 
 The ID register reads 0x474C5A82 in the derivative and 0x474C5A02 in the base. Bit 7 marks the
 512-bin lane, so the two differ in one bit of the read multiplexer's ID entry.
+
+Timing at 150 MHz
+-----------------
+
+The 512x64 reads 1.265 ns slower than the 256x64 at every point of the slow table: 6.48 ns
+against 5.22 ns at a 0.107 ns slew, or 1.33 ns more with the 5% derate. That is more than the
+period, so the read needs a lead longer than the base's. The hand table of the SRAM margins is
+0.33 to 0.54 ns optimistic against sign-off, which read the base's read path at +1.02 ns with a
+routed lead of 1.11 ns (R24, R25). The same path at 512x64 would read about -0.31 ns at that lead,
+so the setup goal of +0.333 ns needs about 1.75 ns of lead on the routed wires. We set the lead
+from that measurement, not from the table.
+
+* The SRAM clocks lead the flops' mean arrival by 1.6 ns at the tree stage. Routing adds more to
+  the register tree than to the SRAM branch, and the routed lead reads 1.66 to 1.73 ns at slow.
+* The SRAM branch still starts at the ``clk`` pin. A branch of about 0.75 ns plus the lead is
+  longer than the register tree would be on its own, so the tree stage puts delay cells beside
+  the pin ahead of every load except the SRAM branch. ``axi_aclk``'s root is delayed to match, and
+  the mean arrivals of the two clocks stay within 0.1 ns.
+* The read data goes straight into flops at the macro pins, as in the base.
+
+The lead costs the write setup as much as it gives the read. Measured on the placed and routed
+trials at the chosen lead, the write class (band combiner to the packer's buffer SRAMs) kept +0.75
+to +1.03 ns at sign-off, against about 0 ns that the hand estimate gave, and the read class kept
++0.53 to +0.62 ns. The window is open, so the write side has no extra register stage. Such a
+stage was prepared and checked (the last TX1 write moves from edge 5 to edge 6 after the last
+bin, and the drain's first read comes at edge 8 at the earliest), but it is not in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class, slow corner with OCV
+     - Tree stage
+     - Sign-off, routed
+     - Note
+   * - SRAM read, chirp store
+     - +0.41 ns
+     - +0.53 ns
+     - lead 1.59 ns at the tree stage, 1.68 ns routed
+   * - SRAM write, band combiner to buffer SRAMs
+     - +0.95 ns
+     - +0.75 ns
+     -
+   * - receivers 2 and 3 across the corridor
+     - n/a
+     - +0.60 ns
+     - base +0.64 ns
+
+The mean insertion delay of the ``clk`` flops is at most 2.6 ns at the slow corner at sign-off:
+an SRAM branch of at most 0.85 ns plus a routed lead of at most 1.75 ns. The first routed trial
+read 2.35 ns. The delay at the register root is the reason it stands about 0.5 ns above the
+base's bound of 1.846 ns. Each 0.1 ns of tree costs paths between flops about 0.01 ns of OCV.
+
+The repairs' margins come from the derivative's own correlation of the tree stage against
+sign-off (``flow/slack_correlation.py``): 0.273 ns at the 95th percentile of the ends within 1 ns,
+the larger of two trial layouts.
+
+Outline and floorplan
+---------------------
+
+The base's rule holds: an L with W = 2H, notch W/3 x H/2, H a multiple of 3.36 um, and
+utilization (cells plus SRAMs over the L core, on the scan-inserted netlist) nearest 50%. The
+SRAMs take 8 x 150,102 um^2 = 1,200,819 um^2, and the cells 699,143 um^2 on the netlist of
+``fd0c18d``. H = 454 x 3.36 um = 1,525.44 um gives 50.08%, and the neighbouring heights lie
+further from 50%. The die is 3,050.88 x 1,525.44 um less the FFT's corner from
+(2,033.92, 762.72) um, a bounding box of 4,653,934 um^2 and an L of 3,878,279 um^2. It is frozen
+as a figure in the level's floorplan settings and as the ``die_area_um2`` goal.
+
+The arrangement is the base's, scaled to the die:
+
+* The chirp store stands in two rows of three SRAMs around the spine in the lower half, each row
+  72.56 um taller than the base's.
+* The second and third columns keep release 2.1's places from the notch corner, so the input
+  corridor under the corner stays about 148 um wide for the same buses, and the class of
+  receivers 2 and 3, which read across it, keeps its base margin. With the outer columns at the
+  core's edges the corridor would be some 550 um wide.
+* The buffer SRAMs stand at the top of the upper-left region, with the cube pins on the left edge.
+* The AXI slave and trims sit on the bottom edge. The pin table keeps the base's sides, order,
+  layers and widths, with positions scaled to the die.
+* No unit is fenced, in the base or here. The placer puts the correlators' registers in the
+  upper-left region and the estimator along the spine and the bottom strip, as in release 3.1's
+  layout, not at the notch corner where the plan draws them.
+
+Only TopMetal1 crosses the SRAM rows upright, and the taller rows need more of it: the derivative
+reserves less of TopMetal1 at global route and keeps the placer's buffers on the routed wires.
+
+Power estimate
+--------------
+
+An access of the 512x64 costs 80.0 pJ for a write and 68.9 pJ for a read at the typical corner,
+26% and 39% more than the 256x64's. The access rate a cycle is the base's, so the SRAMs' share of
+the workload's power (34.35 mW in release 3.1) grows to about 45 mW, and the longer wires and
+clock tree add 1 to 2 mW to the rest (32.2 mW). The estimate is about 79 mW, under the 85 mW goal.
+The first routed trial measured 76.62 mW, of which the SRAMs took 43.11 mW.
