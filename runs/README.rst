@@ -320,6 +320,24 @@ cell area.
      - 0
      - 0
      - 2,654.40 x 1,327.20 um, 764,321 um^2 cells after routing
+   * - R33 derivative: SRAM lead, write window, trials T1 to T4
+     - ``fd0c18d`` (flow uncommitted, then ``92f03cd``)
+     - routed trials; sign-off slack and clocks on T3. Write class open (+0.75 ns), no write stage
+     - +0.414 (T3)
+     - 0
+     - +0.100 (T3)
+     - 0 (T3)
+     - 0 (T3); T1 1,213, T2 518 router violations
+     - 3,050.88 x 1,525.44 um
+   * - R34 derivative: own margins, first full route
+     - ``92f03cd``
+     - GDS; sign-off slack, clocks, electrical, routing, antenna, power, ir PASS; DRC and LVS not run
+     - +0.387
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 3,050.88 x 1,525.44 um, 49,251 cells
 
 R05 passed every check but record: routing and DRC (with the kit's extra rules) with no marker,
 mutants (26 of 30, 18 of 20), timing, LVS, gate-level simulation, and IR drop at 0.11% with the
@@ -344,7 +362,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_routed_signoff.rst``,
 ``r27_release_3_1_sources.rst``, ``r28_release_3_0_rebuilt.rst``,
 ``r29_release_3_1_first_signoff.rst``, ``r30_release_3_1_signoff.rst``,
 ``r31_release_3_1_release_and_handoff.rst``,
-``r32_release_3_1_rebuilt_beside_the_derivative.rst``.
+``r32_release_3_1_rebuilt_beside_the_derivative.rst``,
+``r33_derivative_lead_and_first_trials.rst``, ``r34_derivative_first_full_route.rst``.
 
 The flow's own runs on intermediate netlists, while its stages were written, have no rows or
 records here; their changes are in the commit messages of ``flow/``.
