@@ -9,7 +9,9 @@ keep what that review found and the risks that the plan itself names. Rows O-1 t
 risks of release 2.1's new outline and the faults found in its plan before the outline was frozen.
 Rows G-1 to G-10 keep the risks of release 3.0, the 150 MHz grade, and the five faults that
 the grade's own plan review found (G-1 to G-5). Rows RC-1 to RC-10 keep the risks of release 3.1,
-the power and area recovery, and the five faults that its own plan review found (RC-1 to RC-5). The table keeps every fault
+the power and area recovery, and the five faults that its own plan review found (RC-1 to RC-5).
+Rows LR-1 to LR-10 keep the risks of the long-range derivative ``glazing_ddm_lr`` and the five
+faults that its own review found (LR-1 to LR-5). The table keeps every fault
 found, with the fix now in the specification and the test or run that covers it. Testbench runs are named by their plusarg. The
 model self-check is ``python3 model/glz_model.py --selftest``.
 
@@ -483,3 +485,76 @@ model self-check is ``python3 model/glz_model.py --selftest``.
      - The branch's buffer stands beside the pin; sign-off's electrical and clock checks cover
        the port net.
      - electrical and clocks checks of R30
+   * - LR-1
+     - The specification's hand table of the SRAM margins is 0.33 to 0.54 ns optimistic against
+       sign-off. A lead taken from it for the 512x64 (about 1.3 ns) would leave the read about
+       -0.3 ns at sign-off.
+     - serious
+     - The lead is set from sign-off's read of the base's read path (+1.02 ns at a routed lead of
+       1.11 ns): 1.6 ns at the tree stage, 1.68 ns routed, read class +0.53 ns.
+     - R33; slack check of the derivative's sign-off
+   * - LR-2
+     - A generate branch on ``BINS`` around the SRAM would add a scope to every macro instance name,
+       and edited expression text redraws the base's mutants, so the parameter could move the
+       base's netlist, its mutant draw and its rebuild.
+     - serious
+     - One wrapper module in two files, picked by each level's file list; seven expressions
+       edited. The base's netlist is release 3.1's byte for byte and its draw stays 26 of 30.
+     - R32 (``cmp``, mutants, locked testbench, loop bench)
+   * - LR-3
+     - P_MIN is compared with the power summed over the group's bins. With the base's reset of
+       0x100 at 512 bins the default threshold would mean half the mean power per bin.
+     - moderate
+     - The reset is ``BINS`` in the register, the configuration copy and the shadow. The interface
+       says that a value written for the base must be doubled.
+     - derivative bench ``+test=vectors`` (P(0) = 511 held for low power, P(1) = 512 updated
+       without a P_MIN write)
+   * - LR-4
+     - The base's columns scaled to the die's edges leave an input corridor of some 550 um, which
+       receivers 2 and 3 read across; that class kept only +0.64 ns in the base.
+     - moderate
+     - The second and third columns keep release 2.1's places from the notch corner, so the
+       corridor stays about 148 um. The class keeps +0.60 ns.
+     - R34 classes; slack check of the derivative's sign-off
+   * - LR-5
+     - The derivative's locked limits carry no outline, so nothing would hold the die once it is
+       frozen.
+     - moderate
+     - The frozen die (bounding box 4,653,934 um^2) stands as a figure in the level's floorplan
+       settings and as the ``die_area_um2`` goal of ``signoff/glazing_ddm_lr.toml``, at most
+       4,653,935 um^2, ready to join the locked limits.
+     - goals check of the derivative's sign-off
+   * - LR-6
+     - The longer lead costs the write setup as much as it gives the read; the hand estimate put the
+       combiner-to-buffer-SRAM class at about 0 ns.
+     - serious
+     - Timed on the placed and routed trials before the outline was frozen: +0.75 to +1.03 ns.
+       No write stage is needed; one was prepared and checked but not applied.
+     - R33
+   * - LR-7
+     - The SRAM branch plus the lead is longer than the register tree, so the register tree is
+       delayed at its root, the insertion delay rises by about 0.5 ns, and the OCV on paths
+       between flops with it.
+     - moderate
+     - The bound is 2.6 ns at slow (first route 2.35 ns). ``axi_aclk``'s root follows, and the
+       balance stage after routing delays the ``clk`` root where ``axi_aclk`` is the later one.
+     - clock check and clocks check of the derivative's sign-off
+   * - LR-8
+     - The 512x64 costs 26% more a write and 39% more a read, which takes power towards the
+       85 mW goal.
+     - moderate
+     - Estimated at 79 mW; the first route measured 76.62 mW (SRAMs 43.01 mW).
+     - R34; power check of the derivative's sign-off
+   * - LR-9
+     - Only TopMetal1 crosses the SRAM rows upright, and the rows are 72.56 um taller. With the
+       base's route settings the router stopped with 1,213 violations.
+     - moderate
+     - The derivative reserves TopMetal1 at 0.3 and keeps the placer's buffers on the routed wires.
+     - R33 T1 to T4; routing and DRC checks of the derivative's sign-off
+   * - LR-10
+     - The locked base testbench's estimator run checks the group before the one it has just
+       sent, after its power pairs and rounding-edge groups, and passes there only because the
+       two agree.
+     - minor
+     - The locked testbench is not changed. The derivative's bench waits for the group it drew.
+     - derivative bench ``+test=estimator``
