@@ -2039,4 +2039,4 @@ An access of the 512x64 costs 80.0 pJ for a write and 68.9 pJ for a read at the 
 26% and 39% more than the 256x64's. The access rate a cycle is the base's, so the SRAMs' share of
 the workload's power (34.35 mW in release 3.1) grows to about 45 mW, and the longer wires and
 clock tree add 1 to 2 mW to the rest (32.2 mW). The estimate is about 79 mW, under the 85 mW goal.
-The first routed trial measured 76.62 mW, of which the SRAMs took 43.11 mW.
+The first routed trial measured 76.62 mW, of which the SRAMs took 43.01 mW (R34).
