@@ -1,11 +1,13 @@
 #!/bin/bash
-# tools/equiv.sh threads=N name=NAME netlist=FILE [hints=DIR] corr_rx=N RTL_FILES..
-# tools/equiv.sh threads=N name=NAME netlist=FILE golden=NETLIST [report=FILE]
+# tools/equiv.sh threads=N name=NAME netlist=FILE [hints=DIR] [top=MODULE sram=MACRO] corr_rx=N RTL_FILES..
+# tools/equiv.sh threads=N name=NAME netlist=FILE golden=NETLIST [top=MODULE sram=MACRO] [report=FILE]
 # Proves NETLIST equal to the RTL, or to another netlist, with eqcheck, in build/eqcheck/NAME. Exit 0 only on a proof.
 # report= gets a copy of the JSON report, whatever the verdict.
 set -euo pipefail
 
 rtl_files=()
+top=glazing_ddm
+sram=RM_IHPSG13_1P_256x64_c2_bm_bist
 hints=""
 golden=""
 report=""
@@ -18,13 +20,15 @@ for word in "$@"; do
         golden=*) golden="${word#*=}" ;;
         report=*) report="$(realpath -m "${word#*=}")" ;;
         corr_rx=*) corr_rx="${word#*=}" ;;
+        top=*) top="${word#*=}" ;;
+        sram=*) sram="${word#*=}" ;;
         *) rtl_files+=("$word") ;;
     esac
 done
 
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 cell_lib="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-sram_lib="$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
+sram_lib="$kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib"
 
 # eqcheck refuses paths through a link and inputs in its own folder: work in the real folder, inputs in in/
 work="$(realpath -m build)/eqcheck/$name"
@@ -34,10 +38,10 @@ mkdir -p "$work/in"
 # SCAN OUTPUT
 # scan_out is tied off in the RTL and driven by the chains after stitching, so it is compared in neither.
 strip_scan_out() {
-    python3 - "$1" "$2" <<'EOF2'
+    python3 - "$1" "$2" "$top" <<'EOF2'
 import re, sys
 text = open(sys.argv[1]).read()
-start = re.search(r"^module glazing_ddm\b", text, re.M).start()
+start = re.search(r"^module " + re.escape(sys.argv[3]) + r"\b", text, re.M).start()
 end = text.index(";", start)
 header = re.sub(r",\s*scan_out\b", "", text[start:end])
 text = text[:start] + header + text[end:]
@@ -55,7 +59,7 @@ if [ -n "$golden" ]; then
     netlist_line="['in/netlist.v']"
     cells_line=""
 else
-    gatesyn ref --top glazing_ddm --threads "$threads" -G "CORR_RX=$corr_rx" \
+    gatesyn ref --top "$top" --threads "$threads" -G "CORR_RX=$corr_rx" \
         --lib "$cell_lib" --lib "$sram_lib" --remove-port scan_out \
         --findings "$work/in/reference.findings" -o "$work/in/reference.v" "${rtl_files[@]}" \
         2> "$work/reference.log"
@@ -79,8 +83,8 @@ cat > "$work/job.yaml" <<EOF
 input_paths:
   - $reference_line
   - $netlist_line
-verilog_design1_top: 'glazing_ddm'
-verilog_design2_top: 'glazing_ddm'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: ['$cell_lib', '$sram_lib']
 mode: replace
 golden_x: free

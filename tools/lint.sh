@@ -1,11 +1,15 @@
 #!/bin/bash
-# tools/lint.sh out=DIR RTL_FILES..
+# tools/lint.sh out=DIR [top=MODULE sram=MACRO] RTL_FILES..
 set -euo pipefail
 
 rtl_files=()
+top=glazing_ddm
+sram=RM_IHPSG13_1P_256x64_c2_bm_bist
 for word in "$@"; do
     case "$word" in
         out=*) out="${word#*=}" ;;
+        top=*) top="${word#*=}" ;;
+        sram=*) sram="${word#*=}" ;;
         *) rtl_files+=("$word") ;;
     esac
 done
@@ -18,8 +22,8 @@ module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
 endmodule
 CELLS
 
-gatesyn lint --rules chip --portable --top glazing_ddm \
+gatesyn lint --rules chip --portable --top "$top" \
     --blackbox sg13g2_slgcp_1 --ours "$out/kit_cells.v" \
-    --ours "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+    --ours "$kit/sg13g2_sram/verilog/$sram.v" \
     --ours "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "${rtl_files[@]}"

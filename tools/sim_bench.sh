@@ -1,5 +1,5 @@
 #!/bin/bash
-# tools/sim_bench.sh threads=N dir=DIR top=TOP log=FILE timeout=S [vcd=FILE] FILES.. +PLUSARGS..
+# tools/sim_bench.sh threads=N dir=DIR top=TOP log=FILE timeout=S [vcd=FILE] [sram=MACRO] FILES.. +PLUSARGS..
 # Runs a testbench in DIR, where its includes and data files resolve, with the kit's cell and SRAM
 # models as libraries. The exit code is the simulator's; the bench's verdict is in the log.
 # vcd=FILE dumps every signal of the design, unpacked arrays included, into FILE.
@@ -8,6 +8,7 @@ set -euo pipefail
 threads=4
 timeout=600
 vcd=
+sram=RM_IHPSG13_1P_256x64_c2_bm_bist
 files=()
 plusargs=()
 for word in "$@"; do
@@ -18,6 +19,7 @@ for word in "$@"; do
         log=*) log="${word#*=}" ;;
         timeout=*) timeout="${word#*=}" ;;
         vcd=*) vcd="${word#*=}" ;;
+        sram=*) sram="${word#*=}" ;;
         +*) plusargs+=("$word") ;;
         *) files+=("$word") ;;
     esac
@@ -26,7 +28,7 @@ done
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 libraries=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
            "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-           "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+           "$kit/sg13g2_sram/verilog/$sram.v"
            "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 
 # FILE LIST

@@ -1,13 +1,15 @@
 #!/bin/bash
-# tools/synth.sh threads=N out=DIR corr_rx=N layout=flat|units RTL_FILES..
-# flat: DIR/glazing_ddm.v with its reports and the stages for eqcheck; units: DIR/cells_by_unit.txt
+# tools/synth.sh threads=N out=DIR corr_rx=N layout=flat|units [top=MODULE sram=MACRO sdc=FILE] RTL_FILES..
+# flat: DIR/TOP.v with its reports and the stages for eqcheck; units: DIR/cells_by_unit.txt
 set -euo pipefail
 
+top=glazing_ddm
 for word in "$@"; do
     case "$word" in
         out=*) out="${word#*=}" ;;
         corr_rx=*) corr_rx="${word#*=}" ;;
         layout=*) layout="${word#*=}" ;;
+        top=*) top="${word#*=}" ;;
     esac
 done
 mkdir -p "$out"
@@ -22,8 +24,8 @@ fi
 grep -h "FLOW-040" "$log" || true
 
 if [ "$layout" = flat ]; then
-    python3 tools/share_ties.py "$out/glazing_ddm.raw.v" "$out/glazing_ddm.v" | tee -a "$log"
+    python3 tools/share_ties.py "$out/$top.raw.v" "$out/$top.v" | tee -a "$log"
 else
-    python3 tools/unit_cells.py "$out/units.v" glazing_ddm "$corr_rx" > "$out/cells_by_unit.txt"
+    python3 tools/unit_cells.py "$out/units.v" "$top" "$corr_rx" > "$out/cells_by_unit.txt"
     cat "$out/cells_by_unit.txt"
 fi

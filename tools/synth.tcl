@@ -1,5 +1,9 @@
-# gatesyn tools/synth.tcl threads=N out=DIR corr_rx=N layout=flat|units [effort=LEVEL] RTL_FILES..
+# gatesyn tools/synth.tcl threads=N out=DIR corr_rx=N layout=flat|units [top=MODULE sram=MACRO sdc=FILE]
+#   [effort=LEVEL] RTL_FILES..
 set option(effort) medium
+set option(top) glazing_ddm
+set option(sram) RM_IHPSG13_1P_256x64_c2_bm_bist
+set option(sdc) constraints/glazing_ddm_func.sdc
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
         set option($key) $value
@@ -12,7 +16,8 @@ file mkdir $out_dir
 set_thread_count $option(threads)
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram RM_IHPSG13_1P_256x64_c2_bm_bist
+set top $option(top)
+set sram $option(sram)
 
 # LIBRARIES
 # The first library sets the units, so the kit's slow corner comes first and the SRAM's slow view last.
@@ -57,11 +62,11 @@ set_design_rules -same_polarity
 set_reset_inputs {rst_n axi_aresetn}
 
 # DESIGN
-read_rtl -top glazing_ddm -parameter CORR_RX=$option(corr_rx) $rtl_files
+read_rtl -top $top -parameter CORR_RX=$option(corr_rx) $rtl_files
 if {$option(layout) eq "units"} {
     set_keep_hierarchy -all
 }
-read_sdc -read_dir /opt/signoff constraints/glazing_ddm_func.sdc
+read_sdc -read_dir /opt/signoff $option(sdc)
 
 # The clock gates are instantiated cells, and an enable that synthesis finds always on would lose its gate.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
@@ -69,7 +74,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 # SYNTHESIS
 if {$option(layout) eq "flat"} {
     synthesize -effort $option(effort) -stages $out_dir/stages
-    write_netlist -flat $out_dir/glazing_ddm.raw.v
+    write_netlist -flat $out_dir/$top.raw.v
     write_register_record -flat $out_dir/registers.tsv
     report_results > $out_dir/results.txt
     report_estimate -path_count 4 > $out_dir/estimate.txt
