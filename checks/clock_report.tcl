@@ -6,9 +6,20 @@ proc require {path what} {
   if {![file isfile $path] || [file size $path] == 0} { error "$what not found: $path" }
 }
 
+# LEVEL
+# Names and limits come from the level's own figures (checks/levels/LEVEL.toml).
+set targets [env_or CHECK_TARGETS ""]
+set target_reader [file join [file dirname [info script]] targets.py]
+proc target {key} {
+  global targets target_reader
+  return [exec python3 $target_reader $targets $key]
+}
+set sram [target sram]
+set max_tie_loads [target clocks.tie_loads]
+set max_mean_difference [target clocks.mean_arrival_difference_ns]
+
 # INPUTS
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 set def_file [env_or CHECK_DEF ""]
 set corner [env_or CHECK_CORNER slow]
 set out [env_or CHECK_OUT build/checks]
@@ -18,8 +29,6 @@ set tech_lef [env_or CHECK_TECH_LEF $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
 set cell_lef [env_or CHECK_CELL_LEF $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
 set sram_lef [env_or CHECK_SRAM_LEF $kit/sg13g2_sram/lef/$sram.lef]
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set max_tie_loads 8
-set max_mean_difference 0.1
 
 switch $corner {
   slow {

@@ -628,16 +628,20 @@ def check_net(path, layout, masters, rail_width, tech, limits):
 
 def main():
     parser = argparse.ArgumentParser(description='Supply grid current density against the DC limits of the kit')
-    parser.add_argument('files', nargs='*', help='NET.current.csv files (default: sign-off run of glazing_ddm)')
+    parser.add_argument('files', nargs='*', help='NET.current.csv files (default: those of --run)')
+    parser.add_argument('--run', help='sign-off run folder whose ir check wrote the current files')
     parser.add_argument('--def', dest='layout', default='build/flow/final.def', help='routed layout')
     parser.add_argument('--tech-lef', default=KIT_LEF, help='technology LEF the layout was made with')
     parser.add_argument('--lef', action='append', default=[], help='cell and macro LEFs')
     parser.add_argument('--limit-lef', default=KIT_LEF, help='technology LEF whose DCCURRENTDENSITY is held')
     parser.add_argument('--worst', type=int, default=3, help='worst elements listed per layer')
     arguments = parser.parse_args()
-    files = arguments.files or sorted(glob.glob('build/signoff/glazing_ddm/ir/*.current.csv'))
+    files = arguments.files
+    if not files and arguments.run:
+        files = sorted(glob.glob(os.path.join(arguments.run, 'ir', '*.current.csv')))
     if not files:
-        raise CheckError('no current files; run the sign-off ir check first')
+        raise CheckError('no current files%s; run the sign-off ir check first'
+                         % (' in %s' % arguments.run if arguments.run else ''))
     for path in files:
         if not os.path.isfile(path):
             raise CheckError('current file not found: %s' % path)

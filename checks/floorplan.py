@@ -10,9 +10,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import odb
 
 import layoutdb
+import targets
 from layoutdb import CheckError
 
-SRAM_COUNT = 8
 HALO = 10.0
 KEEP_OUT = 0.90           # along the notch's inner edges, half of NW.b1
 OVERHANG_X = 0.30         # NWell and pSD past a cell's sides
@@ -74,7 +74,7 @@ def distinct(first, second):
     return texts
 
 
-def check_outline(block, cut, found):
+def check_outline(block, cut, found, height_step):
     die = block.getDieArea()
     to_um = lambda value: layoutdb.microns(block, value)
     width, height = to_um(die.dx()), to_um(die.dy())
@@ -84,6 +84,9 @@ def check_outline(block, cut, found):
         problems.append('the die is a rectangle and the L only a placement blockage')
     if die.dx() != 2 * die.dy():
         problems.append('die %.2f x %.2f um is not exactly 2:1' % (width, height))
+    step = layoutdb.dbu(block, height_step)
+    if die.dy() % step:
+        problems.append('die height %.2f um is not a multiple of %.2f um' % (height, height_step))
     planned = planned_notch(block, cut)
     if cut[0] != planned[0]:
         problems.append('notch width %s um is not the planned %s um' % distinct(notch_width, width / 3))
@@ -184,14 +187,14 @@ def check_keepouts(block):
     return problems, '%d macros, %.0f um kept free of rows and cells' % (len(found), HALO)
 
 
-def check_macros(block, cut):
+def check_macros(block, cut, sram, count):
     problems = []
-    srams = [inst for inst in macros(block) if inst.getMaster().getName() == layoutdb.SRAM]
-    others = [inst for inst in macros(block) if inst.getMaster().getName() != layoutdb.SRAM]
+    srams = [inst for inst in macros(block) if inst.getMaster().getName() == sram]
+    others = [inst for inst in macros(block) if inst.getMaster().getName() != sram]
     for inst in others:
         problems.append('unexpected macro %s (%s)' % (inst.getName(), inst.getMaster().getName()))
-    if len(srams) != SRAM_COUNT:
-        problems.append('%d SRAMs, planned %d' % (len(srams), SRAM_COUNT))
+    if len(srams) != count:
+        problems.append('%d SRAMs %s, planned %d' % (len(srams), sram, count))
         return problems, ''
     die = block.getDieArea()
     middle = (die.yMin() + die.yMax()) // 2
@@ -436,13 +439,15 @@ def main():
     layoutdb.add_arguments(parser)
     parser.add_argument('--floorplan-def', required=True, help='DEF at the floorplan, for utilization')
     parser.add_argument('--config', default='flow/config.tcl', help='flow settings')
-    parser.add_argument('--scripts', default='flow/*.tcl', help='flow scripts searched for routing layers')
-    parser.add_argument('--min', type=float, default=49.0)
-    parser.add_argument('--max', type=float, default=51.0)
+    parser.add_argument('--scripts', default='flow/*.tcl', help='flow scripts searched for routing layers, patterns apart by spaces')
+    parser.add_argument('--targets', required=True, help='the level\'s figures, checks/levels/LEVEL.toml')
     layoutdb.add_pending_arguments(parser)
     arguments = parser.parse_args()
     report = Report()
     try:
+        level = targets.load(arguments.targets)
+        low, high = level['floorplan.utilization_pct']
+        layoutdb.default_views(arguments, level['sram'])
         reason = layoutdb.listed(arguments)
         floorplan_arguments = argparse.Namespace(**vars(arguments))
         floorplan_arguments.def_file = arguments.floorplan_def
@@ -452,10 +457,10 @@ def main():
         figures = layoutdb.utilization(floorplan_block, floorplan_cut)
         db, block = layoutdb.load(arguments)
         cells = layoutdb.load_cells(arguments)
-        print('FLOORPLAN %s (%s)' % (block.getName(), arguments.def_file or arguments.odb))
+        print('FLOORPLAN %s (%s), targets %s' % (block.getName(), arguments.def_file or arguments.odb, level['path']))
         utilization = figures['utilization_pct']
-        utilization_problems = [] if arguments.min <= utilization <= arguments.max else \
-            ['%.2f %% outside %.1f to %.1f %%' % (utilization, arguments.min, arguments.max)]
+        utilization_problems = [] if low <= utilization <= high else \
+            ['%.2f %% outside %.1f to %.1f %%' % (utilization, low, high)]
         # Only the utilization can be listed as pending; every other item must pass.
         utilization_verdict = layoutdb.verdict(utilization_problems, reason, arguments.key)
         if utilization_verdict == 'OPEN':
@@ -467,17 +472,17 @@ def main():
                     % (utilization, figures['cell_area_um2'] + figures['macro_area_um2'], figures['core_area_um2']),
                     'OPEN' if utilization_verdict == 'OPEN' else None)
         cut, found = layoutdb.notch(block)
-        report.item('outline', *check_outline(block, cut, found))
+        report.item('outline', *check_outline(block, cut, found, level['floorplan.height_step_um']))
         report.item('notch', *check_notch(block, cut, found))
         report.item('keep-outs', *check_keepouts(block))
-        report.item('macros', *check_macros(block, cut))
+        report.item('macros', *check_macros(block, cut, level['sram'], level['floorplan.srams']))
         report.item('pins', *check_pins(block, cut))
         report.item('scan', *check_scan(block, cells))
-        scripts = sorted(glob.glob(arguments.scripts))
+        scripts = sorted({path for pattern in arguments.scripts.split() for path in glob.glob(pattern)})
         report.item('layers', *check_layers(block, arguments.config, scripts))
         grid_problems, _, pitch, offset = layoutdb.compare_track_grid(block, 'Metal5', arguments.kit_lef)
         report.item('tracks', grid_problems, 'Metal5 against the kit LEF (pitch %.2f, offset %.2f)' % (pitch, offset))
-    except CheckError as error:
+    except (CheckError, targets.TargetError) as error:
         layoutdb.fail(error)
     if report.problems:
         print('FAIL')

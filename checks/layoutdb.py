@@ -70,6 +70,14 @@ def add_arguments(parser):
                         help='Liberty for cell functions (default: kit cells and the SRAM)')
 
 
+def default_views(arguments, sram):
+    """The kit's cell and SRAM views for a level whose make call gives none."""
+    if arguments.lef is None:
+        arguments.lef = [CELL_LEF, os.path.join(KIT, 'sg13g2_sram', 'lef', sram + '.lef')]
+    if arguments.lib is None:
+        arguments.lib = [CELL_LIB, os.path.join(KIT, 'sg13g2_sram', 'lib', sram + '_typ_1p20V_25C.lib')]
+
+
 def require_file(path, what):
     if not path or not os.path.isfile(path):
         raise CheckError('%s not found: %s' % (what, path))

@@ -375,11 +375,14 @@ def cone(layout, named, start, forward, memo):
         memo[instance] = frozenset(found)
 
 
-def assign_units(rows, kinds, layout):
+def assign_units(rows, kinds, layout, lane=''):
+    # A derivative's lane sits under one instance, whose name is taken off first.
+    prefix = lane + '.' if lane else ''
     named = {}
     for name in rows:
-        if '.' in name:
-            named[name] = name.split('.')[0]
+        local = name[len(prefix):] if prefix and name.startswith(prefix) else name
+        if '.' in local:
+            named[name] = local.split('.')[0]
         elif name.startswith('spare_') or kinds[name] == 'filler':
             named[name] = None
     forward, backward = {}, {}
@@ -522,6 +525,7 @@ def main():
     parser.add_argument('--activity', help="switching activity that sign-off's power check read "
                                            "(default: the run's activity/activity.tcl)")
     parser.add_argument('--detail-tsv', help='repair, tie and clock tree tables as tab-separated values')
+    parser.add_argument('--lane', default='', help='instance that holds the lane in a derivative (u_lane)')
     arguments = parser.parse_args()
 
     report = read_report(os.path.join(arguments.run, 'report.json'))
@@ -565,7 +569,7 @@ def main():
     layout = Layout(components, ports, nets, directions)
 
     kinds = {name: kind_of(name, cell, classes, layout) for name, (cell, _) in rows.items()}
-    units, rules = assign_units(rows, kinds, layout)
+    units, rules = assign_units(rows, kinds, layout, arguments.lane)
 
     # ACTIVITY OF EACH OUTPUT
     # Ties, spares and fillers may lack a setting, and are then taken as not toggling.

@@ -6,6 +6,13 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 CASES = os.path.join(ROOT, 'tests', 'cases')
+LEVELS = os.path.join(HERE, 'levels')
+BASE = os.path.join(LEVELS, 'glazing_ddm.toml')
+DERIVATIVE = os.path.join(LEVELS, 'glazing_ddm_lr.toml')
+KIT = os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'ihp-sg13g2', 'libs.ref')
+CELL_LEF = os.path.join(KIT, 'sg13g2_stdcell', 'lef', 'sg13g2_stdcell.lef')
+SRAM_LEFS = [os.path.join(KIT, 'sg13g2_sram', 'lef', 'RM_IHPSG13_1P_%s_c2_bm_bist.lef' % size)
+             for size in ('256x64', '512x64')]
 
 
 def openroad_python(script, *arguments):
@@ -35,7 +42,7 @@ def manufacturability():
 
 
 def utilization():
-    run = lambda name: openroad_python('utilization.py', '--def', case(name))
+    run = lambda name, targets=BASE: openroad_python('utilization.py', '--def', case(name), '--targets', targets)
     listed = ['--pending', case('pending_utilization'), '--key', 'utilization_start']
     return [
         ('utilization at 50 %', run('util_half.def'), True, 'utilization_pct 50.00'),
@@ -49,13 +56,19 @@ def utilization():
         ('utilization with a missing pending list', run('util_over.def') + ['--pending', case('no_such_pending'),
                                                                              '--key', 'utilization_start'],
          False, 'pending list not found'),
+        ('utilization at 50 % for the derivative', run('util_half.def', DERIVATIVE), True, 'utilization_pct 50.00'),
+        ('utilization at 55 % for the derivative', run('util_over.def', DERIVATIVE), False, 'utilization_pct 55.00'),
+        ('utilization without level targets', run('util_half.def', case('no_such.toml')), False,
+         'level targets not found'),
     ]
 
 
 def floorplan():
-    def run(layout, floorplan, config):
+    def run(layout, floorplan, config, targets=BASE):
         return openroad_python('floorplan.py', '--def', case(layout), '--floorplan-def', case(floorplan),
-                               '--config', case(config), '--scripts', case(config))
+                               '--config', case(config), '--scripts', case(config), '--targets', targets,
+                               '--lef', CELL_LEF, *[item for path in SRAM_LEFS for item in ('--lef', path)])
+    derivative = lambda layout: run(layout, 'util_half.def', 'flow_config_clean.tcl', DERIVATIVE)
     faults = run('floorplan_faults.def', 'util_over.def', 'flow_config_faults.tcl')
     release10 = run('floorplan_release10.def', 'util_half.def', 'flow_config_clean.tcl')
     listed = ['--pending', case('pending_utilization'), '--key', 'utilization_start']
@@ -82,6 +95,13 @@ def floorplan():
          'die 2655.84 x 1327.20 um is not exactly 2:1'),
         ('floorplan missing settings', run('floorplan_clean.def', 'util_half.def', 'no_such.tcl'), False,
          'flow settings not found'),
+        ('floorplan derivative clean', derivative('floorplan_lr_clean.def'), True, 'PASS'),
+        ('floorplan derivative on base SRAMs', derivative('floorplan_clean.def'), False,
+         '0 SRAMs RM_IHPSG13_1P_512x64_c2_bm_bist, planned 8'),
+        ('floorplan base on derivative SRAMs', run('floorplan_lr_clean.def', 'util_half.def', 'flow_config_clean.tcl'),
+         False, '0 SRAMs RM_IHPSG13_1P_256x64_c2_bm_bist, planned 8'),
+        ('floorplan derivative height off the rows', derivative('floorplan_lr_rough.def'), False,
+         'die height 1530.00 um is not a multiple of 3.36 um'),
     ]
 
 
@@ -103,8 +123,9 @@ def outline():
 
 
 def clocks():
-    def run(name, corner, spef='none'):
-        return ['env', 'CHECK_DEF=' + case(name), 'CHECK_SDC=' + case('clocks.sdc'), 'CHECK_CORNER=' + corner,
+    def run(name, corner, spef='none', targets=BASE):
+        return ['env', 'CHECK_TARGETS=' + targets, 'CHECK_DEF=' + case(name), 'CHECK_SDC=' + case('clocks.sdc'),
+                'CHECK_CORNER=' + corner,
                 'CHECK_SPEF=' + spef, 'CHECK_OUT=' + os.path.join(ROOT, 'build', 'checks', 'selftest'),
                 os.environ.get('OPENROAD', 'openroad'), '-no_init', '-no_splash', '-threads', '2', '-exit',
                 os.path.join(HERE, 'clock_report.tcl')]
@@ -115,6 +136,13 @@ def clocks():
         ('clock report mean arrivals', faults, False, 'mean_arrival_difference_late_ns -2.230'),
         ('clock report tie cell loads', faults, False, 'overloaded tie0 9'),
         ('clock report missing SPEF', run('clocks_clean.def', 'slow', case('no_such.spef')), False, None),
+        ('clock report derivative clean', run('clocks_lr_clean.def', 'slow', targets=DERIVATIVE), True, 'PASS'),
+        ('clock report derivative mean arrivals', run('clocks_lr_faults.def', 'slow', targets=DERIVATIVE), False,
+         'mean_arrival_difference_late_ns'),
+        ('clock report derivative tie cell loads', run('clocks_lr_faults.def', 'slow', targets=DERIVATIVE), False,
+         'overloaded tie0 9'),
+        ('clock report without level targets', run('clocks_clean.def', 'slow', targets=case('no_such.toml')), False,
+         'level targets not found'),
     ]
 
 
@@ -136,35 +164,46 @@ def current_density():
 
 
 def scan_shift():
-    def run(name, simulator=os.environ.get('CHECK_SIM', '')):
+    def run(name, simulator=os.environ.get('CHECK_SIM', ''), targets=BASE):
         return ['python3', os.path.join(HERE, 'scan_shift', 'scan_shift.py'), '--sim', simulator, '--netlist', case(name),
-                '--out', os.path.join(ROOT, 'build', 'checks', 'selftest', name.replace('.', '_'))]
+                '--targets', targets, '--out', os.path.join(ROOT, 'build', 'checks', 'selftest',
+                                                           os.path.basename(targets) + '_' + name.replace('.', '_'))]
     return [
         ('scan shift clean', run('scan_clean.v'), True, 'PASS'),
         ('scan shift chain held in reset', run('scan_faults.v'), False, 'chain 2 length 3: 100 bits compared, 45 wrong'),
         ('scan shift missing netlist', run('no_such.v'), False, 'not found'),
         ('scan shift missing simulator', run('scan_clean.v', 'no_such_simulator'), False, 'not found: no_such_simulator'),
+        ('scan shift derivative clean', run('scan_lr_clean.v', targets=DERIVATIVE), True, 'PASS'),
+        ('scan shift derivative on a base netlist', run('scan_clean.v', targets=DERIVATIVE), False,
+         "Module `glazing_ddm_lr' not found"),
     ]
 
 
 def xprop():
     # The simulator command comes from make (SIM in tools/tools.mk), so none is named here.
     simulator = os.environ.get('CHECK_SIM', '')
-    def run(name):
-        return ['python3', os.path.join(HERE, 'xprop', 'xprop.py'), '--sim', simulator, '--files', case(name),
-                '--out', os.path.join(ROOT, 'build', 'checks', 'selftest', name.replace('.', '_'))]
+    def run(name, targets=BASE, *more):
+        return ['python3', os.path.join(HERE, 'xprop', 'xprop.py'), '--sim', simulator, '--targets', targets,
+                '--files', case(name), *[case(item) for item in more],
+                '--out', os.path.join(ROOT, 'build', 'checks', 'selftest',
+                                      os.path.basename(targets) + '_' + name.replace('.', '_'))]
     return [
         ('four-state clean', run('xprop_clean.sv'), True, 'PASS'),
         ('four-state unreset output', run('xprop_faults.sv'), False, 'X on trim_valid'),
         ('four-state missing source', run('no_such.sv'), False, 'not found'),
+        ('four-state derivative clean', run('xprop_clean.sv', DERIVATIVE, 'xprop_lr_top.sv'), True, 'PASS'),
+        ('four-state derivative unreset output', run('xprop_faults.sv', DERIVATIVE, 'xprop_lr_top.sv'), False,
+         'X on trim_valid'),
+        ('four-state derivative without its top', run('xprop_clean.sv', DERIVATIVE), False, 'FAIL'),
     ]
 
 
 def loop():
     simulator = os.environ.get('CHECK_SIM', '')
-    def run(name, *options):
-        return ['python3', os.path.join(ROOT, 'tb', 'loop', 'run_loop.py'), '--sim', simulator,
+    def run(name, *options, bench=os.path.join('tb', 'loop')):
+        return ['python3', os.path.join(ROOT, bench, 'run_loop.py'), '--sim', simulator,
                 '--out', os.path.join(ROOT, 'build', 'checks', 'selftest', name)] + list(options)
+    derivative = os.path.join('tb', 'lr', 'loop')
     return [
         ('trim loop at gains 0 to 3', run('loop_clean', '--gains', '0:3'), True, 'PASS'),
         ('trim loop with the ideal 2 LSB off', run('loop_ideal', '--gains', '0:3', '--plusarg', '+ideal_offset=2'),
@@ -172,6 +211,10 @@ def loop():
         ('trim loop at one gain too high', run('loop_gain', '--gains', '4:5', '--plusarg', '+gain_offset=1'),
          False, 'miss: gain 4, d +1.0 -1.0 deg: 204 groups against 144'),
         ('trim loop missing vectors', run('loop_missing', '--vectors', case('no_such.hex')), False, 'not found'),
+        ('derivative trim loop at gains 0 to 3', run('loop_lr_clean', '--gains', '0:3', bench=derivative), True, 'PASS'),
+        ('derivative trim loop with the ideal 2 LSB off',
+         run('loop_lr_ideal', '--gains', '0:3', '--plusarg', '+ideal_offset=2', bench=derivative), False,
+         'miss: gain 3, d -1.0 +1.0 deg'),
     ]
 
 

@@ -5,6 +5,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import layoutdb
+import targets
 from layoutdb import CheckError
 
 
@@ -12,17 +13,22 @@ def main():
     parser = argparse.ArgumentParser(description='Utilization over the L-shaped core')
     layoutdb.add_arguments(parser)
     parser.add_argument('--notch', help='cut-out corner x0,y0,x1,y1 in um (default: from the layout)')
-    parser.add_argument('--min', type=float, default=49.0, help='lowest passing utilization in percent')
-    parser.add_argument('--max', type=float, default=51.0, help='highest passing utilization in percent')
+    parser.add_argument('--targets', help='the level\'s figures, checks/levels/LEVEL.toml (not with --report-only)')
     parser.add_argument('--report-only', action='store_true', help='report the figure without bounds')
     layoutdb.add_pending_arguments(parser)
     arguments = parser.parse_args()
     try:
+        if arguments.report_only:
+            low = high = None
+        else:
+            level = targets.load(arguments.targets)
+            low, high = level['floorplan.utilization_pct']
+            layoutdb.default_views(arguments, level['sram'])
         reason = layoutdb.listed(arguments)
         db, block = layoutdb.load(arguments)
         cut, found = layoutdb.notch(block, arguments.notch)
         figures = layoutdb.utilization(block, cut)
-    except CheckError as error:
+    except (CheckError, targets.TargetError) as error:
         layoutdb.fail(error)
     to_um = lambda value: layoutdb.microns(block, value)
     core = block.getCoreArea()
@@ -38,8 +44,8 @@ def main():
     if arguments.report_only:
         print('PASS')
         return 0
-    inside = arguments.min <= figures['utilization_pct'] <= arguments.max
-    print('target %.1f to %.1f %%' % (arguments.min, arguments.max))
+    inside = low <= figures['utilization_pct'] <= high
+    print('target %.1f to %.1f %% (%s)' % (low, high, level['path']))
     result = layoutdb.verdict([] if inside else ['outside the target'], reason, arguments.key)
     print(result)
     return 1 if result == 'FAIL' else 0

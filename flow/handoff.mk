@@ -7,13 +7,17 @@
 # RELEASE
 # make handoff writes the views of the release that the main line builds, 3.1, from the routed
 # database in build/flow with the parasitics of its sign-off run. Earlier releases' views come from
-# their own commits (make release RELEASE=3.0 RELEASE_GOALS='signoff handoff').
+# their own commits (make release RELEASE=3.0 RELEASE_GOALS='signoff handoff'). make handoff
+# LEVEL=glazing_ddm_lr writes the derivative's views under its own name, from build/lr/flow into
+# build/lr/handoff.
+ifeq ($(DESIGN),glazing_ddm)
 HANDOFF_RELEASE ?= 3.1
 ifneq ($(HANDOFF_RELEASE),3.1)
 $(error HANDOFF_RELEASE is $(HANDOFF_RELEASE): this commit builds release 3.1; release $(HANDOFF_RELEASE)'s views come from its own commit with make release RELEASE=$(HANDOFF_RELEASE) RELEASE_GOALS='signoff handoff')
 endif
-HANDOFF_DIR ?= build/handoff
-HANDOFF_FROM ?= build/flow
+endif
+HANDOFF_DIR ?= $(LEVEL_BUILD)/handoff
+HANDOFF_FROM ?= $(FLOW_DIR)
 HANDOFF_ODB ?= $(HANDOFF_FROM)/6_final.odb
 HANDOFF_DEF ?= $(HANDOFF_FROM)/final.def
 HANDOFF_GDS ?= $(HANDOFF_FROM)/$(DESIGN).gds
@@ -46,7 +50,7 @@ $(HANDOFF_STAMP): FORCE
 
 # LAYOUT SESSIONS
 # Parasitics, a timing view per corner and the abstract, each in a session of its own.
-HANDOFF_SESSION = mkdir -p $(HANDOFF_DIR) && FLOW_RESULTS=$(HANDOFF_FROM) FLOW_NETLIST=$(HANDOFF_NETLIST) \
+HANDOFF_SESSION = mkdir -p $(HANDOFF_DIR) && FLOW_LEVEL=$(DESIGN) FLOW_RESULTS=$(HANDOFF_FROM) FLOW_NETLIST=$(HANDOFF_NETLIST) \
   FLOW_SDC=$(HANDOFF_VIEW)_func_$(or $(2),typ).sdc HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEP=$(1) HANDOFF_CORNER=$(2) \
   timeout $(HANDOFF_TIMEOUT) $(PNR) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(3) 2>&1 \
   || { tail -n 20 $(3); exit 1; }
@@ -79,13 +83,17 @@ endif
 # A hand-off SDC for each mode and corner, with every port delay a plain figure against the clock
 # at the block's pin. Each is resolved in OpenROAD from the project's constraints as sign-off reads
 # them, and then read back in a session of its own against the same.
-HANDOFF_CONSTRAINTS_SESSION = mkdir -p $(HANDOFF_DIR) && FLOW_RESULTS=$(HANDOFF_FROM) FLOW_NETLIST=$(HANDOFF_NETLIST) \
+HANDOFF_CONSTRAINTS_SESSION = mkdir -p $(HANDOFF_DIR) && FLOW_LEVEL=$(DESIGN) FLOW_RESULTS=$(HANDOFF_FROM) \
+  FLOW_NETLIST=$(HANDOFF_NETLIST) \
   FLOW_SDC=constraints/$(DESIGN)_$(1).sdc HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_DEF) \
   HANDOFF_CORNER=$(2) HANDOFF_STEP=$(3) HANDOFF_CONSTRAINTS=$(4) timeout $(HANDOFF_TIMEOUT) \
   $(HANDOFF_READER) -threads $(HANDOFF_THREADS) -exit flow/handoff_constraints.tcl
 
+# The derivative's constraints read the base's, so every constraint file counts.
+HANDOFF_COMMON_SDC := $(firstword $(wildcard constraints/$(DESIGN)_common.sdc) constraints/glazing_ddm_common.sdc)
+
 define HANDOFF_CONSTRAINT_RULES
-$(HANDOFF_VIEW)_$(1)_$(2).sdc: constraints/$(DESIGN)_$(1).sdc constraints/$(DESIGN)_common.sdc /opt/signoff/sdc.tcl \
+$(HANDOFF_VIEW)_$(1)_$(2).sdc: constraints/$(DESIGN)_$(1).sdc $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl \
   $(HANDOFF_VIEW)_$(2).spef $(HANDOFF_STAMP) flow/handoff_constraints.tcl flow/config.tcl
 	$$(call HANDOFF_CONSTRAINTS_SESSION,$(1),$(2),write,) > $(HANDOFF_DIR)/constraints_$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/constraints_$(1)_$(2).log; exit 1; }
@@ -152,7 +160,7 @@ $(HANDOFF_VIEW).v: $(HANDOFF_STAMP)
 	cp $(HANDOFF_NETLIST) $@.part
 	mv $@.part $@
 
-$(HANDOFF_VIEW)_common.sdc: constraints/$(DESIGN)_common.sdc
+$(HANDOFF_VIEW)_common.sdc: $(HANDOFF_COMMON_SDC)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -164,9 +172,9 @@ $(HANDOFF_VIEW)_pins.tsv: $(HANDOFF_STAMP) flow/pin_order.py
 
 $(HANDOFF_VIEW)_scan_chains.tsv: $(HANDOFF_STAMP) flow/scan_chains.py checks/liberty.py
 	mkdir -p $(@D)
-	timeout $(HANDOFF_TIMEOUT) python3 flow/scan_chains.py --netlist $(HANDOFF_NETLIST) --output $@.part \
+	timeout $(HANDOFF_TIMEOUT) python3 flow/scan_chains.py --netlist $(HANDOFF_NETLIST) --top $(DESIGN) --output $@.part \
 	  --liberty $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	  --liberty $(HANDOFF_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+	  --liberty $(HANDOFF_PLATFORM)/lib/$(SRAM)_typ_1p20V_25C.lib
 	mv $@.part $@
 
 # The spare cells by name, master and position, each checked to be unused and as the place stage
@@ -176,8 +184,8 @@ $(HANDOFF_VIEW)_spares.tsv: $(HANDOFF_STAMP) flow/spare_cells.py flow/scan_chain
 	mkdir -p $(@D)
 	timeout $(HANDOFF_TIMEOUT) python3 flow/spare_cells.py --def $(HANDOFF_DEF) --netlist $(HANDOFF_NETLIST) \
 	  --placed $(HANDOFF_FROM)/reports/spares.txt --output $@.part $(addprefix --used ,$(HANDOFF_SPARES_USED)) \
-	  --liberty $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	  --liberty $(HANDOFF_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+	  --top $(DESIGN) --liberty $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --liberty $(HANDOFF_PLATFORM)/lib/$(SRAM)_typ_1p20V_25C.lib
 	mv $@.part $@
 
 # The check runs into the views' own folder, so that the project checks' logs of make signoff stay.
@@ -193,7 +201,7 @@ $(HANDOFF_DIR)/manufacturability.rpt: $(HANDOFF_STAMP) checks/manufacturability.
 # constraints. Inputs can be pointed elsewhere, as in make handoff-readback HANDOFF_READBACK_LEF=...
 HANDOFF_READBACK_LEF ?= $(HANDOFF_VIEW).lef
 HANDOFF_READBACK_LIBERTY ?= $(HANDOFF_LIBERTY)
-HANDOFF_READBACK = FLOW_RESULTS=$(HANDOFF_FROM) FLOW_NETLIST=$(HANDOFF_VIEW).v FLOW_SDC=$(HANDOFF_VIEW)_func_typ.sdc \
+HANDOFF_READBACK = FLOW_LEVEL=$(DESIGN) FLOW_RESULTS=$(HANDOFF_FROM) FLOW_NETLIST=$(HANDOFF_VIEW).v FLOW_SDC=$(HANDOFF_VIEW)_func_typ.sdc \
   HANDOFF_NETLIST=$(HANDOFF_VIEW).v HANDOFF_LEF=$(HANDOFF_READBACK_LEF) HANDOFF_LIBERTY='$(HANDOFF_READBACK_LIBERTY)' \
   HANDOFF_PINS=$(HANDOFF_VIEW)_pins.tsv timeout $(HANDOFF_TIMEOUT) $(HANDOFF_READER) -threads $(HANDOFF_THREADS) \
   -exit flow/handoff_readback.tcl

@@ -91,6 +91,28 @@ dict for {key entry} $held {
   }
 }
 
+# The project's SDC line by line, each with its file and line number. A level's file that sources
+# another mode file of the project (the derivative's reads the base's) has it read in place, and
+# the shared file is sourced under the level's name, as the hand-off ships it.
+proc sdc_lines {path} {
+  global design
+  set lines {}
+  set number 0
+  foreach line [split [string trimright [read_text $path] \n] \n] {
+    incr number
+    if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\w+\.sdc)\]\s*$} $line -> name]} {
+      if {[string match *_common.sdc $name]} {
+        set line [string map [list $name ${design}_common.sdc] $line]
+      } else {
+        lappend lines {*}[sdc_lines [file join [file dirname $path] $name]]
+        continue
+      }
+    }
+    lappend lines [list "[file tail $path]:$number" $line]
+  }
+  return $lines
+}
+
 switch -- $step {
   write {
     # HAND-OFF CONSTRAINTS
@@ -98,10 +120,8 @@ switch -- $step {
     set edges {}
     set covered {}
     set body ""
-    set number 0
-    foreach line [split [string trimright [read_text $sdc_file] \n] \n] {
-      incr number
-      set where "[file tail $sdc_file]:$number"
+    foreach item [sdc_lines $sdc_file] {
+      lassign $item where line
       if {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $line]} { continue }
       if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} {
         dict set edges $name $clock

@@ -1,4 +1,4 @@
-include = ["signoff/glazing_ddm_lr.limits.toml"]
+include = ["signoff/glazing_ddm_lr.limits.toml", "signoff/glazing_ddm_lr_power.toml"]
 design = "designs/glazing_ddm_lr.json"
 related_clocks = [["clk", "axi_aclk"]]
 

@@ -10,17 +10,20 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.dirname(HERE))
 
 import liberty
+import targets
 
 KIT = os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'ihp-sg13g2', 'libs.ref')
-SRAM = 'RM_IHPSG13_1P_256x64_c2_bm_bist'
 CELL_LIB = os.path.join(KIT, 'sg13g2_stdcell', 'lib', 'sg13g2_stdcell_typ_1p20V_25C.lib')
-SRAM_LIB = os.path.join(KIT, 'sg13g2_sram', 'lib', SRAM + '_typ_1p20V_25C.lib')
 CELL_MODELS = [os.path.join(KIT, 'sg13g2_stdcell', 'verilog', 'sg13g2_udp.v'),
                os.path.join(KIT, 'sg13g2_stdcell', 'verilog', 'sg13g2_stdcell.v')]
-SRAM_MODELS = [os.path.join(KIT, 'sg13g2_sram', 'verilog', SRAM + '.v'),
-               os.path.join(KIT, 'sg13g2_sram', 'verilog', 'RM_IHPSG13_1P_core_behavioral_bm_bist.v')]
-TOP = 'glazing_ddm'
 CHAINS = 8
+
+
+def sram_views(sram):
+    """The SRAM's typical Liberty and its simulation models."""
+    return (os.path.join(KIT, 'sg13g2_sram', 'lib', sram + '_typ_1p20V_25C.lib'),
+            [os.path.join(KIT, 'sg13g2_sram', 'verilog', sram + '.v'),
+             os.path.join(KIT, 'sg13g2_sram', 'verilog', 'RM_IHPSG13_1P_core_behavioral_bm_bist.v')])
 RESULT_LINE = re.compile(r'chain (\d+) length (\d+): (\d+) bits compared, (\d+) wrong$')
 
 
@@ -43,10 +46,10 @@ def run(command, log, timeout):
 
 # CHAIN LENGTHS FROM THE NETLIST
 
-def read_netlist(netlist, out, timeout):
+def read_netlist(netlist, top, sram_lib, out, timeout):
     target = os.path.join(out, 'netlist.json')
     script = 'read_liberty -lib %s; read_liberty -lib %s; read_verilog %s; hierarchy -top %s; write_json %s' % (
-        CELL_LIB, SRAM_LIB, netlist, TOP, target)
+        CELL_LIB, sram_lib, netlist, top, target)
     log = os.path.join(out, 'yosys_json.log')
     code = run(['yosys', '-q', '-p', script], log, timeout)
     if code != 0:
@@ -55,9 +58,9 @@ def read_netlist(netlist, out, timeout):
         raise CheckError('yosys exited %d (log %s):\n  %s' % (code, log, '\n  '.join(tail)))
     with open(target) as handle:
         design = json.load(handle)
-    if TOP not in design['modules']:
-        raise CheckError('netlist has no module %s' % TOP)
-    return design['modules'][TOP]
+    if top not in design['modules']:
+        raise CheckError('netlist has no module %s' % top)
+    return design['modules'][top]
 
 
 def trace_chains(module, cells):
@@ -130,12 +133,13 @@ def trace_chains(module, cells):
 
 # SIMULATION
 
-def simulate(simulator, netlist, chains, out, timeout):
+def simulate(simulator, netlist, top, sram_models, chains, out, timeout):
     file_list = os.path.join(out, 'sources.f')
     sources = [os.path.join(HERE, 'scan_shift_tb.sv'), os.path.abspath(netlist)]
     with open(file_list, 'w') as handle:
+        handle.write('-D GLZ_TOP=%s\n' % top)
         handle.write(''.join(path + '\n' for path in sources))
-        handle.write(''.join('-v %s\n' % path for path in CELL_MODELS + SRAM_MODELS))
+        handle.write(''.join('-v %s\n' % path for path in CELL_MODELS + sram_models))
     plusargs = ['+length%d=%d' % (index, length) for index, (length, _) in enumerate(chains)]
     plusargs += ['+invert%d=%d' % (index, parity) for index, (_, parity) in enumerate(chains)]
     command = shlex.split(simulator) + ['-f', file_list, '--top', 'scan_shift_tb', '-nospecify'] + plusargs
@@ -149,26 +153,33 @@ def simulate(simulator, netlist, chains, out, timeout):
 def main():
     parser = argparse.ArgumentParser(description='Scan shift simulation through every chain of a netlist')
     parser.add_argument('--sim', required=True, help='simulator command, as the make variable SIM gives it')
-    parser.add_argument('--netlist', default='build/flow/glazing_ddm.v')
+    parser.add_argument('--netlist', required=True)
+    parser.add_argument('--targets', required=True, help='the level\'s names, checks/levels/LEVEL.toml')
     parser.add_argument('--out', default='build/checks/scan_shift')
     parser.add_argument('--timeout', type=int, default=1800)
     arguments = parser.parse_args()
     if not arguments.sim.strip():
         raise CheckError('no simulator given')
-    for path in [arguments.netlist, CELL_LIB, SRAM_LIB] + CELL_MODELS + SRAM_MODELS:
+    try:
+        level = targets.load(arguments.targets)
+    except targets.TargetError as error:
+        raise CheckError(str(error))
+    sram_lib, sram_models = sram_views(level['sram'])
+    for path in [arguments.netlist, CELL_LIB, sram_lib] + CELL_MODELS + sram_models:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             raise CheckError('not found: %s' % path)
     out = os.path.abspath(arguments.out)
     os.makedirs(out, exist_ok=True)
-    cells = liberty.read_cells([CELL_LIB, SRAM_LIB])
+    cells = liberty.read_cells([CELL_LIB, sram_lib])
 
-    module = read_netlist(arguments.netlist, out, arguments.timeout)
+    module = read_netlist(arguments.netlist, level['top'], sram_lib, out, arguments.timeout)
     chains = trace_chains(module, cells)
     print('SCAN SHIFT %s' % arguments.netlist)
     for index, (length, parity) in enumerate(chains):
         print('chain %d: %d flops%s' % (index, length, ', inverting' if parity else ''))
 
-    code, lines, log = simulate(arguments.sim, arguments.netlist, chains, out, arguments.timeout)
+    code, lines, log = simulate(arguments.sim, arguments.netlist, level['top'], sram_models, chains, out,
+                                arguments.timeout)
     results = {}
     for line in lines:
         match = RESULT_LINE.match(line.strip())

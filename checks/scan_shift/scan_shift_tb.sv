@@ -1,6 +1,11 @@
 // Shifts a pseudo-random pattern through each of the eight scan chains of the netlist.
 `timescale 1ns / 1ps
 
+// Level under test, set by the check script
+`ifndef GLZ_TOP
+`define GLZ_TOP glazing_ddm
+`endif
+
 module scan_shift_tb;
 
   localparam real HALF_PERIOD = 10.0;  // 50 MHz shift clock on both clock pins
@@ -46,7 +51,7 @@ module scan_shift_tb;
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
-  glazing_ddm dut (.*);
+  `GLZ_TOP dut (.*);
 
   // CHAIN LENGTHS
   int length [CHAINS];

@@ -7,10 +7,11 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
+sys.path.insert(0, os.path.dirname(HERE))
+
+import targets
+
 KIT = os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'ihp-sg13g2', 'libs.ref')
-SRAM = 'RM_IHPSG13_1P_256x64_c2_bm_bist'
-SRAM_MODELS = [os.path.join(KIT, 'sg13g2_sram', 'verilog', SRAM + '.v'),
-               os.path.join(KIT, 'sg13g2_sram', 'verilog', 'RM_IHPSG13_1P_core_behavioral_bm_bist.v')]
 CELL_MODELS = [os.path.join(KIT, 'sg13g2_stdcell', 'verilog', 'sg13g2_udp.v'),
                os.path.join(KIT, 'sg13g2_stdcell', 'verilog', 'sg13g2_stdcell.v')]
 
@@ -24,8 +25,7 @@ def design_sources(design_json):
         raise CheckError('not found: %s' % design_json)
     with open(design_json) as handle:
         design = json.load(handle)
-    folder = os.path.dirname(os.path.abspath(design_json))
-    return [os.path.join(folder, path) for path in design['files']]
+    return [os.path.join(ROOT, path) for path in design['files']]
 
 
 def main():
@@ -34,10 +34,17 @@ def main():
     parser.add_argument('--rtl', action='store_true', help='simulate the RTL that design.json lists')
     parser.add_argument('--netlist', help='simulate this gate-level netlist with the kit\'s cell models')
     parser.add_argument('--files', nargs='*', help='simulate these sources instead')
-    parser.add_argument('--design', default=os.path.join(ROOT, 'design.json'))
+    parser.add_argument('--design', default=os.path.join(ROOT, 'design.json'), help='design description of the RTL')
+    parser.add_argument('--targets', required=True, help='the level\'s names, checks/levels/LEVEL.toml')
     parser.add_argument('--out', default='build/checks/xprop')
     parser.add_argument('--timeout', type=int, default=1800)
     arguments = parser.parse_args()
+    try:
+        level = targets.load(arguments.targets)
+    except targets.TargetError as error:
+        raise CheckError(str(error))
+    sram_models = [os.path.join(KIT, 'sg13g2_sram', 'verilog', level['sram'] + '.v'),
+                   os.path.join(KIT, 'sg13g2_sram', 'verilog', 'RM_IHPSG13_1P_core_behavioral_bm_bist.v')]
 
     if arguments.files:
         sources, label = arguments.files, 'files'
@@ -48,7 +55,7 @@ def main():
     else:
         raise CheckError('give --rtl, --netlist or --files')
     sources = sources + [os.path.join(HERE, 'xprop_tb.sv')]
-    libraries = CELL_MODELS + SRAM_MODELS
+    libraries = CELL_MODELS + sram_models
     for path in sources + libraries:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             raise CheckError('not found: %s' % path)
@@ -57,6 +64,7 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     file_list = os.path.join(arguments.out, 'sources.f')
     with open(file_list, 'w') as handle:
+        handle.write('-D GLZ_TOP=%s\n' % level['top'])
         handle.write(''.join(os.path.abspath(path) + '\n' for path in sources))
         handle.write(''.join('-v %s\n' % os.path.abspath(path) for path in libraries))
     command = shlex.split(arguments.sim) + ['-f', file_list, '--top', 'xprop_tb', '-nospecify']
@@ -72,7 +80,7 @@ def main():
             raise CheckError('simulator not found: %s' % command[0])
     with open(log) as handle:
         lines = handle.read().splitlines()[1:]
-    print('XPROP %s' % label)
+    print('XPROP %s %s' % (level['top'], label))
     for line in lines:
         if line.startswith('X on ') or 'samples of' in line or 'watchdog' in line:
             print(line)

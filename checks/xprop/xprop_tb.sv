@@ -1,6 +1,11 @@
 // Holds every control output of the lane free of X from reset on, with one register write and read.
 `timescale 1ns / 1ps
 
+// Level under test, set by the check script
+`ifndef GLZ_TOP
+`define GLZ_TOP glazing_ddm
+`endif
+
 module xprop_tb;
 
   localparam real CLK_HALF = 6.6667 / 2;
@@ -45,7 +50,7 @@ module xprop_tb;
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
-  glazing_ddm dut (.*);
+  `GLZ_TOP dut (.*);
 
   // CLOCKS
   // axi_aclk is clk divided by two, rising edges aligned.

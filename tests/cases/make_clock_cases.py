@@ -1,10 +1,10 @@
-def layout(faults):
+def layout(faults, sram='RM_IHPSG13_1P_256x64_c2_bm_bist', height=200000):
     lines = ['# Written by make_clock_cases.py', 'VERSION 5.8 ;', 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;',
-             'DESIGN clock_case ;', 'UNITS DISTANCE MICRONS 1000 ;', 'DIEAREA ( 0 0 ) ( 820000 200000 ) ;',
+             'DESIGN clock_case ;', 'UNITS DISTANCE MICRONS 1000 ;', 'DIEAREA ( 0 0 ) ( 820000 %d ) ;' % height,
              'ROW row0 CoreSite 4800 3780 N DO 200 BY 1 STEP 480 0 ;',
              'ROW row1 CoreSite 4800 7560 FS DO 200 BY 1 STEP 480 0 ;']
     components = ['- ff%d sg13g2_dfrbpq_1 + PLACED ( %d 3780 ) N ;' % (index, 4800 + 14400 * index) for index in range(6)]
-    components += ['- sram0 RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 10000 60000 ) N ;']
+    components += ['- sram0 %s + FIXED ( 10000 60000 ) N ;' % sram]
     components += ['- tie0 sg13g2_tiehi + PLACED ( 4800 7560 ) FS ;', '- tie1 sg13g2_tiehi + PLACED ( 9600 7560 ) FS ;']
     delays = 4 if faults else 0
     components += ['- delay%d sg13g2_dlygate4sd3_1 + PLACED ( %d 7560 ) FS ;' % (index, 20000 + 6000 * index)
@@ -49,3 +49,8 @@ with open('clocks_clean.def', 'w') as handle:
     handle.write(layout(False))
 with open('clocks_faults.def', 'w') as handle:
     handle.write(layout(True))
+
+# The derivative's SRAM, 191.34 um high, on a taller die
+for name, faults in [('clocks_lr_clean.def', False), ('clocks_lr_faults.def', True)]:
+    with open(name, 'w') as handle:
+        handle.write(layout(faults, sram='RM_IHPSG13_1P_512x64_c2_bm_bist', height=260000))

@@ -5,9 +5,19 @@ WIDE_DIE = (2655840, 1327200)
 RELEASE10_DIE = (2688000, 1344000)
 OLD_NOTCH_X, OLD_NOTCH_Y = 1791840, 672840
 SRAM = 'RM_IHPSG13_1P_256x64_c2_bm_bist'
+COLUMNS = [10080, 794560, 1806080]
+ROWS_Y = (130000, 300000, 1100000)
+# The derivative: 512x64 SRAMs (784.48 x 191.34 um) on an L of 455 rows of 3.36 um, and the
+# 3,060 x 1,530 um die of a first estimate, whose height is off that grid
+LR_DIE = (3057600, 1528800)
+LR_ROUGH_DIE = (3060000, 1530000)
+LR_SRAM = 'RM_IHPSG13_1P_512x64_c2_bm_bist'
+LR_COLUMNS = [10080, 820000, 1630000]
+LR_ROWS_Y = (130000, 360000, 1100000)
+LR_FFT_AT = (2070000, 800000)
 
 
-def layout(faults, release10=False, die=DIE):
+def layout(faults, release10=False, die=DIE, sram=SRAM, columns=COLUMNS, rows_y=ROWS_Y, fft_at=(1800000, 700000)):
     width, height = die
     corner_x, corner_y = 2 * width // 3, height // 2
     lines = ['# Written by make_floorplan_cases.py', 'VERSION 5.8 ;', 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;',
@@ -25,11 +35,12 @@ def layout(faults, release10=False, die=DIE):
 
     components = []
     lower_orient = ['FS', 'FS', 'N' if faults else 'FS']
-    for column, x in enumerate([10080, 794560, 1806080]):
-        components.append('- store_lower%d %s + FIXED ( %d 130000 ) %s ;' % (column, SRAM, x, lower_orient[column]))
-        components.append('- store_upper%d %s + FIXED ( %d 300000 ) N ;' % (column, SRAM, x))
-    for column, x in enumerate([10080, 794560]):
-        components.append('- buffer%d %s + FIXED ( %d 1100000 ) N ;' % (column, SRAM, x))
+    lower_y, upper_y, buffer_y = rows_y
+    for column, x in enumerate(columns):
+        components.append('- store_lower%d %s + FIXED ( %d %d ) %s ;' % (column, sram, x, lower_y, lower_orient[column]))
+        components.append('- store_upper%d %s + FIXED ( %d %d ) N ;' % (column, sram, x, upper_y))
+    for column, x in enumerate(columns[:2]):
+        components.append('- buffer%d %s + FIXED ( %d %d ) N ;' % (column, sram, x, buffer_y))
     for index in range(9):
         components.append('- scan_ff%d sg13g2_sdfrbp_1 + PLACED ( %d 11340 ) N ;' % (index, 100000 + 40000 * index))
     components.append('- clock_buffer sg13g2_buf_4 + PLACED ( 600000 11340 ) N ;')
@@ -49,8 +60,8 @@ def layout(faults, release10=False, die=DIE):
         pins.append('- %s + NET %s + DIRECTION %s + USE SIGNAL + LAYER %s %s + PLACED ( %d %d ) N ;'
                     % (name, name, direction, layer, shape, x, y))
     notch_x, notch_y = (OLD_NOTCH_X, OLD_NOTCH_Y) if release10 else (corner_x, corner_y)
-    pin('fft_data[0]', 'INPUT', 'Metal3', notch_x - 500, 700000, False)
-    pin('fft_valid', 'INPUT', 'Metal2', 1800000, notch_y - 500, True)
+    pin('fft_data[0]', 'INPUT', 'Metal3', notch_x - 500, fft_at[1], False)
+    pin('fft_valid', 'INPUT', 'Metal2', fft_at[0], notch_y - 500, True)
     if faults:
         pin('cube_data[0]', 'OUTPUT', 'Metal2', 50000, 500, True)
     else:
@@ -110,3 +121,9 @@ with open('floorplan_release10.def', 'w') as handle:
     handle.write(layout(False, release10=True, die=RELEASE10_DIE))
 with open('floorplan_wide.def', 'w') as handle:
     handle.write(layout(False, die=WIDE_DIE))
+with open('floorplan_lr_clean.def', 'w') as handle:
+    handle.write(layout(False, die=LR_DIE, sram=LR_SRAM, columns=LR_COLUMNS, rows_y=LR_ROWS_Y,
+                        fft_at=LR_FFT_AT))
+with open('floorplan_lr_rough.def', 'w') as handle:
+    handle.write(layout(False, die=LR_ROUGH_DIE, sram=LR_SRAM, columns=LR_COLUMNS, rows_y=LR_ROWS_Y,
+                        fft_at=LR_FFT_AT))

@@ -14,8 +14,8 @@ OUTPUTS = ['fft_ready', 'cube_data', 'cube_valid', 'cube_last', 'trim_tx0', 'tri
            'axi_rvalid']
 
 
-def netlist(faults):
-    lines = ['// Written by make_scan_cases.py', 'module glazing_ddm (', PORTS, ');',
+def netlist(faults, top='glazing_ddm'):
+    lines = ['// Written by make_scan_cases.py', 'module %s (' % top, PORTS, ');',
              '  wire low, gated_clk;', '  sg13g2_tielo tie (.L_LO(low));',
              '  sg13g2_slgcp_1 gate (.GCLK(gated_clk), .GATE(low), .CLK(clk), .SCE(scan_en));']
     for name in OUTPUTS:
@@ -44,3 +44,5 @@ with open('scan_clean.v', 'w') as handle:
     handle.write(netlist(False))
 with open('scan_faults.v', 'w') as handle:
     handle.write(netlist(True))
+with open('scan_lr_clean.v', 'w') as handle:
+    handle.write(netlist(False, top='glazing_ddm_lr'))
