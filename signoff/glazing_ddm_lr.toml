@@ -62,3 +62,10 @@ min = 0.08
 [[goal]]
 figure = "power_mw"
 max = 85.0
+
+# OUTLINE
+# LR 1.0's die, frozen on the netlist of fd0c18d: the 3,050.88 x 1,525.44 um bounding box of the L,
+# the base's rule at 50.08% utilization at the floorplan.
+[[goal]]
+figure = "die_area_um2"
+max = 4653935
