@@ -137,6 +137,97 @@ Sequencer
   and apply them from the group after the one in which it latched them. The loop's gain and
   stability are derived for exactly this delay.
 
+Long-range derivative (LR 1.0)
+==============================
+
+``glazing_ddm_lr`` is the lane for the long-range corner radar, whose range FFT gives 512 bins a
+chirp. It is a block of its own beside ``glazing_ddm``, built from the same RTL with 512 bins, and
+everything above holds for it except what is given here. Its figures are from the whole sign-off
+run of its candidate layout (R35) and its project checks, unless a line names another run.
+
+* Ports, pin names, widths, groups, edges, layers, widths of the pin shapes and the pin order are
+  the base's. The hand-off's pin table differs from release 3.1's only in the positions, which
+  scale with the die.
+* Clocks, resets, modes, scan and the port budgets in nanoseconds are the base's: ``clk`` at
+  6.6667 ns, ``axi_aclk`` at 13.3334 ns, scan shift at 20 ns on both, eight chains (790 or 791
+  ``clk`` flops in chains 0 to 6, 169 ``axi_aclk`` flops in chain 7).
+* A group is four chirps of 512 bins, 2,048 cycles with ``cube_ready`` high, and gives 1,024 cube
+  words: TX0 bins 0 to 511, then TX1 bins 0 to 511, with ``cube_last`` on the last. The TX1 drain
+  of a group runs during chirps 0 to 2 of the next. The trim latency is 25 edges in every group.
+* The ID register reads 0x474C5A82 (the base: 0x474C5A02).
+* P_MIN resets to 0x00000200. It is compared with the power summed over the group's bins, so a
+  value written for the base must be doubled here for the same mean power per bin.
+
+The outline is an L of 3,050.88 x 1,525.44 um less the FFT's notch of 1,016.96 x 762.72 um from
+(2,033.92, 762.72) um. The keep-out inside the notch's edges (0.90 um), the FFT pins on those
+edges, the reserved Metal5 tracks every 1.68 um, the absence of TopMetal2 and the power straps
+(TopMetal1, 3.0 um, ``VDD`` at x = 23.68 + 75.6 k um, ``VSS`` 37.8 um beside) follow the base's
+rules on this die. The FFT pins stand on Metal3 at x = 2,033.92 um and on Metal2 at
+y = 762.72 um; the cube pins on the left edge and the AXI, trim, clock, reset and scan pins on the
+bottom edge.
+
+The SRAM clocks lead the flops by 1.6 ns at the tree stage (1.68 ns on the routed wires at slow),
+because the 512x64 reads 1.265 ns slower than the base's SRAM. The register tree is delayed at its
+root to make that room, so the insertion delay is about 0.6 ns longer than the base's:
+
+.. list-table:: Insertion delay, ns (mean register arrival, late; min to max in brackets)
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+   * - ``clk``, 5,534 flops
+     - 2.500 (2.403 to 2.618)
+     - 1.102 (1.006 to 1.188)
+   * - ``clk``, 8 SRAM clock pins
+     - 0.818 (0.717 to 0.877)
+     - 0.360 (0.323 to 0.391)
+   * - ``axi_aclk``, 169 flops
+     - 2.512 (2.504 to 2.522)
+     - 1.047 (1.039 to 1.054)
+
+These are the clock check's figures with the 5% derates. Sign-off's means over the flops, from
+which the port budgets count, are 2.353 ns (``clk``) and 2.379 ns (``axi_aclk``) at slow and
+1.033 ns and 0.989 ns at fast. The Liberty views carry these delays in their arcs: the first
+clock-to-output entry of ``cube_valid`` reads 3.671, 2.288 and 1.509 ns at slow, typical and fast
+(release 3.1: 2.993, 1.822 and 1.169 ns).
+
+Power and supply figures, from sign-off's power and IR checks on the workload at the typical
+corner (1.2 V, 25 C), at 150 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - LR 1.0 (R35)
+     - Release 3.1 (R30)
+   * - workload power
+     - 76.62 mW
+     - 66.55 mW
+   * - mean current in ``VDD`` and out of ``VSS``
+     - 63.9 mA
+     - 55.5 mA
+   * - SRAMs
+     - 43.01 mW
+     - 34.25 mW
+   * - clock network
+     - 6.94 mW
+     - 6.45 mW
+   * - static drop, ``VDD``
+     - 2.30 mV (0.191%)
+     - 0.81 mV (0.067%)
+   * - static drop, ``VSS``
+     - 1.38 mV (0.115%)
+     - 0.98 mV (0.082%)
+   * - worst grid current density
+     - 20.2% of the kit's limit
+     - 10.8% of the kit's limit
+
+The block leaves 2.809% (33.7 mV) of the 3% on ``VDD`` and 2.885% (34.6 mV) on ``VSS`` to the
+chip's grid. The 450 spare cells and 135 tie cells stand in 45 clusters as in the base, and the
+spare table gives each position. ``make handoff LEVEL=glazing_ddm_lr`` writes the derivative's
+views, named ``glazing_ddm_lr``, into ``build/lr/handoff`` and reads them back as the base's.
+
 Release 3.1
 ===========
 

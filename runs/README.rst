@@ -338,6 +338,15 @@ cell area.
      - 0
      - 0
      - 3,050.88 x 1,525.44 um, 49,251 cells
+   * - R35 derivative candidate: whole sign-off with --record, checks, hand-off, CI
+     - ``8970380``
+     - GDS, whole sign-off: SIGNOFF PASS (29 passed, seven goals); every project check passed; views built and read back; CI passed in 4.6 minutes
+     - +0.387
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 3,050.88 x 1,525.44 um, 772,635 um^2 cells after routing
 
 R05 passed every check but record: routing and DRC (with the kit's extra rules) with no marker,
 mutants (26 of 30, 18 of 20), timing, LVS, gate-level simulation, and IR drop at 0.11% with the
@@ -363,7 +372,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_routed_signoff.rst``,
 ``r29_release_3_1_first_signoff.rst``, ``r30_release_3_1_signoff.rst``,
 ``r31_release_3_1_release_and_handoff.rst``,
 ``r32_release_3_1_rebuilt_beside_the_derivative.rst``,
-``r33_derivative_lead_and_first_trials.rst``, ``r34_derivative_first_full_route.rst``.
+``r33_derivative_lead_and_first_trials.rst``, ``r34_derivative_first_full_route.rst``,
+``r35_derivative_candidate.rst``.
 
 The flow's own runs on intermediate netlists, while its stages were written, have no rows or
 records here; their changes are in the commit messages of ``flow/``.

@@ -5,95 +5,93 @@ radar. It takes range-FFT output one bin per cycle on a 128-bit stream, removes 
 Doppler-division codes by a four-chirp slow-time sum, sends the two transmitter bands to the
 radar-cube memory, and closes a first-order loop on the chirp sequencer's two 12-bit phase trims
 from the leakage it measures in the two empty bands. AXI4-Lite at half the core clock carries
-configuration and status. The block is one flat level, `glazing_ddm`, in IHP SG13G2 at 150 MHz
-(releases 3.0 and 3.1; release 2.1 and earlier run at 137.5 MHz), with eight 256x64 SRAMs on an
-L-shaped outline.
+configuration and status. The repository builds two products from the same RTL and flow, each a
+flat level in IHP SG13G2 at 150 MHz on an L-shaped outline:
 
-![Routed layout](doc/layout.png)
+| Level | Product | Bins a chirp | SRAMs | Outline | Release |
+|---|---|---|---|---|---|
+| `glazing_ddm` | the base lane of the corner radar | 256 | eight 256x64 | 2,654.40 x 1,327.20 um | 3.1 (3.0 and 3.1 at 150 MHz; 2.1 and earlier at 137.5 MHz) |
+| `glazing_ddm_lr` | the long-range derivative | 512 | eight 512x64 | 3,050.88 x 1,525.44 um | LR 1.0 |
+
+The derivative's top holds the base's top with the parameter `BINS` = 512. It has the base's
+function, streams, modes, clocks, pins by name and register map, with twice the bins, 2,048 cycles
+and 1,024 cube words a group, its own ID (0x474C5A82) and a P_MIN reset of 512.
+
+![Routed layout of glazing_ddm](doc/layout.png)
+
+![Routed layout of glazing_ddm_lr](doc/layout_lr.png)
 
 ## Status
 
-Release 3.1 is the main line: release 3.0's 150 MHz grade with the power and area that the
-function and the timing don't need taken out, on release 3.0's netlist, outline, pins, clocks and
-cycle counts. Two more goals in `signoff/glazing_ddm.toml` hold it: the workload's power at most
-67.0 mW (figure `power_recovery_mw`, which reads `power_mw`) and the cell area at most
-765,000 um^2. Every goal of release 3.0 stays.
+**Base.** Release 3.1 is signed off and stays the base. It is release 3.0's 150 MHz grade with
+the power and area that the function and the timing don't need taken out: R30
+(`runs/r30_release_3_1_signoff.rst`) ran `make signoff` from a fresh clone at `557c488` and gave
+**SIGNOFF PASS** (30 passed, lock, ten goals and record included) with every project check
+passing, and R31 repeated it on another machine with the release run and the hand-off. The
+`BINS` parameter did not move it: at `BINS` = 256 the RTL synthesizes to release 3.1's netlist
+byte for byte, the locked testbench and the loop bench pass, and the mutant draw stays at 26 of
+30 and 19 of 20 (R32). `make release RELEASE=3.1` rebuilt release 3.1 at its own commit with a
+DEF byte for byte R30's and SIGNOFF PASS (R32). The base's layout from the main line is the same
+DEF, so no release 3.2 was needed. Releases 3.0 and 2.1 remain signed off, and every release is
+rebuilt from its own commit (see Releases).
 
-R27 (`runs/r27_release_3_1_sources.rst`) measured where release 3.0's power and area go and tried
-each source against R25 on its own. The layout flow changed at four places (`db6b444`):
+**Derivative.** LR 1.0 is `glazing_ddm_lr`, built from the same RTL and flow with the level's own
+settings in `flow/levels/glazing_ddm_lr.tcl` and targets in `checks/levels/glazing_ddm_lr.toml`.
+Its limits are locked in `signoff/glazing_ddm_lr.limits.toml`, and its goals in
+`signoff/glazing_ddm_lr.toml` hold the 150 MHz grade (period at most 6.6667 ns, setup at least
++0.333 ns, hold at least +0.08 ns), power at most 85.0 mW and the frozen outline.
 
-- The tie nets are grouped by place after the scan chains, eight pins to a tie cell, and the
-  groups at SRAM inputs are held. The placement's slew repair had given each tied SRAM input a
-  tie cell of its own: 1,653 of release 3.0's 2,391 tie cells drove a single pin; now 936 tie
-  cells drive none alone (11,900 um^2).
-- The clock tree aims at 0.15 ns of slew at the registers and at most 0.25 ns of skew, and the
-  SRAM branch starts beside the `clk` pin. Release 3.0's tree had 11 levels, because the builder
-  aimed at 84 ps and delayed the free flops by up to 0.49 ns against the gated ones; it now has 8,
-  with 986 buffers against 1,105, and draws 6.45 mW against 8.04 mW.
-- Placer buffers whose paths keep the routed margins, away from the SRAMs, go on the routed
-  wires, and the slew repair puts back what the joined nets need (1,040 out, 449 back).
-- Hold is repaired to 0.10 ns, 0.02 ns over the goal, and once more on the final wires; the
-  routed stages read hold as sign-off does.
+- The 512x64 SRAMs read 1.265 ns slower than the 256x64, so the SRAM clocks lead the flops by
+  1.6 ns at the tree stage (1.68 ns routed), set from what sign-off measured on the base rather
+  than from the specification's hand table. The register tree is delayed at its root to make
+  room for the lead (R33).
+- The lead costs the write setup, and the write class was timed on the first trials before the
+  outline was frozen: +0.75 to +1.03 ns, so no write register stage was added (R33).
+- The outline is the base's rule on the derivative's netlist: H = 1,525.44 um, W = 2H, 50.08% at
+  the floorplan. The second and third SRAM columns keep release 2.1's places from the notch
+  corner, so the input corridor stays about 148 um wide (R34).
+- The taller SRAM rows need more of TopMetal1: the level reserves it at 0.3 at global route and
+  keeps the placer's buffers on the routed wires (R33).
 
-The scan tiles are 120 um (scan wire 196.7 mm against 210.2 mm). An aim for synthesis set by group
-of paths took 5,556 um^2 out of the netlist, but the layout's repairs took most of it back and the
-setup margin fell under the goal with this flow, so synthesis aims at 80% of the period as before.
-
-The candidate (C9 of R27) gives 66.55 mW and 764,321 um^2 against 68.39 mW and 784,167 um^2, with
-setup +0.464 ns and hold +0.102 ns. Its figures are in `runs/signoff.csv` (`--record` at
-`76f97d3`, and `power_recovery_mw` at `557c488`).
-
-Run R30 (`runs/r30_release_3_1_signoff.rst`) ran `make signoff` from a fresh clone at `557c488`
-with `build/` empty and the locked bench and limits beside it (74 minutes, status 0): the sign-off
-command ended in **SIGNOFF PASS** (30 passed, lock, the ten goals and record included), and the
-routed DEF is the candidate's byte for byte. All thirteen project checks ended in PASS and
-`signoff/pending` is empty. R30's machine was replaced before its release run, so R31
-(`runs/r31_release_3_1_release_and_handoff.rst`) ran the same `make signoff` from a fresh clone
-of the same commit on the new machine (34 minutes, status 0), with the same DEF, SIGNOFF PASS
-and the same figures. On R31's build `signoff run --release` passed (SIGNOFF PASS, 30 passed),
-`make handoff` built release 3.1's views and read them back, and the read-back fault test failed
-as it must. Release 3.1 is **signed off**, with nothing listed as pending. The commits after
-`557c488` change documents and the layout pictures, which the build does not read.
-
-Release 3.0 (`a72bcfb`) remains signed off and `make release RELEASE=3.0` rebuilds it: R28
-(`runs/r28_release_3_0_rebuilt.rst`) gave a DEF byte for byte R25's and SIGNOFF PASS, and R31
-did again with its hand-off views. Release 2.1
-(`56784d1`) remains signed off at 137.5 MHz (R26), and releases 1.0 to 2.0 are rebuilt from their
-own commits the same way. Nothing of releases 3.0 and 3.1 was run at 137.5 MHz.
+The candidate (R35, `runs/r35_derivative_candidate.rst`) gave SIGNOFF PASS with seven goals and
+every project check passing; its figures are in `runs/signoff.csv` (`--record` at `8970380`).
+R36, a whole `make signoff` of both levels from a fresh clone at `fcc43e0`, is running. Until it
+ends with SIGNOFF PASS at both levels and the release runs pass, LR 1.0 is a candidate and not
+signed off.
 
 ## Targets and results
 
 Release 3.1's figures are from R30 (`runs/r30_release_3_1_signoff.rst`), a whole `make signoff`
-from a fresh clone at `557c488`, which R31 gave again on another machine; release 3.0's from R25
-at `a72bcfb`.
+from a fresh clone at `557c488`. LR 1.0's are from R35 (`runs/r35_derivative_candidate.rst`), the whole sign-off
+run of the candidate layout at `8970380`. Release 3.0's figures stand in R25
+and the earlier releases' in their own records.
 
-| Target | Limit | Release 3.1 (R30 at `557c488`) | Release 3.0 (R25 at `a72bcfb`) | Status |
+| Target | Limit | Release 3.1 (`glazing_ddm`) | LR 1.0 (`glazing_ddm_lr`) | Status |
 |---|---|---|---|---|
-| Power (workload, typical corner) | 3.1: at most 67.0 mW (`power_recovery_mw`); at most 85.0 mW | 66.55 mW at 150 MHz: SRAMs 34.25, clock tree and gates 6.45, flops 16.76, repair buffers 4.91, logic, spares and ties 4.19 | 68.39 mW: SRAMs 34.25, clock tree and gates 8.04, flops 16.77, repair buffers 5.14, logic, spares and ties 4.18 | met |
-| Cell area | 3.1: at most 765,000 um^2 (`cell_area_um2`) | 764,321 um^2 | 784,167 um^2 | met |
-| Core clock, slow corner with OCV | 6.6667 ns, setup at least +0.333 ns (goals); 0.22 ns uncertainty, 5% derates | setup slack +0.464 ns (func), +2.070 ns (shift) | +0.578 ns, +2.191 ns | met |
-| Hold, every corner | 0.05 ns uncertainty; at least +0.08 ns at the fast corner (goal) | +0.102 ns (fast) | +0.120 ns (fast) | met |
-| AXI4-Lite clock | clk / 2, synchronous, mean arrivals within 0.1 ns | clk - axi_aclk +0.069 ns (slow), +0.050 ns (fast), late, with sign-off's capacitance (project clock check) | -0.035 ns, +0.046 ns | met |
-| `clk` insertion delay | at most 1.846 ns at slow, release 3.0's figure (specification) | 1.737 ns mean over the flops (sign-off); the SRAMs 0.89 ns ahead at the tree stage, 0.98 ns on the routed wires at slow | 1.846 ns; 0.91 and 1.11 ns | met |
-| Clock network power | at most 7.20 mW (the tree of R24's first trial) | 6.45 mW, 8 levels, 986 buffers | 8.04 mW, 11 levels, 1,105 buffers | met |
-| Scan shift | 50 MHz, full scan | both clocks at 20 ns in mode shift; eight chains (789 or 790 clk flops in chains 0 to 6, 169 axi_aclk flops in chain 7, the spare flops included), each shifted by simulation; every clock gate open while `scan_en` is 1 | the same | met |
-| Port budgets | FFT 3.3, cube 3.6, trims 4.0, AXI 5.8, shift 6.0 ns | port registers within 0.154 ns of the mean arrival (sign-off's clocks check, at most 0.5) | 0.162 ns | met |
-| Throughput | 1024 cycles a group | 1024 (`FIGURE group_cycles`) | 1024 | met |
-| Trim latency | at most 27 cycles | 25 in every run | 25 | met |
-| Trim loop | converges for every LOOP_GAIN | gains 0 to 15 within one step of the ideal trim (`make check-loop`) | the same | met |
-| Utilization at the start | 50% (the floorplan check holds 49 to 51%) | 50.50% over the L core at the floorplan, 52.69% after routing | 50.50%, 53.39% | met |
-| Outline | the L, W = 2H exactly, notch W/3 x H/2; locked ceiling 3,612,672 um^2, goal 3,522,920 um^2 | release 2.1's: 2,654.40 x 1,327.20 um (3,522,919.68 um^2), notch from (1,769.60, 663.60) um; nothing within 0.90 um of the notch's edges but the FFT pins | the same | met |
-| Size | 66,000 cells (1.5 x the planned 44,000) | 41,238 after synthesis (sign-off's count); 48,235 in the routed layout, of which 450 spare cells and 135 tie cells are no part of the function | 41,238; 50,417 | met |
-| Tie, hold and repair cells | reported | 936 tie cells, none on a single pin; 257 hold cells (49 on scan links); 4,450 placer buffers | 2,391 (1,653 on one pin); 425 (44); 5,231 | reported |
-| Wire | reported | 3.404 m routed; scan links 196.7 mm | 3.458 m; 210.2 mm | reported |
-| Spare cells | about 1% of the logic, a cluster near every register of the estimator, register file and AXI slave | 450 cells in 45 clusters, as release 2.1 | the same | met |
-| Static IR drop | 3% per rail | VDD 0.067%, VSS 0.082%, fed at the TopMetal2 crossings | 0.073%, 0.094% | met |
-| Grid current density | the kit's DC limits | worst 10.8% (Metal1 rail) of the limit, vias at most 3.0% | 16.4%, 3.1% | met |
-| Manufacturability report | zero | 0 reserved-track shapes, 0 TopMetal2 shapes, 0 trunk wire below Metal4 (211 trunk nets), 0 unpadded cells (of 18,429) | 0 | met |
-| Routing, antennas, DRC, LVS | no marker, no waiver | sign-off's routing check 0, antenna check clean, DRC 0 (the kit's rules and the extra ones), LVS clean | the same | met |
-| Mutants | 85% and 70% | 86.7% (26 of 30) and 95% (19 of 20), the RTL and draw of release 2.1 | the same | met |
-| Coverage, gate-level simulation | 90% lines and branches; every run on both netlists | 99.3% lines, 98.6% branches; all twelve runs pass on the synthesized and the routed netlist | the same | met |
-| Four-state check | no control output unknown after reset | 0 unknown, RTL and netlist, at 150 MHz | 0 | met |
+| Power (workload, typical corner) | at most 85.0 mW; 3.1 also at most 67.0 mW (`power_recovery_mw`) | 66.55 mW: SRAMs 34.25, clock tree and gates 6.45, flops 16.76, repair buffers 4.91, logic, spares and ties 4.19 | 76.62 mW: SRAMs 43.01, clock tree and gates 6.94, flops 16.84, repair buffers 5.71, logic, spares and ties 4.12 | met |
+| Cell area | 3.1: at most 765,000 um^2 (`cell_area_um2`) | 764,321 um^2 | 772,635 um^2 (no goal) | met |
+| Core clock, slow corner with OCV | 6.6667 ns, setup at least +0.333 ns (goals); 0.22 ns uncertainty, 5% derates | +0.464 ns (func), +2.070 ns (shift) | +0.387 ns (func), +2.060 ns (shift) | met |
+| Hold, every corner | 0.05 ns uncertainty; at least +0.08 ns at the fast corner (goal) | +0.102 ns (fast) | +0.101 ns (fast) | met |
+| AXI4-Lite clock | clk / 2, synchronous, mean arrivals within 0.1 ns (project clock check, late) | clk - axi_aclk +0.069 ns (slow), +0.050 ns (fast) | -0.012 ns (slow), +0.056 ns (fast) | met |
+| `clk` insertion delay | 3.1: at most 1.846 ns at slow; LR: at most 2.6 ns (specification) | 1.737 ns mean over the flops (sign-off); SRAMs 0.89 ns ahead at the tree stage, 0.98 ns routed | 2.353 ns (sign-off); SRAMs 1.59 ns ahead at the tree stage, 1.68 ns routed | met |
+| Clock network power | 3.1: at most 7.20 mW | 6.45 mW, 8 levels, 986 buffers | 6.94 mW (reported) | met |
+| Scan shift | 50 MHz, full scan, eight chains | chains 0 to 6 of 789 or 790 `clk` flops, chain 7 of 169 `axi_aclk` flops, each shifted by simulation | chains of 790 or 791 and 169, each shifted by simulation | met |
+| Port budgets | FFT 3.3, cube 3.6, trims 4.0, AXI 5.8, shift 6.0 ns | port registers within 0.154 ns of the mean arrival (sign-off's clocks check, at most 0.5) | within 0.083 ns | met |
+| Throughput | 1024 cycles a group (3.1), 2048 (LR) | 1024 (`FIGURE group_cycles`) | 2048 | met |
+| Trim latency | at most 27 cycles | 25 in every run | 25 in every run | met |
+| Trim loop | converges for every LOOP_GAIN | gains 0 to 15 within one step of the ideal trim (`make check-loop`) | the same over the doubled power range (`make check-loop LEVEL=glazing_ddm_lr`) | met |
+| Utilization at the start | 50% (the floorplan check holds 49 to 51%) | 50.50% at the floorplan, 52.69% after routing | 50.08%, 52.02% | met |
+| Outline | the L, W = 2H exactly, notch W/3 x H/2, H a multiple of 3.36 um; goals 3,522,920 and 4,653,935 um^2 | 2,654.40 x 1,327.20 um (3,522,919.68 um^2), notch from (1,769.60, 663.60) um | 3,050.88 x 1,525.44 um (4,653,934.39 um^2), notch from (2,033.92, 762.72) um | met |
+| Size | 66,000 cells (1.5 x the planned 44,000) | 41,238 after synthesis (sign-off's count); 48,235 routed | 41,145; 49,251 routed | met |
+| Wire | reported | 3.404 m routed; scan links 196.7 mm | 3.637 m routed | reported |
+| Spare cells | about 1% of the logic, in clusters near the estimator, register file and AXI slave | 450 cells in 45 clusters | 450 cells in 45 clusters | met |
+| Static IR drop | 3% per rail | VDD 0.067%, VSS 0.082% | VDD 0.191%, VSS 0.115% | met |
+| Grid current density | the kit's DC limits | worst 10.8% (Metal1 rail), vias at most 3.0% | worst 20.2% (Metal1 rail), vias at most 5.6% | met |
+| Manufacturability report | zero | 0 in every class | 0 in every class (245 trunk nets, 18,704 cells checked for padding) | met |
+| Routing, antennas, DRC, LVS | no marker, no waiver | 0, clean, DRC 0 with the kit's extra rules, LVS clean | the same | met |
+| Mutants | 85% and 70% | 26 of 30, 19 of 20 | 29 of 30, 20 of 20 | met |
+| Coverage, gate-level simulation | 90% lines and branches; every run on both netlists | 99.3% lines, 98.6% branches; twelve runs pass on both netlists | 99.4%, 98.9%; the same | met |
+| Four-state check | no control output unknown after reset | 0 unknown, RTL and netlist | 0 unknown, RTL and netlist | met |
 
 The planned size came from an estimate of about 32,000 cells. Synthesis at `CORR_RX` = 1 gave
 44,127 in release 1.2, and the specification states the corrected plan of 44,000 with the
@@ -107,6 +105,29 @@ against the planned size.
 
 `signoff/pending` is empty. These points were found by the checks, by probes or by reasoning, and
 stay as they are:
+
+- The derivative's setup goal is met by 0.054 ns (+0.387 ns against +0.333 ns), on the estimator's
+  shared multiplier, with the correlators next at +0.401 ns. The longer clock tree that the SRAM
+  lead needs costs paths between flops about 0.05 ns more OCV than the base's.
+- The derivative's hold is +0.101 ns against +0.08 ns, and its two clocks are 0.056 ns apart at
+  fast by the clock check, against 0.1 ns.
+- The specification draws the correlators and the estimator at the notch corner. No unit is
+  fenced, in the base or in the derivative, and the placer puts the correlators' registers in the
+  upper-left region and the estimator along the spine, as in release 3.1.
+- The locked testbench's estimator run checks the group before the one it has just sent and
+  passes because the two agree. The locked bench stays as it is; the derivative's bench waits for
+  the group it drew (design review LR-10).
+- The derivative's bench keeps one survivor, the acknowledge synchronizer's second flop left
+  without reset, which is overwritten at the first `axi_aclk` edge after the reset ends while the
+  readys stay low until the third.
+- With `CORR_RX` = 1, P(t) stays below 2^32 even at 512 bins, so bit 0 of POWER_TXt_HI is reached
+  only by the model's `CORR_RX` = 2 vectors, not at the derivative's pins.
+- The clock check holds the two clocks' match but not the insertion-delay bounds (1.846 ns and
+  2.6 ns); they are read from sign-off's figures.
+- The derivative's frozen outline stands as a goal in `signoff/glazing_ddm_lr.toml`, not in its
+  locked limits (design review LR-5).
+- A write register stage at the buffer SRAMs was prepared and checked for the derivative, and not
+  applied, because the write class kept +0.75 ns at the chosen lead (R33).
 
 - Synthesis aims every path at 80% of the period. Release 3.1 tried an aim set by group (87.27% of
   the period, release 2.1's aim in nanoseconds, with 0.485 ns more for the ingress-to-estimator
@@ -199,7 +220,8 @@ signed it off, and the hand-off.
 | 2.0 | `d76ace3` | R19, `make signoff` from a fresh clone: SIGNOFF PASS (30 passed); eleven project checks passed, two OPEN on `utilization_start` | R19 on the same build: `signoff run --release` passed (30 passed); views built with `make handoff` and read back, and the read-back fault caught | `make release RELEASE=2.0` (R22: SIGNOFF PASS, lock not applicable; layout byte for byte R19's) | `utilization_start` (48.83% at the floorplan), closed in release 2.1 |
 | 2.1 | `56784d1` | R21, `make signoff` from a fresh clone: SIGNOFF PASS (30 passed); all thirteen project checks passed, `signoff/pending` empty | R21 on the same build: `signoff run --release` passed (30 passed); views built with `make handoff` and read back, and the read-back fault caught | `make release RELEASE=2.1` (R26: SIGNOFF PASS, lock not applicable; layout byte for byte R21's) | nothing |
 | 3.0 | `a72bcfb` | R25, `make signoff` from a fresh clone: SIGNOFF PASS (30 passed, eight goals); all thirteen project checks passed, `signoff/pending` empty | R25 on the same build: `signoff run --release` passed (30 passed); views built with `make handoff` and read back, and the read-back fault caught | `make release RELEASE=3.0` (R28: SIGNOFF PASS, lock not applicable; layout byte for byte R25's) | nothing |
-| 3.1 | `557c488` | R30, `make signoff` from a fresh clone: SIGNOFF PASS (30 passed, ten goals); all thirteen project checks passed, `signoff/pending` empty; R31 the same on another machine, layout byte for byte R30's | R31 on its build: `signoff run --release` passed (30 passed); views built with `make handoff` and read back, and the read-back fault caught | `make signoff` on the main line | nothing |
+| 3.1 | `557c488` | R30, `make signoff` from a fresh clone: SIGNOFF PASS (30 passed, ten goals); all thirteen project checks passed, `signoff/pending` empty; R31 the same on another machine, layout byte for byte R30's | R31 on its build: `signoff run --release` passed (30 passed); views built with `make handoff` and read back, and the read-back fault caught | `make release RELEASE=3.1` (R32: SIGNOFF PASS, lock not applicable; layout byte for byte R30's), and `make signoff` on the main line gives the same layout | nothing |
+| LR 1.0 | `fcc43e0` | candidate R35: SIGNOFF PASS (29 passed, seven goals), every project check passed; the clean run R36 is pending | R35: views built with `make handoff LEVEL=glazing_ddm_lr` and read back, the read-back fault caught; the release run is pending | `make signoff LEVEL=glazing_ddm_lr` on the main line | the clean run and the release run |
 
 Release 1.1 changes no RTL. It draws the die as the exact L with a 0.90 um keep-out inside the
 notch's edges and the FFT pins on them, adds 450 spare cells with their tie cells, aims setup
@@ -215,13 +237,18 @@ the RTL, function, cycle counts, ID, outline, pins, pin order and port budgets a
 and the clocks, the clock tree, the repairs and all routing change; every mask changes with them.
 Release 3.1 is release 3.0's netlist, clocks, outline, pins and budgets with the tie cells, the
 clock tree, the repairs and all routing laid out anew for less power and area; every mask changes.
+LR 1.0 is the first release of the long-range derivative `glazing_ddm_lr`, a product of its own
+beside the base: release 3.1's RTL at 512 bins, with its own SRAMs, outline, pin positions, ID,
+P_MIN reset and layout, and the base's pin names, sides, order, clocks, budgets and register map.
 
 The hand-off views are built from the routed database after a sign-off run of it: `make signoff`,
 then `make handoff`, which writes them into `build/handoff/` and reads them back (abstract and
 Liberty against the netlist's ports, each SDC figure against the timer's view of the project's
-constraints within 1 ps). They are built, not committed, and `doc/integration.rst` lists them.
+constraints within 1 ps). `make handoff LEVEL=glazing_ddm_lr` writes the derivative's views under
+the name `glazing_ddm_lr` into `build/lr/handoff/`. They are built, not committed, and
+`doc/integration.rst` lists them.
 
-Each earlier release is rebuilt from its own commit: `make release RELEASE=3.0` (1.0, 1.1, 1.2, 2.0, 2.1 or 3.0)
+Each release of the base is rebuilt from its own commit: `make release RELEASE=3.1` (1.0, 1.1, 1.2, 2.0, 2.1, 3.0 or 3.1)
 checks that commit out as a worktree under `build/releases/` and runs its own `make signoff` there;
 `RELEASE_GOALS='signoff handoff'` adds its hand-off views. The worktree has no locked files beside
 it, so the lock check reads not applicable there. Release 1.2's commit is `a4abbce`, which has the
@@ -233,15 +260,16 @@ the main line writes release 3.1's views, at 150 MHz; release 3.0's come from it
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `glazing_ddm.sv` is the top |
-| `tb/` | self-checking top-level testbench (twelve runs) and the trim loop bench in `tb/loop/`, both locked at release 1.2 |
+| `rtl/` | SystemVerilog, one module per file; `glazing_ddm.sv` is the base's top and `glazing_ddm_lr.sv` the derivative's; `glz_sram_256x64.sv` and `glz_sram_512x64.sv` both define `glz_sram`, and each level's file list names one |
+| `designs/` | the derivative's design description (the base's is `design.json`) |
+| `tb/` | self-checking top-level testbench (twelve runs) and the trim loop bench in `tb/loop/`, both locked at release 1.2; the derivative's own testbench and loop bench in `tb/lr/` |
 | `model/` | bit-exact Python reference model, scene generator, generators of the seed table and test vectors |
-| `tests/cases/` | test inputs that the project writes (vectors, small DEF and GDS files for the checks' failing cases) |
-| `constraints/` | SDC by mode: `glazing_ddm_func.sdc`, `glazing_ddm_shift.sdc`, and what they share |
-| `flow/` | layout stages from floorplan to GDS, the clock balance after routing, and the hand-off views |
-| `checks/` | the project's own checks (manufacturability, utilization, floorplan, outline, clocks, current density, scan shift, four-state) |
+| `tests/cases/` | test inputs that the project writes (vectors, small DEF and GDS files for the checks' failing cases); the derivative's vectors in `tests/cases/lr/` |
+| `constraints/` | SDC by mode: `glazing_ddm_func.sdc`, `glazing_ddm_shift.sdc`, and what they share; the derivative's read the base's |
+| `flow/` | layout stages from floorplan to GDS, the clock balance after routing, and the hand-off views; each level's own settings in `flow/levels/` |
+| `checks/` | the project's own checks (manufacturability, utilization, floorplan, outline, clocks, current density, scan shift, four-state, spares, power breakdown); each level's targets in `checks/levels/` |
 | `eco/` | record of release 1.2: the RTL and testbench patch, its make rules and the metal-only change on the release 1.1 database, which run at release 1.2's commit |
-| `signoff/` | sign-off configuration, locked limits, `pending` |
+| `signoff/` | sign-off configuration of each level, locked limits, `pending` |
 | `tools/` | everything that names the team's synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -251,17 +279,21 @@ the main line writes release 3.1's views, at 150 MHz; release 3.0's come from it
 The project needs the installed IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts' platform
 copy of it (`$FLOW_HOME`), KLayout, OpenROAD, Yosys, the team tools listed in
 `tools/README.rst`, and the sign-off command `signoff`, which is the project's sign-off: only its
-SIGNOFF PASS signs the block off.
+SIGNOFF PASS signs a level off.
+
+`LEVEL=glazing_ddm` or `LEVEL=glazing_ddm_lr` selects the level of every target below; the base
+builds in `build/` and the derivative in `build/lr/`. Without it, `make signoff` and `make ci` take
+both levels and the other targets the base.
 
 | command | what it does |
 |---|---|
-| `make synth` | synthesis to `build/synth/glazing_ddm.v` |
+| `make synth` | synthesis to `build/synth/glazing_ddm.v` (`build/lr/synth/glazing_ddm_lr.v`) |
 | `make cells` | cell count by unit |
 | `make finish` | floorplan, power grid, placement with scan, clock tree, routing, clock balance, GDS |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run and the project checks |
+| `make signoff` | everything from a clean checkout to GDS for both levels (their layouts side by side), then for each level in turn the whole sign-off run and the project checks; either level failing fails the target |
 | `make handoff` | the hand-off views of the routed layout in `build/handoff/`, after `make signoff` |
 | `make handoff-readback-fault` | the read-back of the hand-off SDCs on a copy with one figure 2 ps off, which it must fail |
-| `make release RELEASE=3.0` | release 3.0's commit checked out as a worktree in `build/releases/3.0`, and that commit's own `make signoff` run there (`RELEASE_GOALS` to run other targets; releases 1.0, 1.1, 1.2, 2.0, 2.1 and 3.0) |
+| `make release RELEASE=3.1` | a release's commit checked out as a worktree in `build/releases/3.1`, and that commit's own `make signoff` run there (`RELEASE_GOALS` to run other targets; releases 1.0, 1.1, 1.2, 2.0, 2.1, 3.0 and 3.1) |
 | `make checks`, `make check-selftest` | the project checks, and each check against its failing input |
 | `make power-breakdown` | sign-off's workload power by unit and kind, held to the power check's figures, with the repair and tie cells by kind and their share on toggling nets and the clock trees by branch and level (`POWER_RUN` names the sign-off run) |
 | `python3 flow/layout_figures.py --def DEF --lef ...` | wire, scan-link wire, hold cells (on scan links), tie cells (single-pin), clock buffers and cell area of a routed DEF |
@@ -277,9 +309,9 @@ that every run starts empty. Stages redo when the content of their inputs change
 
 ## Continuous integration
 
-`.ci/run` installs what it needs and runs `make ci`: the testbench, mutants and coverage through
-`signoff run --only lock,design,bench,mutants,coverage`, the trim loop bench,
-the layout through global placement, the equivalence proof of that placed netlist against the RTL,
-`signoff run --early` on the placed DEF, and the floorplan check. At `76f97d3` it passed in
-4.9 minutes from a fresh clone with an empty `HOME`, and at `e04de53` (release 3.1's documents)
-in 3.1 minutes on R31's machine; the commits after that change only this README.
+`.ci/run` installs what it needs and runs `make ci`, which takes both levels side by side: the
+testbench, mutants and coverage through `signoff run --only lock,design,bench,mutants,coverage`,
+the trim loop bench, the layout through global placement, the equivalence proof of that placed
+netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan check, each on
+each level. At `8970380` it passed in 4.6 minutes from a fresh clone with an empty `HOME`, beside a
+whole sign-off run of the derivative.
