@@ -347,6 +347,15 @@ cell area.
      - 0
      - 0
      - 3,050.88 x 1,525.44 um, 772,635 um^2 cells after routing
+   * - R36 both levels from a fresh clone: release 3.1 and LR 1.0
+     - ``fcc43e0``
+     - GDS, whole sign-off at both levels: SIGNOFF PASS (30 passed each, lock, goals and record included); every project check passed; release runs passed; views built and read back at both levels; both DEFs byte for byte the references
+     - +0.464 / +0.387
+     - 0
+     - +0.102 / +0.101
+     - 0
+     - 0
+     - 2,654.40 x 1,327.20 um and 3,050.88 x 1,525.44 um
 
 R05 passed every check but record: routing and DRC (with the kit's extra rules) with no marker,
 mutants (26 of 30, 18 of 20), timing, LVS, gate-level simulation, and IR drop at 0.11% with the
@@ -373,7 +382,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_routed_signoff.rst``,
 ``r31_release_3_1_release_and_handoff.rst``,
 ``r32_release_3_1_rebuilt_beside_the_derivative.rst``,
 ``r33_derivative_lead_and_first_trials.rst``, ``r34_derivative_first_full_route.rst``,
-``r35_derivative_candidate.rst``.
+``r35_derivative_candidate.rst``, ``r36_both_levels_signed_off.rst``.
 
 The flow's own runs on intermediate netlists, while its stages were written, have no rows or
 records here; their changes are in the commit messages of ``flow/``.

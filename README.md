@@ -55,15 +55,21 @@ Its limits are locked in `signoff/glazing_ddm_lr.limits.toml`, and its goals in
 
 The candidate (R35, `runs/r35_derivative_candidate.rst`) gave SIGNOFF PASS with seven goals and
 every project check passing; its figures are in `runs/signoff.csv` (`--record` at `8970380`).
-R36, a whole `make signoff` of both levels from a fresh clone at `fcc43e0`, is running. Until it
-ends with SIGNOFF PASS at both levels and the release runs pass, LR 1.0 is a candidate and not
-signed off.
+R36 (`runs/r36_both_levels_signed_off.rst`) ran `make signoff` from a fresh clone at `fcc43e0`
+with `build/` empty and the locked files beside it (65 minutes, status 0). It gave **SIGNOFF
+PASS** at both levels (30 passed each, with the lock, every goal and record), every project check
+passed on both, and `signoff/pending` is empty. Both routed DEFs are the references byte for byte
+(release 3.1's and the candidate's). On the same build `signoff run --release` passed at both
+levels, and `make handoff` built and read back the views of both, with the read-back fault caught
+at each. **LR 1.0 is signed off**, and release 3.1 stays the signed-off base. The commits after
+`fcc43e0` change documents and pictures only, which the build does not read.
 
 ## Targets and results
 
 Release 3.1's figures are from R30 (`runs/r30_release_3_1_signoff.rst`), a whole `make signoff`
-from a fresh clone at `557c488`. LR 1.0's are from R35 (`runs/r35_derivative_candidate.rst`), the whole sign-off
-run of the candidate layout at `8970380`. Release 3.0's figures stand in R25
+from a fresh clone at `557c488`. LR 1.0's are from R36 (`runs/r36_both_levels_signed_off.rst`), a whole `make
+signoff` of both levels from a fresh clone at `fcc43e0`; its layout is R35's candidate byte for
+byte, so R35 gives the same figures. Release 3.0's figures stand in R25
 and the earlier releases' in their own records.
 
 | Target | Limit | Release 3.1 (`glazing_ddm`) | LR 1.0 (`glazing_ddm_lr`) | Status |
@@ -221,7 +227,7 @@ signed it off, and the hand-off.
 | 2.1 | `56784d1` | R21, `make signoff` from a fresh clone: SIGNOFF PASS (30 passed); all thirteen project checks passed, `signoff/pending` empty | R21 on the same build: `signoff run --release` passed (30 passed); views built with `make handoff` and read back, and the read-back fault caught | `make release RELEASE=2.1` (R26: SIGNOFF PASS, lock not applicable; layout byte for byte R21's) | nothing |
 | 3.0 | `a72bcfb` | R25, `make signoff` from a fresh clone: SIGNOFF PASS (30 passed, eight goals); all thirteen project checks passed, `signoff/pending` empty | R25 on the same build: `signoff run --release` passed (30 passed); views built with `make handoff` and read back, and the read-back fault caught | `make release RELEASE=3.0` (R28: SIGNOFF PASS, lock not applicable; layout byte for byte R25's) | nothing |
 | 3.1 | `557c488` | R30, `make signoff` from a fresh clone: SIGNOFF PASS (30 passed, ten goals); all thirteen project checks passed, `signoff/pending` empty; R31 the same on another machine, layout byte for byte R30's | R31 on its build: `signoff run --release` passed (30 passed); views built with `make handoff` and read back, and the read-back fault caught | `make release RELEASE=3.1` (R32: SIGNOFF PASS, lock not applicable; layout byte for byte R30's), and `make signoff` on the main line gives the same layout | nothing |
-| LR 1.0 | `fcc43e0` | candidate R35: SIGNOFF PASS (29 passed, seven goals), every project check passed; the clean run R36 is pending | R35: views built with `make handoff LEVEL=glazing_ddm_lr` and read back, the read-back fault caught; the release run is pending | `make signoff LEVEL=glazing_ddm_lr` on the main line | the clean run and the release run |
+| LR 1.0 | `fcc43e0` | R36, `make signoff` of both levels from a fresh clone: SIGNOFF PASS (30 passed, seven goals); every project check passed, `signoff/pending` empty | R36 on the same build: `signoff run --release` passed (30 passed); views built with `make handoff LEVEL=glazing_ddm_lr` and read back, and the read-back fault caught | `make signoff LEVEL=glazing_ddm_lr` on the main line | nothing |
 
 Release 1.1 changes no RTL. It draws the die as the exact L with a 0.90 um keep-out inside the
 notch's edges and the FFT pins on them, adds 450 spare cells with their tie cells, aims setup
