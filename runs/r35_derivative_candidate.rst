@@ -68,3 +68,6 @@ The hand-off's pin table has the base's 416 pins with the same groups, names, ed
 widths and order as release 3.1's (``cut`` of those columns compared equal); only the positions
 differ. The first clock-to-output entry of ``cube_valid`` in the Liberty views reads 3.671, 2.288
 and 1.509 ns at slow, typical and fast, each view written in a session with one corner loaded.
+
+``doc/layout_lr.png`` is this build's ``build/lr/flow/layout_final.png``, drawn by
+``flow/picture.tcl`` from the routed DEF.
