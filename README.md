@@ -320,4 +320,5 @@ testbench, mutants and coverage through `signoff run --only lock,design,bench,mu
 the trim loop bench, the layout through global placement, the equivalence proof of that placed
 netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan check, each on
 each level. At `8970380` it passed in 4.6 minutes from a fresh clone with an empty `HOME`, beside a
-whole sign-off run of the derivative.
+whole sign-off run of the derivative, and at `853ef6e` (LR 1.0's documents) in 3.8 minutes on
+its own; the commits after that change only this README.
