@@ -63,6 +63,7 @@ module glazing_ddm #(
   logic core_sync_reset_n;
   logic axi_reset_n;
   logic axi_sync_reset_n;
+  logic core_on_axi_reset_n;
   logic core_on_axi_sync_reset_n;
 
   glz_reset_sync u_core_reset (
@@ -85,7 +86,7 @@ module glazing_ddm #(
     .clk          (axi_aclk),
     .rst_n_in     (rst_n),
     .test_mode    (test_mode),
-    .reset_n      (),
+    .reset_n      (core_on_axi_reset_n),
     .sync_reset_n (core_on_axi_sync_reset_n)
   );
 
@@ -426,6 +427,7 @@ module glazing_ddm #(
     .axi_aclk          (axi_aclk),
     .reset_n           (axi_reset_n),
     .sync_reset_n      (axi_sync_reset_n),
+    .core_reset_n      (core_on_axi_reset_n),
     .core_sync_reset_n (core_on_axi_sync_reset_n),
     .axi_awaddr        (axi_awaddr),
     .axi_awvalid       (axi_awvalid),

@@ -3,6 +3,7 @@ module glz_axi_slave (
   input  logic        axi_aclk,
   input  logic        reset_n,
   input  logic        sync_reset_n,
+  input  logic        core_reset_n,         // core reset on axi_aclk, asserted asynchronously
   input  logic        core_sync_reset_n,    // core reset seen on axi_aclk
 
   // WRITE ADDRESS
@@ -62,6 +63,7 @@ module glz_axi_slave (
   logic        ack_sync;
 
   logic        core_ok;
+  logic        ready_reset_n;
   logic        aw_take;
   logic        w_take;
   logic        ar_take;
@@ -120,22 +122,33 @@ module glz_axi_slave (
       aw_full <= 1'b0;
       w_full <= 1'b0;
       ar_full <= 1'b0;
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
-      axi_arready <= 1'b0;
       read_older <= 1'b0;
     end else begin
       aw_full <= aw_full_next;
       w_full <= w_full_next;
       ar_full <= ar_full_next;
-      axi_awready <= core_ok & ~aw_full_next;
-      axi_wready <= core_ok & ~w_full_next;
-      axi_arready <= core_ok & ~ar_full_next;
       if (ar_take) begin
         read_older <= ~(aw_full | aw_take);
       end else if (aw_take) begin
         read_older <= ar_full;
       end
+    end
+  end
+
+  // READYS
+  // The readys are cleared as soon as either reset is asserted, so that no handshake falls while
+  // the register file is in reset. core_ok still ends accesses in flight with SLVERR.
+  assign ready_reset_n = reset_n & core_reset_n;
+
+  always_ff @(posedge axi_aclk or negedge ready_reset_n) begin
+    if (!ready_reset_n) begin
+      axi_awready <= 1'b0;
+      axi_wready <= 1'b0;
+      axi_arready <= 1'b0;
+    end else begin
+      axi_awready <= core_ok & ~aw_full_next;
+      axi_wready <= core_ok & ~w_full_next;
+      axi_arready <= core_ok & ~ar_full_next;
     end
   end
 

@@ -525,7 +525,9 @@ module glz_residual_estimator (
   assign slot = phase[14];
   assign window = acc_valid | (|phase);
   assign late_load = phase[15] & trim_load;
-  assign load_now = ~running & ~window & (trim_load | trim_load_pending);
+  // A load waits for a pulse in progress to end, because the load applied when RUNNING falls
+  // needs no register write and can meet one.
+  assign load_now = ~running & ~window & ~trim_first & ~trim_valid & (trim_load | trim_load_pending);
   assign load_in[0] = trim_load_tx0;
   assign load_in[1] = trim_load_tx1;
 
