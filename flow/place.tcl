@@ -395,8 +395,29 @@ puts "PLACE tie cells by place: $old_ties before, $new_ties after, [expr {[lleng
 estimate_parasitics -placement
 record_cells 3_place tie_groups
 
+# PORT BUFFERS
+# Every input port drives a buffer of its own. The timing-driven placement can leave one of its
+# buffers as a port's only load, which buffer_ports then takes as the port's buffer and the setup
+# repair later removes, so those buffers go first. The spare flops are released meanwhile,
+# because a scan chain can begin at one.
+set port_net_buffers {}
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} { continue }
+  set load [[lindex [$net getITerms] 0] getInst]
+  if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+    lappend port_net_buffers [$load getName]
+  }
+}
+if {[llength $port_net_buffers] > 0} {
+  remove_buffers [get_cells $port_net_buffers]
+}
+puts "PLACE [llength $port_net_buffers] placer buffers removed from input port nets"
+unset_dont_touch [spare_flops]
 buffer_ports
+set_dont_touch [spare_flops]
 record_cells 3_place buffer_ports
+
 repair_slew $slew_margin
 record_cells 3_place repair_design
 detailed_placement

@@ -179,16 +179,18 @@ if {[llength $stray_nets] > 0} {
 puts "ROUTE [llength $stray_nets] stray wires routed again: $stray_before um before,\
   [wire_microns $stray_nets] um after, [llength [strays [um 20]]] left outside their guides"
 
-# SLEW AND HOLD ON THE FINAL WIRES
+# SLEW, SETUP AND HOLD ON THE FINAL WIRES
 # Wires that the last routes drew anew are extracted once more as sign-off reads them, and any
-# net whose slew now breaks the limit less the margin is buffered and routed again. Hold is
-# repaired once more on the same wires: the stray routes and these buffers took up to 0.04 ns
-# from the hold repaired above.
+# net whose slew now breaks the limit less the margin is buffered and routed again. Setup and
+# hold are repaired once more on the same wires: the routes of the repaired nets and the stray
+# routes took up to 0.13 ns of setup and 0.04 ns of hold from the repairs above.
 extract_routed 5_route_final
 set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_slew $routed_slew_margin
 record_cells 5_route final_repair_design
+repair_timing -setup -setup_margin $routed_setup_margin
+record_cells 5_route final_repair_setup
 repair_hold $routed_hold_margin
 record_cells 5_route final_repair_hold
 detailed_placement
