@@ -1,5 +1,6 @@
   // Every input is driven at the falling edge of clk and every output is sampled there, so the
   // bench needs no ordering against the design's own edges, also on a netlist without delays.
+  // The AXI handshakes are also taken just before the edge (below).
   event tick_ev;
   bit live = 0;
   longint watchdog_cycles = 400000;
@@ -17,6 +18,7 @@
   bit cube_stall = 0;
   logic [127:0] cube_hold_data;
   bit cube_hold_last;
+  longint cube_last_edge = -1;              // edge of the latest cube_last handshake
 
   // PORT RULE STATE
   longint rst_assert_cyc = -1000;
@@ -24,6 +26,8 @@
   longint arst_release_cyc = -1000;
   longint arst_assert_cyc = -1000;
   int arst_events = 0;                      // AXI reset pulses so far, also those between two samples
+  int core_falls = 0;
+  int core_rises = 0;
   int rst_low_edges = 0;
   int rst_last_low_edges = 0;               // axi_aclk edges that the last core reset spanned
   bit rst_seen_low = 1;
@@ -141,6 +145,15 @@
   bit pulse_load;                           // an immediate load, not an update slot
   int pulse_trims[2];
 
+  typedef struct {
+    longint start;
+    int cycles;
+    int v[2];
+    bit changed;                            // trims changed while trim_valid was high
+  } pulse_t;
+
+  pulse_t pulse_log[$];
+
   // SEQUENCER ON AXI_ACLK
   // The chip's sequencer latches the trims at every rising edge of axi_aclk that finds trim_valid
   // high. axi_aclk rises at the odd edges of clk, so the tick before an odd edge sees what it samples.
@@ -180,6 +193,7 @@
       seq_latches = 0;
       pulse_trims[0] = obs[0];
       pulse_trims[1] = obs[1];
+      pulse_log.push_back('{start: c, cycles: 0, v: '{obs[0], obs[1]}, changed: 0});
       if (slot_q.size() != 0 && c >= slot_q[0].t_lo && c <= slot_q[0].t_hi) begin
         s = slot_q.pop_front();
         if (s.t_last >= 0) begin
@@ -190,7 +204,8 @@
         end
         seq_slot_phase = (s.t_first >= 0) ? int'(s.t_first[0]) : -1;
         model_slot(s, c, obs[0], obs[1]);
-      end else if (load_q.size() != 0 && c > load_q[0].t_cap && (m_state == ST_IDLE || m_state == ST_STOPPING)) begin
+      end else if (load_q.size() != 0 && (c > load_q[0].t_cap || load_q[0].replaced) &&
+                   (m_state == ST_IDLE || m_state == ST_STOPPING)) begin
         pulse_load = 1;
         model_idle_load(c, obs[0], obs[1]);
       end else begin
@@ -202,14 +217,19 @@
       end
       -> slot_ev;
     end else if (obs[0] != prev_trim[0] || obs[1] != prev_trim[1]) begin
-      if (trim_valid === 1'b1)
+      if (trim_valid === 1'b1) begin
         fail($sformatf("trims changed in cycle %0d of trim_valid: %0d %0d -> %0d %0d", pulse_cycles + 1,
                        prev_trim[0], prev_trim[1], obs[0], obs[1]));
-      else
+        pulse_log[$].changed = 1;
+      end else begin
         fail($sformatf("trims changed without trim_valid: %0d %0d -> %0d %0d", prev_trim[0], prev_trim[1], obs[0], obs[1]));
+      end
     end
     if (trim_valid === 1'b1) begin
       pulse_cycles++;
+      pulse_log[$].cycles = pulse_cycles;
+      if (pulse_cycles == 3)
+        fail($sformatf("trim_valid high in a third cycle from edge %0d: two pulses touch or one is too long", pulse_start));
       if (c[0] == 1'b0) axi_sequencer_latch(c + 1, obs);
     end else if (pulse_cycles != 0) begin
       if (pulse_cycles != 2)
@@ -289,6 +309,7 @@
       return;
     end
     e = cube_q.pop_front();
+    if (cube_last === 1'b1) cube_last_edge = at_edge;
     if (cube_data !== e.data || cube_last !== e.last)
       fail($sformatf("group %0d cube word %0d is %h last %0d, expected %h last %0d",
                      e.grp, e.idx, cube_data, cube_last, e.data, e.last));
@@ -378,6 +399,28 @@
     end
   endfunction
 
+  // HANDSHAKES AT THE EDGE
+  // A core reset clears the readys at once, also between the bench's sample and the edge, so the
+  // master and this check take the handshakes from the ports 10 ps before each edge of axi_aclk.
+  event axi_edge_ev;
+
+  always @(negedge clk) begin
+    if (cyc[0] == 1'b0) begin
+      #(period_ns / 2.0 - 0.01);
+      if (live) check_edge_handshakes(cyc + 1);
+      -> axi_edge_ev;
+    end
+  end
+
+  function automatic void check_edge_handshakes(longint e);
+    string taken;
+    taken = "";
+    if (axi_awvalid && axi_awready === 1'b1) taken = {taken, " AW"};
+    if (axi_wvalid && axi_wready === 1'b1) taken = {taken, " W"};
+    if (axi_arvalid && axi_arready === 1'b1) taken = {taken, " AR"};
+    if (!rst_n && taken != "") fail($sformatf("handshake on%s at edge %0d while rst_n is low", taken, e));
+  endfunction
+
   // AXI MASTER
   typedef struct {
     logic [1:0] resp;
@@ -454,6 +497,16 @@
         axi_wdata = data;
         axi_wstrb = strb;
       end
+      if (axi_bvalid === 1'b1 && res.t_b < 0) begin
+        res.t_b = cyc;
+        if (addr[11:2] == A_TRIM[11:2] && load_q.size() != 0 && load_q[$].t_b < 0 && load_q[$].t_cap == res.t_cap)
+          load_q[$].t_b = cyc;
+      end
+      if (axi_bvalid === 1'b1) begin
+        if (kb >= b_delay) axi_bready = 1;
+        kb++;
+      end
+      @(axi_edge_ev);
       if (axi_awvalid && axi_awready === 1'b1) begin
         mon_aw_hs = 1;
         aw_hs = 1;
@@ -473,24 +526,18 @@
           merged = {4'b0, 12'(m_trim[1]), 4'b0, 12'(m_trim[0])};
           for (int b = 0; b < 4; b++) if (strb[b]) merged[8*b +: 8] = data[8*b +: 8];
           if (load_q.size() != 0 && load_q[$].t_b >= 0 && last_slot_cyc < load_q[$].t_b) begin
+            load_q[$].earlier = load_q[$].v;
+            load_q[$].replaced = 1;
             load_q[$].v[0] = int'(merged[11:0]);
             load_q[$].v[1] = int'(merged[27:16]);
             load_q[$].t_cap = res.t_cap;
             load_q[$].t_b = -1;
           end else begin
-            load_q.push_back('{v: '{int'(merged[11:0]), int'(merged[27:16])}, t_cap: res.t_cap, t_b: -1});
+            load_q.push_back('{v: '{int'(merged[11:0]), int'(merged[27:16])}, earlier: '{0, 0}, replaced: 0,
+                               t_cap: res.t_cap, t_b: -1});
           end
           load_id++;
         end
-      end
-      if (axi_bvalid === 1'b1 && res.t_b < 0) begin
-        res.t_b = cyc;
-        if (addr[11:2] == A_TRIM[11:2] && load_q.size() != 0 && load_q[$].t_b < 0 && load_q[$].t_cap == res.t_cap)
-          load_q[$].t_b = cyc;
-      end
-      if (axi_bvalid === 1'b1) begin
-        if (kb >= b_delay) axi_bready = 1;
-        kb++;
       end
       if (axi_bvalid === 1'b1 && axi_bready) begin
         mon_b_hs = 1;
@@ -548,17 +595,18 @@
         axi_arvalid = 1;
         axi_araddr = addr;
       end
+      if (axi_rvalid === 1'b1 && res.t_b < 0) res.t_b = cyc;
+      if (axi_rvalid === 1'b1) begin
+        if (kr >= r_delay) axi_rready = 1;
+        kr++;
+      end
+      @(axi_edge_ev);
       if (axi_arvalid && axi_arready === 1'b1) begin
         mon_ar_hs = 1;
         ar_hs = 1;
         ar_done = 1;
         res.t_addr = cyc + 1;
         res.t_cap = cyc + 1;
-      end
-      if (axi_rvalid === 1'b1 && res.t_b < 0) res.t_b = cyc;
-      if (axi_rvalid === 1'b1) begin
-        if (kr >= r_delay) axi_rready = 1;
-        kr++;
       end
       if (axi_rvalid === 1'b1 && axi_rready) begin
         mon_r_hs = 1;
@@ -716,16 +764,25 @@
   endtask
 
   // RESETS
-  // Resets change a quarter period after a rising edge of clk, away from the bench's own edge.
-  // Without settle a reset task returns at the release, so that an access can follow at once.
-  task automatic core_reset(int cycles, bit settle = 1);
-    #(period_ns * 0.75);
+  // Resets change a quarter period after a rising edge of clk, away from the bench's own edge,
+  // unless a core reset is given its own delay from the call. Without settle a reset task returns
+  // at the release, so that an access can follow at once.
+  task automatic core_reset(real cycles, bit settle = 1, real delay = 0.75);
+    #(period_ns * delay);
     rst_n = 1'b0;
+    core_falls++;
     rst_assert_cyc = cyc;
     model_core_reset();
     fft_pres = 0;
-    #(period_ns * real'(cycles));
+
+    // A pulse shorter than a cycle can fall between two samples and still clears the trims.
+    prev_trim[0] = 0;
+    prev_trim[1] = 0;
+    pulse_cycles = 0;
+
+    #(period_ns * cycles);
     rst_n = 1'b1;
+    core_rises++;
     rst_release_cyc = cyc;
     axi_hs_since_release = 0;
     if (settle) @(tick_ev);

@@ -35,6 +35,8 @@
 
   typedef struct {
     int v[2];
+    int earlier[2];                         // pending values that a later write replaced
+    bit replaced;
     longint t_cap;                          // at_edge at which the later of AW and W was taken
     longint t_b;                            // first at_edge with BVALID, -1 until then
   } load_t;
@@ -514,6 +516,18 @@
   endfunction
 
   function automatic void model_idle_load(longint c, int obs0, int obs1);
+    // A write that replaced the pending values can reach the register file after the load that
+    // RUNNING falling applies, and then gives a pulse of its own.
+    if (load_q[0].replaced && (load_q[0].t_b < 0 || load_q[0].t_b >= c) &&
+        obs0 == load_q[0].earlier[0] && obs1 == load_q[0].earlier[1]) begin
+      for (int t = 0; t < 2; t++) begin
+        m_acc[t] = longint'(load_q[0].earlier[t]) << 18;
+        m_trim[t] = load_q[0].earlier[t];
+      end
+      load_q[0].replaced = 0;
+      last_slot_cyc = c;
+      return;
+    end
     if (obs0 != load_q[0].v[0] || obs1 != load_q[0].v[1])
       fail($sformatf("immediate trim load shows %0d %0d, expected %0d %0d", obs0, obs1,
                      load_q[0].v[0], load_q[0].v[1]));

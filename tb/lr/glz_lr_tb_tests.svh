@@ -239,6 +239,92 @@
     reg_check(A_CONFIG);
   endtask
 
+  // READYS AROUND A CORE RESET
+  // rst_n falls (phase + at) clk periods after edge_before, the axi_aclk edge at which the master
+  // takes an access started with the call. A write of CONFIG and a read of ID are presented to be
+  // taken at that edge (delay 0), at the first axi_aclk edge after the fall (delay 1), or from the
+  // second on, so that they are held from the first (delay 2). BREADY and RREADY stay high.
+  bit watch_done;
+  int watch_high;                           // edges from the release to the first sample with the readys up
+
+  task automatic watch_readys(int falls, int rises);
+    int after_fall;
+    int after_release;
+    bit bad;
+    bit taken;
+    logic [2:0] readys;
+    after_fall = 0;
+    after_release = 0;
+    bad = 0;
+    watch_high = -1;
+    while (!(watch_done && after_release >= 9) && after_fall < 100) begin
+      @(axi_edge_ev);
+      if (core_falls == falls) continue;
+      after_fall++;
+      if (core_rises != rises) after_release++;
+      readys = {axi_awready, axi_wready, axi_arready};
+      taken = (axi_awvalid && axi_awready === 1'b1) || (axi_wvalid && axi_wready === 1'b1) ||
+              (axi_arvalid && axi_arready === 1'b1);
+
+      // Low from the fall up to the fifth edge after the release, high by the eighth.
+      if (after_release <= 5 && !bad && (readys !== 3'b000 || taken)) begin
+        bad = 1;
+        fail($sformatf("AXI readys %b at axi_aclk edge %0d after rst_n fell, %0d after it rose, handshake %0d",
+                       readys, after_fall, after_release, taken));
+      end
+      if (after_release > 0 && watch_high < 0 && (readys === 3'b111 || taken)) watch_high = after_release;
+      if (after_release == 9 && watch_high < 0)
+        fail("AXI readys not up by the eighth axi_aclk edge after rst_n rose");
+    end
+  endtask
+
+  task automatic reset_against_access(int phase, real at, real length, int delay, logic [31:0] config_value);
+    axi_result_t wr;
+    axi_result_t rd;
+    longint edge_before;
+    int falls;
+    int rises;
+    axi_sync();
+    edge_before = cyc + 3;
+    falls = core_falls;
+    rises = core_rises;
+    watch_done = 0;
+    fork
+      core_reset(length, 0, 2.5 + real'(phase) + at);
+      begin
+        fork
+          axi_write_raw(A_CONFIG, config_value, 4'hF, delay, delay, -1, wr);
+          axi_read_raw(A_ID, delay, -1, rd);
+        join
+        watch_done = 1;
+      end
+      watch_readys(falls, rises);
+    join
+    if (wr.t_valid != edge_before + 2 * delay || rd.t_valid != edge_before + 2 * delay)
+      fail($sformatf("bench: accesses presented at edges %0d and %0d, not at %0d", wr.t_valid, rd.t_valid,
+                     edge_before + 2 * delay));
+    if (delay == 0) begin
+      if (wr.t_cap != edge_before || rd.t_cap != edge_before)
+        fail($sformatf("bench: accesses taken at edges %0d and %0d, not at %0d", wr.t_cap, rd.t_cap, edge_before));
+      if (wr.dropped || wr.resp !== SLVERR)
+        fail($sformatf("write taken at the last axi_aclk edge before rst_n fell: response %0d, expected SLVERR", wr.resp));
+      if (rd.dropped || rd.resp !== SLVERR || rd.data !== 32'h0)
+        fail($sformatf("read taken at the last axi_aclk edge before rst_n fell: response %0d, data %h, expected SLVERR and 0",
+                       rd.resp, rd.data));
+    end else begin
+      if (wr.dropped || wr.resp !== OKAY)
+        fail($sformatf("write presented at edge %0d, rst_n low from %0.2f cycles after edge %0d for %0.2f: response %0d",
+                       wr.t_valid, real'(phase) + at, edge_before, length, wr.resp));
+      else
+        model_reg_write(A_CONFIG, config_value, 4'hF, wr.t_b);
+      if (rd.dropped || rd.resp !== OKAY || rd.data !== LANE_ID)
+        fail($sformatf("read of ID presented at edge %0d, rst_n low from %0.2f cycles after edge %0d for %0.2f: response %0d, data %h",
+                       rd.t_valid, real'(phase) + at, edge_before, length, rd.resp, rd.data));
+      reg_check(A_CONFIG);
+    end
+    wait_cycles(4);
+  endtask
+
   task automatic test_resets();
     axi_result_t res;
     logic [31:0] d;
@@ -299,6 +385,26 @@
     send_scene_groups(1);
     wait_idle();
     read_snapshots();
+
+    // CORE RESET AT TEN POINTS OF AN AXI_ACLK CYCLE, LONG AND SHORT, AROUND AN ACCESS
+    // Pulses of 0.35 to 3.45 clk cycles are shorter than two axi_aclk cycles. No fall or release
+    // lands on an edge of clk.
+    begin
+      real at[5] = '{0.1, 0.3, 0.45, 0.7, 0.9};
+      real length[5] = '{8.0, 0.35, 1.25, 2.15, 3.45};
+      int n;
+      n = 0;
+      for (int phase = 0; phase < 2; phase++)
+        for (int i = 0; i < 5; i++)
+          for (int j = 0; j < 5; j++)
+            for (int delay = 0; delay < 3; delay++) begin
+              reset_against_access(phase, at[i], length[j], delay, {20'b0, 4'(n % 16), 2'b0, 2'(1 + n % 3), 4'b0});
+              n++;
+            end
+      note($sformatf("%0d core resets around an access", n));
+    end
+    reg_check(A_ID);
+    read_snapshots();
   endtask
 
   // AXI
@@ -329,15 +435,10 @@
     end else if (!res.dropped && res.resp !== OKAY) begin
       fail("response other than OKAY around an AXI reset");
     end
-    // After a core reset shorter than three axi_aclk edges the readys may still be high for two
-    // edges, so an access taken then can end with SLVERR. Repeat it once in that case.
     axi_read_raw(A_ID, 0, 0, chk);
-    if (chk.resp === OKAY && chk.data !== LANE_ID) fail($sformatf("ID reads %h after a reset during an access", chk.data));
+    if (chk.resp !== OKAY || chk.data !== LANE_ID)
+      fail($sformatf("ID read after a reset during an access: response %0d, data %h", chk.resp, chk.data));
     axi_read_raw(A_PMIN, 0, 0, chk);
-    if (core && chk.resp === SLVERR && rst_last_low_edges < 3) begin
-      wait_cycles(12);
-      axi_read_raw(A_PMIN, 0, 0, chk);
-    end
     if (chk.resp !== OKAY) fail("read after reset not OKAY");
     if (core) begin
       if (!rd && chk.data !== 32'(P_MIN_RESET) && chk.data !== newv) fail($sformatf("P_MIN %h after a core reset during a write", chk.data));
@@ -1555,10 +1656,111 @@
     while (cyc < last_end_edge + edges) @(tick_ev);
   endtask
 
+  // TRIM WRITE AGAINST THE LOAD THAT RUNNING FALLING APPLIES
+  // A TRIM write left pending after a slot is applied when a disable in chirp 0 of the next group
+  // completes at the end of the previous group's drain. A second TRIM write is taken offset edges
+  // from the handshake of that drain's cube_last.
+  localparam logic [31:0] TRIM_FIRST = 32'h0123_045A;
+  localparam logic [31:0] TRIM_SECOND = 32'h0ABC_0E2F;
+  int idle_load_edges = -1;                 // from taking a TRIM write to its pulse on a quiet stopped lane
+
+  task automatic measure_idle_load();
+    axi_result_t res;
+    int first;
+    first = pulse_log.size();
+    axi_write_raw(A_TRIM, 32'h0555_0AAA, 4'hF, 0, 0, 0, res);
+    wait_cycles(20);
+    if (pulse_log.size() != first + 1) begin
+      fail($sformatf("%0d trim_valid pulses for one TRIM write on a stopped lane", pulse_log.size() - first));
+    end else begin
+      idle_load_edges = int'(pulse_log[first].start - res.t_cap);
+      note($sformatf("TRIM write on a stopped lane taken at edge %0d, trim_valid rises %0d edges later",
+                     res.t_cap, idle_load_edges));
+    end
+  endtask
+
+  function automatic bit shows(pulse_t p, logic [31:0] trim_value);
+    return p.v[0] == int'(trim_value[11:0]) && p.v[1] == int'(trim_value[27:16]);
+  endfunction
+
+  task automatic trim_against_stop(int parity, int offset, output int realized);
+    axi_result_t res;
+    axi_result_t rd;
+    longint last_due;
+    longint due;
+    longint arrival;
+    int first;
+    pulse_t p[$];
+    lane_setup(0, 1, 0, P_MIN_RESET, 1);
+    seq_group_at(parity);
+    seq_group(0);
+    seq_after_last_bin(28);
+    reg_write(A_TRIM, TRIM_FIRST);
+    reg_write(A_CTRL, 32'h2);
+
+    // With cube_ready high the drain moves a word every cycle, so its last word is known ahead.
+    while (cube_q.size() > 40 || cyc[0] != 1'b0) @(tick_ev);
+    last_due = cyc + 1 + cube_q.size();
+    realized = ((last_due + offset) % 2 == 0) ? offset + 1 : offset;
+    due = last_due + realized;
+    first = pulse_log.size();
+    while (cyc < due - 3) @(tick_ev);
+    axi_write_raw(A_TRIM, TRIM_SECOND, 4'hF, 0, 0, 0, res);
+    wait_idle();
+    wait_cycles(20);
+    if (res.resp !== OKAY || res.t_cap != due || cube_last_edge != last_due)
+      fail($sformatf("bench: TRIM write taken at edge %0d (response %0d), cube_last at %0d, meant %0d and %0d",
+                     res.t_cap, res.resp, cube_last_edge, due, last_due));
+
+    // PULSES
+    // The second write replaces the pending values only if it reaches the register file before
+    // the first load shows. It reaches it one edge before the one at which it would show on a
+    // quiet stopped lane.
+    for (int i = first; i < pulse_log.size(); i++) p.push_back(pulse_log[i]);
+    arrival = res.t_cap + idle_load_edges;
+    foreach (p[i]) begin
+      if (p[i].cycles != 2 || p[i].changed)
+        fail($sformatf("TRIM write %0d edges from cube_last: pulse at edge %0d is %0d cycles wide, trims changed in it %0d",
+                       realized, p[i].start, p[i].cycles, p[i].changed));
+    end
+    if (p.size() == 0) begin
+      fail($sformatf("TRIM write %0d edges from cube_last: no trim_valid pulse", realized));
+    end else if (arrival <= p[0].start) begin
+      if (p.size() != 1 || !shows(p[0], TRIM_SECOND))
+        fail($sformatf("TRIM write %0d edges from cube_last replaced the pending load, but %0d pulse(s) from edge %0d show %0d %0d",
+                       realized, p.size(), p[0].start, p[0].v[0], p[0].v[1]));
+      else
+        note($sformatf("TRIM write %0d edges from cube_last: it replaces the pending load, shown %0d edges after cube_last",
+                       realized, p[0].start - cube_last_edge));
+    end else if (p.size() != 2) begin
+      fail($sformatf("TRIM write %0d edges from cube_last: %0d trim_valid pulse(s) from edge %0d, expected the pending load's and its own",
+                     realized, p.size(), p[0].start));
+    end else begin
+      if (!shows(p[0], TRIM_FIRST) || !shows(p[1], TRIM_SECOND))
+        fail($sformatf("TRIM write %0d edges from cube_last: pulses show %0d %0d and %0d %0d", realized,
+                       p[0].v[0], p[0].v[1], p[1].v[0], p[1].v[1]));
+      if (p[1].start < p[0].start + p[0].cycles + 1)
+        fail($sformatf("TRIM write %0d edges from cube_last: pulses at edges %0d and %0d touch", realized, p[0].start, p[1].start));
+      if (p[1].start > arrival + 2)
+        fail($sformatf("TRIM write %0d edges from cube_last: its pulse at edge %0d, more than 3 cycles after it reached the register file (by edge %0d)",
+                       realized, p[1].start, arrival - 1));
+      note($sformatf("TRIM write %0d edges from cube_last: the pending load shows %0d edges after cube_last, the write %0d",
+                     realized, p[0].start - cube_last_edge, p[1].start - cube_last_edge));
+    end
+
+    // TRIMS AGAINST THE REGISTER AND THE SEQUENCER
+    // The sequencer model takes the trims once a pulse, as it rises.
+    axi_read_raw(A_TRIM, 0, 0, rd);
+    if (rd.resp !== OKAY || rd.data !== TRIM_SECOND || rd.data !== {4'b0, trim_tx1, 4'b0, trim_tx0} ||
+        seq_latched[0] != int'(trim_tx0) || seq_latched[1] != int'(trim_tx1))
+      fail($sformatf("TRIM write %0d edges from cube_last: TRIM reads %h, trims shown %0d %0d, sequencer holds %0d %0d",
+                     realized, rd.data, trim_tx0, trim_tx1, seq_latched[0], seq_latched[1]));
+  endtask
+
   task automatic test_sequencer();
     int reset_at[5] = '{-1, 10, 24, 25, 26};
     axi_result_t res;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 200000;
     cube_force = 1;
     sc_d[0] = deg(1.5);
     sc_d[1] = deg(-1.0);
@@ -1645,6 +1847,25 @@
     axi_reset(2);
     for (int g = 0; g < 4; g++) seq_group(1);
     wait_idle();
+
+    // TRIM WRITE AROUND THE LAST WORD OF A DRAIN THAT ENDS A DISABLE
+    // The offsets of one parity come from one phase of the stream, the others from the other.
+    reg_write(A_CTRL, 32'h0);
+    wait_idle();
+    wait_cycles(20);
+    measure_idle_load();
+    begin
+      bit offset_done[18];
+      int realized;
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int offset = -7; offset <= 5; offset++) begin
+          if (offset_done[offset + 8]) continue;
+          trim_against_stop(parity, offset, realized);
+          offset_done[realized + 8] = 1;
+        end
+      end
+      if (!offset_done[-2 + 8]) fail("bench: no TRIM write two edges before cube_last");
+    end
 
     // BOTH PHASES SEEN
     for (int kind = 0; kind < 2; kind++) begin
