@@ -60,11 +60,12 @@ model self-check is ``python3 model/glz_model.py --selftest``.
        after the core reset.
      - serious
      - A third reset synchronizer brings ``rst_n`` into the slave and holds short pulses. Crossing
-       flops are cleared only synchronously, by their own domain's synchronized reset. Readys are
-       low while the slave's copy of the core reset is set, and an access in flight ends with
-       SLVERR.
+       flops are cleared only synchronously, by their own domain's synchronized reset. The readys
+       are cleared as soon as ``rst_n`` falls, by the synchronizer's asynchronous output, and an
+       access in flight ends with SLVERR.
      - ``+test=resets`` (each reset at every cycle offset of a write and a read, one-cycle
-       ``rst_n`` pulse), ``+test=axi``, signoff crossings
+       ``rst_n`` pulse; in the derivative's bench also ``rst_n`` falling at ten points of an
+       ``axi_aclk`` cycle, with the readys checked from the fall), ``+test=axi``, signoff crossings
    * - DR-5
      - A trim write in the loop-update cycle has no winner. A band write in mid chirp 3 mixes bands
        in one group. Gain and threshold writes late in the pipeline have no sampling point. Equal
@@ -204,8 +205,8 @@ model self-check is ``python3 model/glz_model.py --selftest``.
      - ``fft_ready`` was high in the core reset, so a word could be taken by logic in reset. The
        AXI readys were not defined during reset.
      - serious
-     - ``fft_ready`` resets low and stays low for a cycle after the release. The AXI readys are
-       low in either reset.
+     - ``fft_ready`` resets low and rises after the release as the specification gives under
+       Group timing and flow control. The AXI readys are low in either reset.
      - ``+test=resets``
    * - P-1
      - Release 2.0 removes about 35,000 um^2 of cells (the FIFO's write selection above all), so

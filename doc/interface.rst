@@ -290,8 +290,9 @@ until it takes one with ``fft_first``, which becomes bin 0 of chirp 0. Inside a 
 word is checked: ``fft_first`` must be 1 exactly at bin 0 of chirp 0 and ``fft_last`` exactly at
 bin 255 of every chirp. A mismatch sets ``STATUS.MARKER_ERR``. The group is then finished on the
 lane's own count, so it still gives 512 cube words and an update slot, but its trims are held.
-After its last bin the lane discards words until the next ``fft_first``. A word with
-``fft_first`` inside a group is a mismatch, not a restart.
+After its last bin the lane discards words until the next ``fft_first``. After a group with
+correct markers the lane counts on, so the next word taken is bin 0 of chirp 0 and is checked. A
+word with ``fft_first`` inside a group is a mismatch, not a restart.
 
 Cube stream behaviour
 =====================
@@ -356,9 +357,14 @@ The block guarantees the following in release 1.2, and the sequencer may rely on
 
 * ``trim_tx0`` and ``trim_tx1`` change only at the edge that raises ``trim_valid``. They hold
   through both cycles of the pulse and until the next pulse.
-* Two pulses never touch. Update slots are at least 1024 cycles apart. Immediate loads come only
-  while the lane is stopped and need a register write each, which the AXI link carries at most
-  once in 16 ``clk`` cycles, so a sample with ``trim_valid`` low always lies between two updates.
+* Two pulses never touch. An immediate load waits while a pulse is in progress and is applied
+  once ``trim_valid`` has been low for one cycle. This matters for the load that is pending when
+  RUNNING falls, which needs no register write, so a TRIM write can arrive during its pulse or
+  just after it. The write's own pulse can then follow a single low cycle, and the sequencer can
+  find ``trim_valid`` high at two samples in a row, each with the trims of its own pulse.
+* Otherwise a sample with ``trim_valid`` low always lies between two updates. Update slots are
+  at least 1024 cycles apart, and every other immediate load needs a register write, which the
+  AXI link carries at most once in 16 ``clk`` cycles.
 * A TRIM write that reaches the register file during a pulse does not change the trims shown
   with it. While the lane runs it is loaded at a later slot, and while it is stopped it gives a
   pulse of its own.
@@ -519,8 +525,10 @@ Fields
      - ALIGNED
      - RO
      - 0
-     - The lane is inside a group (from the word with ``fft_first`` to the group's last bin,
-       zero fill included).
+     - The lane counts bins and chirps in step with the stream, from the word with
+       ``fft_first`` until it discards after a group with a mismatch, or until a disable drops
+       or closes the group. Zero fill is included, and the bit stays 1 between groups with
+       correct markers.
    * - STATUS
      - [2]
      - TRIM_LOAD_PENDING
@@ -630,11 +638,11 @@ group is held. After a core reset the shadow holds the reset values.
 Trim load
 ---------
 
-A write to TRIM sets a pending load (TRIM_LOAD_PENDING = 1). Byte lanes that the strobes leave
-out take the value a read of TRIM would give at that moment. At the next update slot both
-trims are loaded with the pending values and the loop's result for that slot is dropped. A
-second write before the slot replaces the pending values. While RUNNING is 0 the load is applied
-at once.
+A write to TRIM with at least one strobe set sets a pending load (TRIM_LOAD_PENDING = 1). Byte
+lanes that the strobes leave out take the value a read of TRIM would give at that moment. At the
+next update slot both trims are loaded with the pending values and the loop's result for that
+slot is dropped. A second write before the slot replaces the pending values. While RUNNING is 0
+the load is applied at once. A TRIM write with every strobe 0 has no effect.
 
 Enable and disable
 ------------------
@@ -645,23 +653,32 @@ Enable and disable
 
   * Discarding, or in chirps 0 to 2: the group in progress is dropped at once, with no cube
     words and no update slot. RUNNING falls when the previous group's drain has finished.
-  * In chirp 3 (from the edge that takes bin 255 of chirp 2): the remaining bins of chirp 3 are
-    filled with zero words inside the lane, one per cycle as the output credit allows, while
-    words on ``fft_*`` are taken and dropped. The group is held, gives its 512 cube words and
-    its update slot, and RUNNING falls when its transmitter-1 drain has finished.
+  * In chirp 3 (latched after the edge that takes bin 255 of chirp 2, up to and including the
+    edge that takes bin 255 of chirp 3): the remaining bins of chirp 3 are filled with zero
+    words inside the lane, one per cycle as the output credit allows, while words on ``fft_*``
+    are taken and dropped. The group is held, gives its 512 cube words and its update slot, and
+    RUNNING falls when its transmitter-1 drain has finished. If the last bin is taken at the
+    edge that latches the disable, the group is held, with no zero word.
 
 * ENABLE rising again while a disable is in progress does not stop the disable. When it
   completes, the lane starts again if ENABLE is then 1.
 
+Seen from the bus, a CTRL.ENABLE write whose response arrives before one of the edges named above
+acts before it, and one whose AW and W handshakes both fall after that edge acts after it. In
+between, either is correct.
+
 AXI slave behaviour
 ===================
 
-* AWREADY, WREADY and ARREADY are low during the AXI reset and while the slave's own copy of the
-  core reset is asserted. Otherwise each is high while its channel holds nothing captured.
+* AWREADY, WREADY and ARREADY are low during either reset (see Resets). Otherwise each is high
+  while its channel holds nothing captured.
 * A handshake on AW, W or AR captures the payload and drops that ready. The ready rises again
   after the response of that access has been handshaken (B for writes, R for reads).
 * A write is issued when both AW and W are captured, a read when AR is captured. One access at
   a time crosses into the core. The slave keeps at most one write and one read.
+* The link is free again at the fourth ``axi_aclk`` edge after the edge at which the previous
+  access's BVALID or RVALID rose. A read captured before then waits for it. If a write becomes
+  complete before that edge, the two wait together.
 * If a complete write and a read wait together, the one whose address handshake came first goes
   first. If both address handshakes fell on the same edge, the write goes first.
 * Each access is carried out exactly once. BVALID and RVALID hold with their payload until the
@@ -689,21 +706,22 @@ Resets
        trims 0, STATUS and snapshots 0. ``cube_valid`` and ``trim_valid`` fall at once and stay
        low. Words of a group in progress are lost, and the cube stream restarts with a whole
        group. ``fft_ready`` is low as stated above, then high with the lane disabled. On the AXI
-       side the readys fall within three ``axi_aclk`` edges, accesses in flight end with SLVERR,
-       and the readys rise again after the release.
+       side the readys fall as soon as ``rst_n`` falls, so no handshake falls while it is low,
+       and they rise again after the release. An access captured before the fall ends with
+       SLVERR if it is still waiting for the core when the slave's copy of the core reset is
+       asserted, at the second ``axi_aclk`` edge after ``rst_n`` falls.
    * - ``axi_aresetn`` alone
      - The slave goes idle. Captured accesses and pending responses are dropped, and the readys
-       are low. The request to the core is withdrawn. An access that had already reached the
-       register file is carried out whole. The core, its configuration, the streams and the
-       trims are not affected.
+       are low. The request to the core falls at the third ``axi_aclk`` edge after
+       ``axi_aresetn`` falls, so an access issued in the two ``axi_aclk`` cycles before the reset
+       can still be carried out whole, without a response. The core, its configuration, the
+       streams and the trims are not affected.
    * - both
      - Both of the above.
 
 An access presented in the first cycle after either reset waits for the readys and is then
-carried out normally. This holds for resets of at least three ``axi_aclk`` cycles. After a
-shorter ``rst_n`` pulse the readys can still be high for up to three ``axi_aclk`` edges, because
-the slave sees the core reset through its synchronizer, so an access taken then ends with SLVERR. A word presented in the first cycle after ``rst_n`` waits for
-``fft_ready`` and is then dropped, because the lane is disabled.
+carried out normally, whatever the length of the reset pulse. A word presented in the first
+cycle after ``rst_n`` waits for ``fft_ready`` and is then dropped, because the lane is disabled.
 
 Collisions
 ==========
@@ -718,7 +736,8 @@ Collisions
      - The write is carried out first, then the read. The read returns the value after the
        write.
    * - A read waits while a write waits for its W
-     - The read goes first. A write is issued only once both AW and W are captured.
+     - The read goes first if the write is still incomplete when the link is free. A write is
+       issued only once both AW and W are captured.
    * - W1C write and a hardware set of the same bit in one cycle
      - The bit stays set.
    * - W1C write of a bit set earlier
@@ -735,7 +754,9 @@ Collisions
    * - CONFIG, CTRL.LOOP_EN or P_MIN write at the sampling point
      - The shadow copies the register values present before the edge that takes bin 0 of chirp 3.
        A write acting at that edge or later applies from the next group. A write is never split
-       between groups, so both bands always come from one write.
+       between groups, so both bands always come from one write. Seen from the bus, a write
+       whose response arrives before that edge acts before it, and one whose AW and W
+       handshakes both fall after it acts after it. In between, either is correct.
    * - Equal transmitter bands at the sampling point
      - The shadow keeps its values, CONFIG_ERR is set and the group is held. Equal bands that
        are corrected before the sampling point have no effect.
@@ -757,7 +778,8 @@ Collisions
    * - ``axi_aresetn`` during an AXI access
      - No response. The register is either fully written or unchanged.
    * - Core reset pulse shorter than an ``axi_aclk`` cycle
-     - The slave still sees it (readys low, SLVERR for accesses in flight).
+     - The slave still sees it. The readys fall at once and rise as after a longer pulse, and
+       accesses still waiting for the core end with SLVERR.
 
 Long-range derivative
 =====================
@@ -788,9 +810,11 @@ takes 512 bins a chirp. Everything above holds for it with these differences.
    * - ``cube_last``
      - word 511 of a group
      - word 1023 of a group
-   * - start of chirp 3 (disable rules)
-     - edge that takes bin 255 of chirp 2
-     - edge that takes bin 511 of chirp 2
+   * - chirp 3 (disable rules)
+     - latched after the edge that takes bin 255 of chirp 2, up to and including the edge that
+       takes bin 255 of chirp 3
+     - latched after the edge that takes bin 511 of chirp 2, up to and including the edge that
+       takes bin 511 of chirp 3
    * - least spacing of update slots
      - 1024 cycles
      - 2048 cycles

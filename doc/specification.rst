@@ -668,12 +668,16 @@ of release 1.1, ``phase[15] | load_now``, and ``trim_valid`` takes that term ORe
 loads the net that drives it today. One spare scan flop, on ``clk`` with the core reset, and one
 MUX2 with its select and its 1 input both on ``trim_first`` (or a NOR2 and an INV) make it.
 
-A software TRIM write sets a pending load. At the next update slot both accumulators are loaded
-with acc_t = TRIM_TXt x 2^18, replacing the loop's result in that slot. A write that reaches the
-register file in the slot's cycle or before is taken in that slot. While STATUS.RUNNING is 0 a
-pending load is applied at once, within three cycles of the write reaching the register file,
-with a ``trim_valid`` pulse. That load is not an update slot: it changes neither the snapshots
-nor GROUP_COUNT.
+A software TRIM write with at least one strobe set sets a pending load. At the next update slot
+both accumulators are loaded with acc_t = TRIM_TXt x 2^18, replacing the loop's result in that
+slot. A write that reaches the register file in the slot's cycle or before is taken in that slot.
+While STATUS.RUNNING is 0 a pending load is applied at once, with a ``trim_valid`` pulse, and a
+load still pending when RUNNING falls is applied then, without a write. ``load_now`` waits while
+``trim_first`` or ``trim_valid`` is high, because that load can meet a write. A write that
+arrives during a pulse stays pending and is loaded once ``trim_valid`` has been low for one
+cycle, with its own pulse. Either way the trims change within three cycles of the write reaching
+the register file. An immediate load is not an update slot: it changes neither the snapshots nor
+GROUP_COUNT.
 
 At each update slot the estimator gives the register file, per transmitter, the held flag, the
 low-power and range flags, P(t) (34 bits), L_t (37 bits) and eps_t (18 bits).
@@ -696,7 +700,8 @@ Ingress states
      - RUNNING = 1, waiting for ``fft_first``. Words are taken and dropped. The word with
        ``fft_first`` becomes bin 0 of chirp 0 and the lane goes to aligned.
    * - aligned
-     - In a group, counting bins and chirps. Every taken word is written or combined.
+     - Counting bins and chirps, in a group or between groups. Every taken word is written or
+       combined.
    * - flushing
      - A disable arrived in chirp 3. The rest of chirp 3 is filled with zero words while taken
        words are dropped.
@@ -734,11 +739,12 @@ CTRL.ENABLE is a level.
   * In the discard state or in chirps 0 to 2, the current group is dropped at once. It gives no
     cube words and no update slot, and words are dropped from the next cycle. RUNNING falls when
     the previous group's drain has finished.
-  * In chirp 3, which starts at the edge that takes bin 255 of chirp 2, the remaining bins of
-    chirp 3 are filled inside the lane with zero words (x_3 = 0, combined with the stored chirps
-    0 to 2), one per cycle as the credit allows, while incoming words are dropped. The group is
-    held, finishes with 512 words and its update slot, and RUNNING falls when its TX1 drain is
-    complete.
+  * In chirp 3 (latched after the edge that takes bin 255 of chirp 2, up to and including the
+    edge that takes bin 255 of chirp 3), the remaining bins of chirp 3 are filled inside the
+    lane with zero words (x_3 = 0, combined with the stored chirps 0 to 2), one per cycle as the
+    credit allows, while incoming words are dropped. The group is held, finishes with 512 words
+    and its update slot, and RUNNING falls when its TX1 drain is complete. If the last bin is
+    taken at the edge that latches the disable, the group is held, with no zero word.
 
 * A re-enable while a disable is in progress waits until the disable completes. The lane then
   starts again if ENABLE is still 1.
@@ -827,15 +833,21 @@ Each domain has its reset, active low and asserted asynchronously, through a ``g
 
 There are three instances: the core reset on ``clk`` from ``rst_n``, the AXI reset on
 ``axi_aclk`` from ``axi_aresetn``, and the core reset on ``axi_aclk`` from ``rst_n`` for the
-slave. The third holds even a short core pulse until the slave has seen it.
+slave. The third holds even a short core pulse until the slave has seen it. Its ``reset_n``
+clears the slave's AWREADY, WREADY and ARREADY asynchronously, as the AXI reset does, so no
+handshake falls while ``rst_n`` is low. Its ``sync_reset_n`` falls at the second ``axi_aclk``
+edge after ``rst_n`` and ends the accesses still waiting for the core with SLVERR.
 
 ``glz_bit_sync`` (ports ``clk``, ``reset_n``, ``d``, ``q``) is two flops with asynchronous reset
 to 0. It carries the request into ``clk`` and the acknowledge into ``axi_aclk``.
 
 * ``rst_n`` alone resets the datapath and the register file (ENABLE = 0, trims 0). ``fft_ready``
-  is low until one cycle after the release, and ``cube_valid`` and ``trim_valid`` are low.
-* ``axi_aresetn`` alone makes the slave idle and drops its response. ``req`` is cleared at the
-  next ``axi_aclk`` edge by the synchronous reset. The core and its configuration are unaffected.
+  is low as given under Group timing and flow control, and ``cube_valid`` and ``trim_valid`` are
+  low.
+* ``axi_aresetn`` alone makes the slave idle and drops its response. ``req`` falls at the third
+  ``axi_aclk`` edge after ``axi_aresetn`` falls, because the synchronous reset passes two flops
+  without reset, so an access issued in the two ``axi_aclk`` cycles before the reset can still be
+  carried out whole, without a response. The core and its configuration are unaffected.
 
 Modes
 -----
@@ -1723,7 +1735,8 @@ Margins
      - Basis
    * - setup, slow corner with OCV
      - +0.333 ns
-     - 5% of the 6.6667 ns period, release 3.0's goal
+     - 5% of the 6.6667 ns period, release 3.0's goal; the routed repair aims at +0.383 ns,
+       once more on the final wires
    * - hold, fast corner
      - +0.08 ns
      - release 3.0's goal; the routed repair aims at +0.10 ns, once more on the final wires
@@ -1872,8 +1885,10 @@ With ``cube_ready`` high the lane takes one word every cycle, so a group takes 2
 sends 1024 words. The FIFO depth and the credit rule do not depend on the bin count.
 
 A group finished on the lane's own count after a marker mismatch, and a group closed with zeros
-by a disable, also give 1024 words. Chirp 3 starts at the edge that takes bin 511 of chirp 2, and
-the shadow is loaded when bin 0 of chirp 3 is taken. Update slots are at least 2048 cycles apart.
+by a disable, also give 1024 words. A disable counts as in chirp 3 when it is latched after the
+edge that takes bin 511 of chirp 2, up to and including the edge that takes bin 511 of chirp 3,
+and the shadow is loaded when bin 0 of chirp 3 is taken. Update slots are at least 2048 cycles
+apart.
 
 Trim latency
 ------------
