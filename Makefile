@@ -167,7 +167,8 @@ include flow/handoff.mk
 # EARLIER RELEASES
 # make release RELEASE=2.0 checks that release's commit out as a worktree under build/releases and
 # runs the commit's own make signoff there, with a build folder of its own. The worktree has no
-# locked files beside it, so its sign-off reads the lock check as not applicable.
+# locked files beside it, so its sign-off reads the lock check as not applicable. From LR 1.0 on a
+# commit's make signoff takes both levels, so lr1.0 also rebuilds release 3.1 and 3.2 also LR 1.1.
 RELEASE_COMMIT_1.0 := bca2787
 RELEASE_COMMIT_1.1 := 13cd1d8
 RELEASE_COMMIT_1.2 := a4abbce
@@ -175,12 +176,15 @@ RELEASE_COMMIT_2.0 := d76ace3
 RELEASE_COMMIT_2.1 := 56784d1
 RELEASE_COMMIT_3.0 := a72bcfb
 RELEASE_COMMIT_3.1 := 557c488
+RELEASE_COMMIT_3.2 := 8df1e24
+RELEASE_COMMIT_lr1.0 := fcc43e0
+RELEASE_COMMIT_lr1.1 := 8df1e24
 RELEASE_GOALS ?= signoff
 RELEASE_TREE = build/releases/$(RELEASE)
 
 .PHONY: release
 release:
-	@test -n '$(RELEASE_COMMIT_$(RELEASE))' || { echo 'RELEASE is "$(RELEASE)": 1.0, 1.1, 1.2, 2.0, 2.1, 3.0 or 3.1'; exit 1; }
+	@test -n '$(RELEASE_COMMIT_$(RELEASE))' || { echo 'RELEASE is "$(RELEASE)": 1.0, 1.1, 1.2, 2.0, 2.1, 3.0, 3.1, 3.2, lr1.0 or lr1.1'; exit 1; }
 	git worktree prune
 	if [ -e $(RELEASE_TREE) ]; then git -C $(RELEASE_TREE) checkout --detach $(RELEASE_COMMIT_$(RELEASE)); \
 	  else mkdir -p $(dir $(RELEASE_TREE)) && git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE)); fi
