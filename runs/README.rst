@@ -356,6 +356,24 @@ cell area.
      - 0
      - 0
      - 2,654.40 x 1,327.20 um and 3,050.88 x 1,525.44 um
+   * - R37 mended RTL: both levels laid out, candidate sign-off (base failed), port buffers and final setup repair, base signed off
+     - ``3e2fa74``, ``7ec788e``
+     - GDS, whole sign-off at both levels: base SIGNOFF FAIL at 3e2fa74 (port_buffers, cell_area_um2), then SIGNOFF PASS at 7ec788e (29 passed, lock included); derivative SIGNOFF PASS at 3e2fa74 (28 passed); every project check passed on both
+     - +0.494, then +0.416 / +0.443
+     - 0
+     - +0.094, then +0.100 / +0.101
+     - 0
+     - 0
+     - base 767,361, then 762,355 um^2 cells; derivative 774,148 um^2
+   * - R38 both levels from a fresh clone: release 3.2 and LR 1.1
+     - ``8df1e24``
+     - GDS, whole sign-off at both levels: SIGNOFF PASS (30 passed each, lock, goals and record included); every project check passed; release runs passed; views built and read back at both levels; both DEFs byte for byte R37's
+     - +0.416 / +0.443
+     - 0
+     - +0.100 / +0.101
+     - 0
+     - 0
+     - 2,654.40 x 1,327.20 um and 3,050.88 x 1,525.44 um
 
 R05 passed every check but record: routing and DRC (with the kit's extra rules) with no marker,
 mutants (26 of 30, 18 of 20), timing, LVS, gate-level simulation, and IR drop at 0.11% with the
@@ -382,7 +400,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_routed_signoff.rst``,
 ``r31_release_3_1_release_and_handoff.rst``,
 ``r32_release_3_1_rebuilt_beside_the_derivative.rst``,
 ``r33_derivative_lead_and_first_trials.rst``, ``r34_derivative_first_full_route.rst``,
-``r35_derivative_candidate.rst``, ``r36_both_levels_signed_off.rst``.
+``r35_derivative_candidate.rst``, ``r36_both_levels_signed_off.rst``,
+``r37_mended_rtl_layouts.rst``, ``r38_both_levels_signed_off.rst``.
 
 The flow's own runs on intermediate netlists, while its stages were written, have no rows or
 records here; their changes are in the commit messages of ``flow/``.
