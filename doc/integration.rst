@@ -3,11 +3,11 @@ Integration notes
 =================
 
 ``glazing_ddm`` is placed once on the chip, between the range FFT and the radar-cube memory. These
-notes give what the chip must provide and what it receives. Figures are release 3.1's, from the
-whole sign-off run R30 and its project checks and from R31, which repeated it and built the
-hand-off views (``runs/``), unless a section names another release. Releases 3.0 and 3.1 run
-``clk`` at 150 MHz (6.6667 ns) and ``axi_aclk`` at 75 MHz; release 2.1 and earlier run them at
-137.5 MHz and 68.75 MHz.
+notes give what the chip must provide and what it receives. Figures are release 3.2's, from R38,
+the whole sign-off run of both levels from a fresh clone with their project checks and hand-off
+views (``runs/``), unless a section names another release. Releases 3.0 to 3.2 run ``clk`` at
+150 MHz (6.6667 ns) and ``axi_aclk`` at 75 MHz; release 2.1 and earlier run them at 137.5 MHz and
+68.75 MHz.
 
 Clocks
 ======
@@ -26,29 +26,28 @@ offset of its own. The insertion delays from the pins to the registers are:
      - Slow corner
      - Fast corner
    * - ``clk``, 5,526 flops
-     - 1.848 (1.679 to 1.997)
-     - 0.793 (0.704 to 0.893)
+     - 1.825 (1.685 to 2.069)
+     - 0.795 (0.713 to 0.939)
    * - ``clk``, 8 SRAM clock pins
-     - 0.871 (0.834 to 0.897)
-     - 0.367 (0.328 to 0.385)
+     - 0.807 (0.781 to 0.834)
+     - 0.343 (0.313 to 0.362)
    * - ``axi_aclk``, 169 flops
-     - 1.780 (1.773 to 1.789)
-     - 0.743 (0.738 to 0.747)
+     - 1.730 (1.725 to 1.736)
+     - 0.725 (0.719 to 0.732)
 
 These are the clock check's figures on the flow's extracted wires, with sign-off's capacitance for
-each corner and the 5% derates, for release 3.1. Without the derate, the mean arrivals over the
-flops (the mean of the check's late and early figures) are 1.736 ns (``clk``) and 1.683 ns
-(``axi_aclk``) at slow and 0.740 ns and 0.700 ns at fast, so the two clocks are 0.053 ns and
-0.040 ns apart (the specification allows 0.1 ns; the clock check reads 0.069 ns and 0.050 ns
-late). The SRAMs are clocked on an early branch on purpose, about 0.98 ns ahead of the flops' mean
-at slow on the routed wires (0.89 ns on the tree stage's estimate). Of the ``clk`` flops, those behind the 20 clock gates hang on the gates' branches,
-which the tree builder balances with the rest.
+each corner and the 5% derates. Without the derate, the mean arrivals over the flops (the mean of
+the check's late and early figures) are 1.715 ns (``clk``) and 1.635 ns (``axi_aclk``) at slow and
+0.743 ns and 0.682 ns at fast, so the two clocks are 0.080 ns and 0.060 ns apart (the
+specification allows 0.1 ns; the clock check reads 0.095 ns and 0.071 ns late). The SRAMs are
+clocked on an early branch on purpose, about 1.02 ns ahead of the flops' mean at slow on the
+routed wires (0.96 ns on the tree stage's estimate). Of the ``clk`` flops, those behind the 20
+clock gates hang on the gates' branches, which the tree builder balances with the rest.
 
-Port budgets count from the mean arrival of the registers on port paths, as sign-off measures it.
-Sign-off's means over the flops are 1.737 ns (slow) and 0.741 ns (fast) for ``clk``, 1.683 ns and
-0.700 ns for ``axi_aclk``. The
-Liberty views below carry these delays in their arcs, so the chip needs no latency of its own for
-the block.
+Port budgets count from each clock's mean arrival over its flops, as sign-off measures it.
+Sign-off's means are 1.717 ns (slow) and 0.744 ns (fast) for ``clk``, 1.636 ns and 0.683 ns for
+``axi_aclk``. The Liberty views below carry these delays in their arcs, so the chip needs no
+latency of its own for the block.
 
 Resets, test and scan
 =====================
@@ -57,6 +56,9 @@ Resets, test and scan
   independently. Each is released inside the block through its own synchronizer. The constraints
   hold each reset wire to 1 ns past its input delay (3.3 ns and 5.8 ns from the clock edge at the
   pin).
+* The AXI readys (AWREADY, WREADY, ARREADY) are low from the moment either reset falls, so the
+  AXI master completes no handshake while ``rst_n`` or ``axi_aresetn`` is low. The interface
+  gives the ``axi_aclk`` edges at which they rise again after a release.
 * ``test_mode`` = 1 passes both reset pins straight to the flops, and ``scan_en`` = 1 opens every
   clock gate and disables every SRAM. Both must be 0 in functional operation.
 * In test both clock pins must get the same shift clock (20 ns, 50 MHz). Chain 7 holds the
@@ -103,11 +105,11 @@ above it. The block's own drop at 150 MHz, fed at the TopMetal2 crossings, is:
      - Block drop
      - Left to the chip's grid
    * - ``VDD``
-     - 0.81 mV (0.067%)
-     - 2.933% (35.2 mV)
+     - 1.07 mV (0.090%)
+     - 2.910% (34.9 mV)
    * - ``VSS``
-     - 0.98 mV (0.082%)
-     - 2.918% (35.0 mV)
+     - 1.18 mV (0.099%)
+     - 2.901% (34.8 mV)
 
 Spare cells
 ===========
@@ -118,8 +120,8 @@ logic rows, with 135 tie cells that hold their inputs. Each cluster has two scan
 each of ``sg13g2_mux2_1`` and ``sg13g2_buf_2``. 86 spare flops hang on the ``clk`` tree and 4 on the
 ``axi_aclk`` tree, and every spare flop is stitched into a scan chain, so a change that uses one
 changes neither a tree nor a chain. Every register of the estimator, the register file and the
-AXI slave has a cluster within 254 um (300 um allowed; 253.7 um in release 3.1). The spares drive nothing and are no part
-of the function. ``glazing_ddm_spares.tsv`` lists each by name, master and position.
+AXI slave has a cluster within 245.2 um (300 um allowed). The spares drive nothing and are no
+part of the function. ``glazing_ddm_spares.tsv`` lists each by name, master and position.
 
 Sequencer
 =========
@@ -133,20 +135,25 @@ Sequencer
   ``axi_aclk`` misses it in about half the streams; such a sequencer needs release 1.2, whose
   pulse is two cycles wide (the interface's sampling rule). The trims change only at the pulse's
   first edge and hold between updates.
-* The sequencer must latch ``trim_tx0`` and ``trim_tx1`` in the cycle where ``trim_valid`` is high
-  and apply them from the group after the one in which it latched them. The loop's gain and
-  stability are derived for exactly this delay.
+* The sequencer must take every sample at which ``trim_valid`` is high as an update. It latches
+  ``trim_tx0`` and ``trim_tx1`` at that sample, with no edge detection, and applies them from the
+  group after the one in which it latched them. The loop's gain and stability are derived for
+  exactly this delay.
+* A sequencer on ``axi_aclk`` can find ``trim_valid`` high at two samples in a row, each with
+  trims of its own. This happens when a TRIM write meets the load that the fall of
+  ``STATUS.RUNNING`` applies, because the write then gets its own pulse after a single low cycle.
+  Between any other two updates it samples ``trim_valid`` low at least once.
 
-Long-range derivative (LR 1.0)
+Long-range derivative (LR 1.1)
 ==============================
 
 ``glazing_ddm_lr`` is the lane for the long-range corner radar, whose range FFT gives 512 bins a
 chirp. It is a block of its own beside ``glazing_ddm``, built from the same RTL with 512 bins, and
-everything above holds for it except what is given here. Its figures are from the whole sign-off
-run of its candidate layout (R35) and its project checks, unless a line names another run.
+everything above holds for it except what is given here. Its figures are LR 1.1's, from R38 and
+its project checks, unless a line names another run.
 
 * Ports, pin names, widths, groups, edges, layers, widths of the pin shapes and the pin order are
-  the base's. The hand-off's pin table differs from release 3.1's only in the positions, which
+  the base's. The hand-off's pin table differs from release 3.2's only in the positions, which
   scale with the die.
 * Clocks, resets, modes, scan and the port budgets in nanoseconds are the base's: ``clk`` at
   6.6667 ns, ``axi_aclk`` at 13.3334 ns, scan shift at 20 ns on both, eight chains (790 or 791
@@ -166,9 +173,9 @@ rules on this die. The FFT pins stand on Metal3 at x = 2,033.92 um and on Metal2
 y = 762.72 um; the cube pins on the left edge and the AXI, trim, clock, reset and scan pins on the
 bottom edge.
 
-The SRAM clocks lead the flops by 1.6 ns at the tree stage (1.68 ns on the routed wires at slow),
+The SRAM clocks lead the flops by 1.6 ns at the tree stage (1.67 ns on the routed wires at slow),
 because the 512x64 reads 1.265 ns slower than the base's SRAM. The register tree is delayed at its
-root to make that room, so the insertion delay is about 0.6 ns longer than the base's:
+root to make that room, so the insertion delay is about 0.7 ns longer than the base's:
 
 .. list-table:: Insertion delay, ns (mean register arrival, late; min to max in brackets)
    :header-rows: 1
@@ -177,20 +184,20 @@ root to make that room, so the insertion delay is about 0.6 ns longer than the b
      - Slow corner
      - Fast corner
    * - ``clk``, 5,534 flops
-     - 2.500 (2.403 to 2.618)
-     - 1.102 (1.006 to 1.188)
+     - 2.521 (2.393 to 2.653)
+     - 1.089 (1.026 to 1.156)
    * - ``clk``, 8 SRAM clock pins
-     - 0.818 (0.717 to 0.877)
-     - 0.360 (0.323 to 0.391)
+     - 0.853 (0.800 to 0.881)
+     - 0.380 (0.331 to 0.409)
    * - ``axi_aclk``, 169 flops
-     - 2.512 (2.504 to 2.522)
-     - 1.047 (1.039 to 1.054)
+     - 2.436 (2.430 to 2.441)
+     - 1.026 (1.019 to 1.030)
 
 These are the clock check's figures with the 5% derates. Sign-off's means over the flops, from
-which the port budgets count, are 2.353 ns (``clk``) and 2.379 ns (``axi_aclk``) at slow and
-1.033 ns and 0.989 ns at fast. The Liberty views carry these delays in their arcs: the first
-clock-to-output entry of ``cube_valid`` reads 3.671, 2.288 and 1.509 ns at slow, typical and fast
-(release 3.1: 2.993, 1.822 and 1.169 ns).
+which the port budgets count, are 2.373 ns (``clk``) and 2.307 ns (``axi_aclk``) at slow and
+1.020 ns and 0.968 ns at fast. The Liberty views carry these delays in their arcs.
+The first clock-to-output entry of ``cube_valid`` reads 3.751, 2.312 and 1.506 ns at slow,
+typical and fast (release 3.2: 2.888, 1.776 and 1.146 ns).
 
 Power and supply figures, from sign-off's power and IR checks on the workload at the typical
 corner (1.2 V, 25 C), at 150 MHz:
@@ -199,34 +206,130 @@ corner (1.2 V, 25 C), at 150 MHz:
    :header-rows: 1
 
    * - Figure
-     - LR 1.0 (R35)
-     - Release 3.1 (R30)
+     - LR 1.1 (R38)
+     - Release 3.2 (R38)
    * - workload power
-     - 76.62 mW
-     - 66.55 mW
+     - 75.84 mW
+     - 66.14 mW
    * - mean current in ``VDD`` and out of ``VSS``
-     - 63.9 mA
-     - 55.5 mA
+     - 63.2 mA
+     - 55.1 mA
    * - SRAMs
      - 43.01 mW
      - 34.25 mW
    * - clock network
-     - 6.94 mW
-     - 6.45 mW
+     - 6.61 mW
+     - 6.23 mW
    * - static drop, ``VDD``
-     - 2.30 mV (0.191%)
-     - 0.81 mV (0.067%)
+     - 0.91 mV (0.076%)
+     - 1.07 mV (0.090%)
    * - static drop, ``VSS``
-     - 1.38 mV (0.115%)
      - 0.98 mV (0.082%)
+     - 1.18 mV (0.099%)
    * - worst grid current density
-     - 20.2% of the kit's limit
-     - 10.8% of the kit's limit
+     - 14.6% of the kit's limit
+     - 13.7% of the kit's limit
 
-The block leaves 2.809% (33.7 mV) of the 3% on ``VDD`` and 2.885% (34.6 mV) on ``VSS`` to the
+The block leaves 2.924% (35.1 mV) of the 3% on ``VDD`` and 2.918% (35.0 mV) on ``VSS`` to the
 chip's grid. The 450 spare cells and 135 tie cells stand in 45 clusters as in the base, and the
 spare table gives each position. ``make handoff LEVEL=glazing_ddm_lr`` writes the derivative's
 views, named ``glazing_ddm_lr``, into ``build/lr/handoff`` and reads them back as the base's.
+
+Release 3.2 and LR 1.1
+======================
+
+Release 3.2 and LR 1.1 are all-layer revisions of release 3.1 and LR 1.0. Their RTL mends two
+faults that both earlier products share, and both levels were laid out anew from it. For the
+chip:
+
+* The AXI master sees AWREADY, WREADY and ARREADY low from the fall of ``rst_n``, so no AXI
+  handshake completes while ``rst_n`` is low. In release 3.1 and LR 1.0 they fell only at the
+  third ``axi_aclk`` edge after it. They still rise no earlier than the fifth ``axi_aclk`` edge
+  after the release.
+* An immediate trim load waits while a ``trim_valid`` pulse is in progress, so the trims no longer
+  change inside a pulse. A TRIM write that meets the load applied by the fall of
+  ``STATUS.RUNNING`` gets its own two-cycle pulse after a single low cycle, and a sequencer on
+  ``axi_aclk`` can then find ``trim_valid`` high at two samples in a row, each with its own trims.
+  A sequencer that takes every sample with ``trim_valid`` high as an update, as the Sequencer
+  section asks, needs no change. One that latches only where ``trim_valid`` rises loses the
+  second update.
+* The function otherwise, every cycle count, the register map, the IDs (0x474C5A02 and
+  0x474C5A82), the clocks and the port budgets in nanoseconds are those of release 3.1 and LR 1.0.
+* The outlines, the notches, the pin names, edges, layers, widths, positions and the pin order are
+  unchanged. The routed DEF's pins and power grid equal those of release 3.1 and LR 1.0 exactly,
+  so the chip's floorplan and its TopMetal2 straps stay as they are.
+* Every mask changes. The netlist, the placement, the clock trees, the repairs and all routing
+  are new, so a metal-only change drawn for release 3.1 or LR 1.0 does not apply. The 450 spare cells and their 135 tie cells keep their names, masters
+  and clusters. In release 3.2, 433 of the 585 stand up to 12.58 um from release 3.1's places,
+  and in LR 1.1, 379 stand up to 74.88 um from LR 1.0's. The spare tables give each position. The
+  scan chains keep their lengths and clock domains, while their order changes.
+* The timing views change with the trees. Sign-off's mean ``clk`` arrival over the flops is
+  1.717 ns at slow in release 3.2 (release 3.1: 1.737 ns) and 2.373 ns in LR 1.1 (LR 1.0:
+  2.353 ns). The port delays' references and arrivals move with it, and the Liberty views carry
+  the new arcs.
+
+The main figures at 150 MHz are below. Power and drop come from sign-off's power and IR checks on
+the workload at the typical corner (1.2 V, 25 C), the insertion delay (mean ``clk`` flop arrival,
+late, slow corner) from the clock check, and the slacks from sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.2 (R38)
+     - Release 3.1 (R30)
+     - LR 1.1 (R38)
+     - LR 1.0 (R35)
+   * - workload power
+     - 66.14 mW
+     - 66.55 mW
+     - 75.84 mW
+     - 76.62 mW
+   * - mean current in ``VDD`` and out of ``VSS``
+     - 55.1 mA
+     - 55.5 mA
+     - 63.2 mA
+     - 63.9 mA
+   * - SRAMs
+     - 34.25 mW
+     - 34.25 mW
+     - 43.01 mW
+     - 43.01 mW
+   * - clock network
+     - 6.23 mW
+     - 6.45 mW
+     - 6.61 mW
+     - 6.94 mW
+   * - static drop, ``VDD``
+     - 1.07 mV (0.090%)
+     - 0.81 mV (0.067%)
+     - 0.91 mV (0.076%)
+     - 2.30 mV (0.191%)
+   * - static drop, ``VSS``
+     - 1.18 mV (0.099%)
+     - 0.98 mV (0.082%)
+     - 0.98 mV (0.082%)
+     - 1.38 mV (0.115%)
+   * - worst grid current density
+     - 13.7% of the kit's limit
+     - 10.8%
+     - 14.6%
+     - 20.2%
+   * - ``clk`` insertion delay
+     - 1.825 ns
+     - 1.848 ns
+     - 2.521 ns
+     - 2.500 ns
+   * - setup, slow with OCV
+     - +0.416 ns
+     - +0.464 ns
+     - +0.443 ns
+     - +0.387 ns
+   * - hold, fast
+     - +0.100 ns
+     - +0.102 ns
+     - +0.101 ns
+     - +0.101 ns
 
 Release 3.1
 ===========
@@ -248,7 +351,8 @@ For the chip:
   their lengths and clock domains, while their order and their first and last flops change.
 * The timing views change with the tree. The ``clk`` flops' mean clock arrival is 1.737 ns at
   slow by sign-off (release 3.0: 1.846 ns) and 0.741 ns at fast (0.833 ns), and the port delays' references
-  move with it. The Liberty views carry the new arcs.
+  move with it. The FFT inputs' ``-max`` is 5.1241, 4.4605 and 4.0776 ns at slow, typ and fast
+  (release 3.0: 5.2380, 4.5640 and 4.1744 ns). The Liberty views carry the new arcs.
 * The power falls by 1.83 mW at 150 MHz, and the supply current and the drop with it (below).
 
 Power and supply figures, from sign-off's power and IR checks on the workload at the typical
@@ -509,7 +613,8 @@ Release 1.2's views are built at its own commit, where ``make handoff`` writes t
 ``build/handoff`` from the ECO's layout and its sign-off run, with the spares that the ECO's plan
 names marked in use (``make release RELEASE=1.2 RELEASE_GOALS='signoff handoff'`` runs both in a
 worktree under ``build/releases``). Release 1.1's come from the same commit with
-``HANDOFF_RELEASE=1.1``.
+``HANDOFF_RELEASE=1.1``. Release 1.2's SDCs give the FFT inputs a ``-max`` of 5.1469, 4.5186 and
+4.1568 ns at slow, typ and fast.
 
 Streams
 =======
@@ -582,8 +687,8 @@ the block's pin:
   one for hold.
 
 The arrivals differ by corner, so each corner has its own SDC, and a chip flow must read each with
-the views of its corner. A single SDC would be 1.05 ns off for ``clk`` at the fast corner if it
-held the slow figures. The references and their arrivals (ns) in release 3.1 (R31) are:
+the views of its corner. A single SDC would be 1.02 ns off for ``clk`` at the fast corner if it
+held the slow figures. The references and their arrivals (ns) in release 3.2 (R38) are:
 
 .. list-table::
    :header-rows: 1
@@ -594,25 +699,24 @@ held the slow figures. The references and their arrivals (ns) in release 3.1 (R3
      - ``axi_aclk`` reference
      - Early, late
    * - slow
-     - ``u_chirp_store.delay_data[66]``
-     - 1.6503, 1.8241
-     - ``u_axi_slave.axi_arready``
-     - 1.5988, 1.7671
+     - ``u_leak_correlator.product_re_im[0][0][0][14]``
+     - 1.6307, 1.8023
+     - ``u_axi_slave.req_address[2]``
+     - 1.5539, 1.7174
    * - typ
-     - ``u_band_combiner.g_receiver[0].g_all_bands.sum02_i_q[16]``
-     - 1.0500, 1.1605
+     - ``u_leak_correlator.product_im_re[0][1][0][11]``
+     - 1.0439, 1.1538
      - ``u_axi_slave.req_address[3]``
-     - 0.9976, 1.1026
+     - 0.9708, 1.0730
    * - fast
-     - ``u_output_packer.fifo_data[267]``
-     - 0.7035, 0.7776
-     - ``u_axi_slave.w_data[21]``
-     - 0.6652, 0.7353
+     - ``u_leak_correlator.product_im_re[0][0][0][15]``
+     - 0.7064, 0.7807
+     - ``u_axi_reset.hold_second``
+     - 0.6486, 0.7169
 
-The FFT inputs, for example, have a budget of 3.3 ns and so a ``-max`` of 5.1241 ns at slow,
-4.4605 ns at typ and 4.0776 ns at fast in release 3.1 (release 3.0: 5.2380, 4.5640 and
-4.1744 ns; release 1.2: 5.1469, 4.5186 and 4.1568 ns). The resets keep their plain delays in ``func``, since they
-are timed from the clock edge at their pins. In ``shift`` they count from the reference too.
+The FFT inputs, for example, have a budget of 3.3 ns and so a ``-max`` of 5.1023 ns at slow,
+4.4538 ns at typ and 4.0807 ns at fast. The resets keep their plain delays in ``func``, since
+they are timed from the clock edge at their pins. In ``shift`` they count from the reference too.
 
 The arrivals are sign-off's, with each clock pin driven by ``sg13g2_buf_4`` as the common
 constraints set it. That driver adds about 0.05 ns to every arrival at slow. With the hand-off
@@ -632,8 +736,8 @@ The SPEF files are those that sign-off extracted and timed in the signing run. S
 once, in OpenROAD with the kit's nominal rules (``IHP_rcx_patterns.rules``) and the technology
 LEF's via resistances, and writes the result three times with the capacitance unit scaled by 1.12
 (slow, maximum RC), 1 (typical) and 0.88 (fast, minimum RC). Resistance is not scaled, so the slow
-and fast files differ only in their ``*C_UNIT`` line. On the release 1.1 layout their wire
-capacitance is 552.34 pF, 493.16 pF and 433.98 pF.
+and fast files differ only in their ``*C_UNIT`` line. On release 3.2's layout their wire
+capacitance is 551.43 pF, 492.34 pF and 433.26 pF.
 
 ``make handoff`` copies them from sign-off's folder, ``build/signoff/glazing_ddm``, and only from a
 run whose inputs include the DEF of the views. Every sign-off run empties that folder first, and
