@@ -30,7 +30,7 @@ no handshake falls while the register file is in reset, and an immediate trim lo
 test of each that fails on the earlier RTL (`tb/lr/README.rst`, runs `resets` and `sequencer`);
 the base's testbench stays locked at release 1.2. Both levels were laid out anew from that RTL
 (R37, `runs/r37_mended_rtl_layouts.rst`). On the base the new netlist left two input ports
-without a buffer and came out 2,360 um^2 over the cell area goal. The place stage now gives every
+without a buffer and came out 2,361 um^2 over the cell area goal. The place stage now gives every
 input port a buffer of its own and the route stage repairs setup once more on the final wires
 (`7ec788e`), which brought the base to 762,355 um^2. The derivative's layout is the same with and
 without those edits.
