@@ -345,4 +345,5 @@ testbench, mutants and coverage through `signoff run --only lock,design,bench,mu
 the trim loop bench, the layout through global placement, the equivalence proof of that placed
 netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan check, each on
 each level. At `8df1e24`, the build inputs of release 3.2 and LR 1.1, it passed in 4.4 minutes
-from a fresh clone with an empty `HOME`, beside R38's sign-off run (`runs/r38_both_levels_signed_off.rst`).
+from a fresh clone with an empty `HOME`, beside R38's sign-off run (`runs/r38_both_levels_signed_off.rst`),
+and at `68c4b8e`, which adds only documents, pictures and the release list, in 4.2 minutes.
